@@ -1,0 +1,568 @@
+Kakariki-NQE interface
+======================
+
+This page specifies what is seen at the ports and registers of ``nqe``. It is written to be verified
+from: the testbench and its reference model follow it, and the RTL is checked against them. Byte 0
+of every data bus is in bits 7:0 (little-endian), as in NVMe and AXI.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 0.909 ns (1.1 GHz) in the functional mode.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous at the pin. Minimum length 128 ``clk`` cycles.
+   * - ``ring_clk``
+     - in
+     - Register ring clock, 10 ns, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - Ring reset, active low, asynchronous at the pin. Minimum length 16 ``ring_clk`` cycles.
+   * - ``scan_en``
+     - in
+     - Scan enable. Held at 0 in the functional mode.
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - in, out
+     - Scan chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``. ``scan_out`` reads 0 in the
+       RTL and carries the chains in the netlist.
+
+Each reset enters a two-flop synchronizer in its own domain, followed by two registered stages of
+reset tree, and is then used as a synchronous reset. The minimum lengths cover every clock,
+pipeline and handshake that the reset must clear. A ring access in the crossing takes at most 3
+``ring_clk`` periods (33 core cycles) to be seen by the core, so 128 core cycles let a handshake
+that was in flight settle, and 16 ring cycles cover the node's pipeline and the crossing's ring
+side (at most 6 cycles) with margin.
+
+``rst_n`` resets the adapter's whole ``clk`` domain. The PCIe controller's AXI slave, its doorbell
+source and the east command dispatcher are reset with the engine, so no AXI transaction, doorbell,
+command or credit survives it on either side.
+
+Core start-up
+~~~~~~~~~~~~~
+
+After ``rst_n`` rises the core is *starting* until it is *ready*:
+
+#. Synchronizer and reset tree: 4 cycles.
+#. Clearing sweep of the coalescing state: 64 cycles.
+#. Ready: ``db_ready`` and ``m_axi_rready`` and ``m_axi_bready`` rise together, and the 64
+   initial ``cpl_credit`` pulses follow on consecutive cycles.
+
+The core is ready at most 72 ``clk`` cycles after ``rst_n`` rises. While the core is in reset or
+starting, ``db_ready`` is low, ``cpl_credit``, ``m_axi_arvalid``, ``m_axi_awvalid``,
+``m_axi_wvalid``, ``cmd_valid`` and ``irq_valid`` are low, and the ring node answers every request
+for the core with an error response. The first doorbell can be accepted in the cycle in which
+``db_ready`` is first seen high.
+
+Ring start-up
+~~~~~~~~~~~~~
+
+After ``ring_rst_n`` rises, the ring master sends its first flit no earlier than 5 ``ring_clk``
+cycles later (two synchronizer stages, two reset tree stages, plus one). ``ring_out_valid`` is low
+while the ring is in reset and until then.
+
+One reset alone
+~~~~~~~~~~~~~~~
+
+A reset of the ``clk`` domain alone leaves the ring running. Requests that reach the node while
+the core is in reset or starting get the error response. An access that the crossing had already
+carried to the core when ``rst_n`` fell ends with either its correct response or the error
+response, never with other data.
+
+A reset of the ring alone leaves the core running, with its traffic undisturbed. A register access
+that the core has started is completed in the core (a write takes effect) and its response is
+dropped.
+
+Configuration written over the ring (queue set-up, weights, thresholds) is held in the ``clk``
+domain and cleared by ``rst_n`` only.
+
+AXI4 master (west)
+------------------
+
+The engine is an AXI4 master with one read ID and one write ID, so read data and write responses
+return in order. ID, size, burst type and ``WLAST`` are not ports: every read is an INCR burst of
+32-byte beats, and every write is a single 32-byte beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``m_axi_arvalid``, ``m_axi_arready``
+     - out, in
+     - Read address handshake.
+   * - ``m_axi_araddr[63:0]``
+     - out
+     - SQ base + 64 x first entry index.
+   * - ``m_axi_arlen[7:0]``
+     - out
+     - 2 x entries - 1 (1 to 15).
+   * - ``m_axi_rvalid``, ``m_axi_rready``
+     - in, out
+     - Read data handshake. ``m_axi_rready`` is high whenever the core is ready.
+   * - ``m_axi_rdata[255:0]``, ``m_axi_rresp[1:0]``, ``m_axi_rlast``
+     - in
+     - Two beats an entry, lower 32 bytes first.
+   * - ``m_axi_awvalid``, ``m_axi_awready``
+     - out, in
+     - Write address handshake.
+   * - ``m_axi_awaddr[63:0]``
+     - out
+     - CQ base + 16 x slot, rounded down to 32 bytes.
+   * - ``m_axi_wvalid``, ``m_axi_wready``
+     - out, in
+     - Write data handshake. AW and W of one write are independent handshakes.
+   * - ``m_axi_wdata[255:0]``, ``m_axi_wstrb[31:0]``
+     - out
+     - An entry of an even slot in bytes 15:0, of an odd slot in bytes 31:16.
+   * - ``m_axi_bvalid``, ``m_axi_bready``, ``m_axi_bresp[1:0]``
+     - in, out, in
+     - Write response. ``m_axi_bready`` is high whenever the core is ready.
+
+Submission fetch
+~~~~~~~~~~~~~~~~
+
+A read fetches 1 to 8 consecutive entries of one SQ. A burst never passes the end of the queue or a
+4 KB boundary (queue bases are 4 KB aligned), and never holds more entries than the SQ has pending.
+The engine fetches only what it has buffer space and tags for, so it never stalls R. Several bursts
+of one SQ can be outstanding, and each starts where the previous one ended.
+
+A read that returns ``RRESP`` other than OKAY on any beat faults its SQ: the entries of that burst
+are discarded, no later burst of that SQ is issued, and the SQ's faulted status bit is set. Entries
+of other bursts that are already in flight are discarded too. The fault is cleared by disabling
+the SQ.
+
+The SQ head advances by a burst's entry count when the burst's last beat has arrived without error.
+
+Completion writes
+~~~~~~~~~~~~~~~~~
+
+Each posted completion is a 16-byte entry written to its CQ slot. One write beat carries one entry
+(``WSTRB`` 0x0000FFFF for an even slot, 0xFFFF0000 for an odd one) or two entries, slots 2j and
+2j+1 of one CQ (``WSTRB`` all ones). Whether two such entries share a beat is free; the testbench
+accepts both. Writes to one CQ are issued in slot order, and their B responses come back in order.
+
+A write whose ``BRESP`` is not OKAY faults its CQ: its park list is emptied (tags returned, the
+completions counted as dropped), later completions to it are dropped and counted, and the CQ's
+faulted status bit is set. Cleared by disabling the CQ.
+
+Doorbells (west)
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``db_valid``, ``db_ready``
+     - in, out
+     - One doorbell a cycle. ``db_ready`` is high whenever the core is ready.
+   * - ``db_data[63:32]``
+     - in
+     - Byte offset in the doorbell region.
+   * - ``db_data[31:0]``
+     - in
+     - Doorbell value.
+
+The layout is NVMe's with a stride of 4 bytes: the SQ tail doorbell of queue pair ``y`` is at offset
+``8y`` and the CQ head doorbell at ``8y + 4``. A doorbell is *invalid*, dropped and counted, and
+sets the invalid doorbell status bit, when any of these holds:
+
+- the offset is not a multiple of 4, or addresses a queue pair at or beyond ``QUEUE_PAIRS``;
+- the queue is not enabled;
+- the value is not below the queue's size.
+
+A valid SQ tail doorbell sets the SQ tail. A valid CQ head doorbell sets the CQ head, which frees
+slots and releases parked completions of that CQ.
+
+Commands (east)
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``cmd_valid``, ``cmd_ready``
+     - out, in
+     - One command a transfer. ``cmd_data`` holds while ``cmd_valid`` waits for ``cmd_ready``.
+   * - ``cmd_data[511:0]``
+     - out
+     - The 64-byte submission queue entry as fetched, with its command identifier field
+       (bits 31:16) replaced by the tag (bits 24:16; bits 31:25 are 0).
+
+Commands of one SQ leave in SQ order. Commands of different SQs leave in the order in which their
+entries were fetched.
+
+Completions (east)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``cpl_valid``
+     - in
+     - One completion. Sent only while the east holds a credit, and it uses the credit.
+   * - ``cpl_data[127:0]``
+     - in
+     - Bits 63:0: command specific result (CQE DW0 and DW1). Bits 104:96: tag. Bits 127:113:
+       status field (SC 120:113, SCT 123:121, CRD 125:124, M 126, DNR 127). Other bits are
+       ignored.
+   * - ``cpl_credit``
+     - out
+     - One credit per pulse. 64 pulses when the core becomes ready, then one for each staging
+       slot freed.
+
+A completion whose tag is not in use (unknown, or a repeat of one already received) is dropped,
+counted as an unknown tag, and sets the unknown tag status bit. Its credit is returned. A
+completion to a CQ that is disabled or faulted is dropped and counted as dropped, and its tag is
+released.
+
+Completion queue entry
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dword
+     - Contents
+   * - 0, 1
+     - ``cpl_data[63:0]`` (0 for an error completion made by the engine)
+   * - 2
+     - SQ head of the command's SQ in bits 15:0 (the value at posting), SQ identifier in bits 31:16
+   * - 3
+     - Command identifier as fetched in bits 15:0, phase in bit 16, status field in bits 31:17
+
+The phase of CQ entries starts at 1 when the CQ is enabled and toggles each time the tail wraps to
+slot 0.
+
+Full CQ and parking
+~~~~~~~~~~~~~~~~~~~
+
+A CQ is full when its tail plus one, modulo its size, equals its head. A completion to a full CQ,
+and every later completion to a CQ with parked completions, is parked: it keeps its tag, and its
+staging slot and credit are returned at once. A CQ head doorbell releases the CQ's parked
+completions in arrival order, as many as there are free slots, ahead of completions that arrive
+later. Completions to other CQs are never held up by a full CQ.
+
+Disabling a CQ drops its parked completions, returns their tags and counts them as dropped.
+
+Latency
+~~~~~~~
+
+Without contention, ``cmd_valid`` rises at most 10 cycles after the last R beat of the command's
+entry is accepted, and a completion to a CQ that is not full is written (``m_axi_awvalid`` and
+``m_axi_wvalid``) at most 10 cycles after ``cpl_valid``. The design gives 6 and 6.
+
+Throughput
+~~~~~~~~~~
+
+Sustained, with the R channel busy and the host answering reads after 200 cycles, the engine
+dispatches one command every two cycles, with bursts of one entry or of eight. With ``cmd_ready``,
+``m_axi_awready`` and ``m_axi_wready`` high and the east sending a completion every cycle to CQs
+that are not full, it posts one completion every cycle.
+
+Validation
+----------
+
+Each fetched entry is checked in this order, and the first failure decides the status:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+     - SC (SCT 0, DNR 1)
+   * - Opcode
+     - The opcode (bits 7:0) is not in the admin set (queue pair 0) or the NVM set (others)
+     - 0x01
+   * - Fused and data transfer
+     - FUSE (bits 9:8) or PSDT (bits 15:14) is not 0
+     - 0x02
+   * - PRP offset
+     - PRP1 (bytes 24 to 31) or PRP2 (bytes 32 to 39) has bit 1 or bit 0 set
+     - 0x13
+   * - Namespace
+     - NVM set only: NSID (bytes 4 to 7) is 0 or above NN, and is not all ones for a Flush
+     - 0x0B
+
+Admin set: 0x00, 0x01, 0x02, 0x04, 0x05, 0x06, 0x08, 0x09, 0x0A, 0x0C, 0x0D, 0x10, 0x11, 0x14,
+0x15, 0x18, 0x19, 0x1A, 0x7C, 0x7F, 0x80, 0x81, 0x82, 0x84. NVM set: 0x00 (Flush), 0x01, 0x02,
+0x04, 0x05, 0x08, 0x09, 0x0C, 0x0D, 0x0E, 0x11, 0x15.
+
+A command that fails is not sent east. It takes a tag like any other, and its error completion
+(DW0 and DW1 zero, the status above) is posted to its CQ, parking if the CQ is full. The error
+counter counts it.
+
+Entries that arrive for an SQ that is disabled (or was disabled after the fetch was issued) are
+discarded with no completion, and their tags are released.
+
+Tags
+----
+
+There are 512 tags. Each fetched entry owns one from its fetch until its completion is posted or
+dropped. The tag is taken when the burst is issued, so a fetched entry never waits for one.
+
+- The admin SQ may use every free tag. Any other SQ is granted a burst only if 16 tags stay
+  free afterwards, so the admin queue is never starved by a CQ that the host stops reading.
+- No SQ holds more tags than the per-SQ tag limit (register ``TAG_LIMIT``).
+
+Arbitration
+-----------
+
+An SQ takes part when it is enabled, not faulted, has entries that are not yet fetched, and the
+buffer and the tag rules above allow at least one entry. One grant is made every two cycles, in
+this order: the admin SQ, then the urgent class, then weighted round-robin over the high, medium
+and low classes. In a weighted round, a class with weight ``w`` (the register field plus one) gets
+up to ``w`` grants before the next class in turn. Within a class, queues are served round-robin.
+A granted SQ is not granted again until its fetch pointer has moved.
+
+Interrupts (west)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``irq_valid``, ``irq_ready``
+     - out, in
+     - One vector request a transfer.
+   * - ``irq_vector[6:0]``
+     - out
+     - MSI-X vector number.
+
+A posted entry counts towards the interrupt vector of its CQ once the B response of its write has
+arrived, if the CQ's interrupt enable is set. A vector is requested when its count reaches the
+aggregation threshold plus one, or when it has a count and the aggregation time has passed since
+its first counted entry. A request clears the count. A vector has at most one request waiting; a
+further trigger while one waits is merged into it. Waiting requests are presented lowest vector
+first.
+
+Time is counted in ticks of ``TICK_CYCLES`` cycles (100 us at 1.1 GHz by default). An aggregation
+time of 0 requests at the next check of the vector, which comes at most 128 cycles later while
+completions are not posted every cycle.
+
+Register ring (north)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``ring_in_valid``, ``ring_in_data[63:0]``
+     - in
+     - A flit in the slot, on ``ring_clk``. No back-pressure.
+   * - ``ring_out_valid``, ``ring_out_data[63:0]``
+     - out
+     - The slot after the node, one ``ring_clk`` cycle later.
+
+Flit format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:61
+     - Kind: 0 read request, 1 write request, 4 read response, 5 write response, 6 busy, 7 error
+   * - 60:56
+     - Node: the destination of a request, the source of a response
+   * - 55:52
+     - Sequence number, returned in the response
+   * - 51:32
+     - Register word address
+   * - 31:0
+     - Write data, read data, or 0
+
+The engine is node 1 (parameter ``RING_NODE``). Flits of other nodes, responses and reserved kinds
+are forwarded unchanged. A request to node 1 is taken off the ring and its slot is left empty,
+except in these cases, where the response goes out in the same slot at once:
+
+- while the core is in reset or starting: error;
+- while an earlier access is still in progress: busy (the master retries);
+- an address that maps to no register: error.
+
+The response of an accepted access goes into the first empty slot that passes the node once the
+access has finished (a write response has data 0). A read of an unused field returns 0.
+
+Registers
+---------
+
+Registers are 32 bits wide, at word addresses. Reset values are 0 unless given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4E514501
+   * - 0x001
+     - ``QUEUE_PAIRS``
+     - RO
+     - Number of queue pairs
+   * - 0x002
+     - ``ARB_WEIGHTS``
+     - RW
+     - 7:0 high, 15:8 medium, 23:16 low (each weight minus one)
+   * - 0x003
+     - ``NN``
+     - RW
+     - Number of namespaces
+   * - 0x004
+     - ``COALESCE``
+     - RW
+     - 7:0 aggregation threshold (entries minus one), 15:8 aggregation time (ticks)
+   * - 0x005
+     - ``TICK_CYCLES``
+     - RW
+     - 19:0 cycles per tick, reset 110000
+   * - 0x006
+     - ``TAG_LIMIT``
+     - RW
+     - 9:0 tags one SQ may hold, reset 128
+   * - 0x008
+     - ``STATUS``
+     - RW1C
+     - 0 invalid doorbell, 1 enable refused, 2 read error, 3 write error, 4 unknown tag
+   * - 0x009
+     - ``INVALID_DOORBELLS``
+     - RO
+     - Count
+   * - 0x00A
+     - ``DROPPED_COMPLETIONS``
+     - RO
+     - Count
+   * - 0x00B
+     - ``UNKNOWN_TAGS``
+     - RO
+     - Count
+   * - 0x00C
+     - ``VALIDATION_ERRORS``
+     - RO
+     - Count
+   * - 0x00D
+     - ``COMMANDS``
+     - RO
+     - Commands sent east
+   * - 0x00E
+     - ``COMPLETIONS``
+     - RO
+     - Completions posted (written and answered by B)
+   * - 0x010
+     - ``DIAG_TAG``
+     - RW
+     - 8:0 tag. A write reads that tag's tag-table row into ``DIAG_DATA``.
+   * - 0x020 to 0x02F
+     - ``DIAG_DATA``
+     - RO
+     - Word i of the row captured by the last ``DIAG_TAG`` write
+   * - 0x100 + 16q + 0
+     - ``SQ_BASE_LO``
+     - RW
+     - 31:12 SQ base bits 31:12
+   * - 0x100 + 16q + 1
+     - ``SQ_BASE_HI``
+     - RW
+     - SQ base bits 63:32
+   * - 0x100 + 16q + 2
+     - ``CQ_BASE_LO``
+     - RW
+     - 31:12 CQ base bits 31:12
+   * - 0x100 + 16q + 3
+     - ``CQ_BASE_HI``
+     - RW
+     - CQ base bits 63:32
+   * - 0x100 + 16q + 4
+     - ``SQ_CONFIG``
+     - RW
+     - 11:0 size minus one, 13:12 class (0 urgent, 1 high, 2 medium, 3 low), 22:16 CQ of this SQ,
+       31 enable
+   * - 0x100 + 16q + 5
+     - ``CQ_CONFIG``
+     - RW
+     - 11:0 size minus one, 22:16 interrupt vector, 23 interrupt enable, 31 enable
+   * - 0x100 + 16q + 6
+     - ``QUEUE_STATUS``
+     - RO
+     - 0 SQ busy, 1 CQ busy, 2 SQ faulted, 3 CQ faulted, 4 CQ has parked completions
+   * - 0x100 + 16q + 7
+     - ``SQ_POINTERS``
+     - RO
+     - 11:0 tail, 27:16 head
+   * - 0x100 + 16q + 8
+     - ``CQ_POINTERS``
+     - RO
+     - 11:0 tail, 27:16 head, 31 phase
+
+``q`` runs from 0 to ``QUEUE_PAIRS`` - 1, and queue pair 0 is the admin queue, whose class field is
+ignored. Sizes run from 2 to 4096 entries (size minus one from 1 to 4095).
+
+Queue set-up
+~~~~~~~~~~~~
+
+A queue's base, size, class, CQ and vector can be written only while the queue is disabled. Writes
+to them while it is enabled are ignored, except that a write with the enable bit clear disables the
+queue. Enabling an SQ sets its tail, fetch pointer and head to 0. Enabling a CQ sets its tail and
+head to 0 and its phase to 1.
+
+Enabling is refused while the queue is busy:
+
+- an SQ is busy while any tag is held by one of its commands (fetched, in the engine, in the east,
+  or parked);
+- a CQ is busy while it has parked completions or while any completion write awaits its B
+  response.
+
+A refused enable leaves the queue disabled and sets the enable refused status bit. Firmware
+disables the SQs that map to a CQ, and waits for them to go idle, before it disables the CQ, as
+NVMe asks of a host.
+
+Requests on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - CQ head doorbell and a posting to that CQ in one cycle
+     - The posting sees the new head: a slot freed by the doorbell can be taken in that cycle.
+   * - Two completions to one CQ in consecutive cycles
+     - Both post, in arrival order, on consecutive cycles, into consecutive slots.
+   * - Two completions to one vector in consecutive cycles
+     - Both count. Order of counting is arrival order.
+   * - A ring write to a queue's base against a fetch or posting read of the same memory
+     - The read goes first, the write takes the next cycle without a read. Only a disabled queue's
+       base can be written, so the read never sees a half-written base.
+   * - A parked completion released by a doorbell against a new completion to the same CQ
+     - The parked one posts first.
+   * - A tag released and reallocated
+     - The release takes effect before any later allocation can hand the tag out. A completion
+       for a tag that has been released and not yet reallocated is an unknown tag.
+   * - Two SQ tail doorbells to one queue in consecutive cycles
+     - Both take effect in order; the second value stands.
+   * - A doorbell to a queue that is being disabled in the same cycle
+     - The disable goes first, so the doorbell is invalid.
+   * - Two ring requests to the engine in consecutive slots
+     - The first is taken; the second gets a busy response in its own slot.
