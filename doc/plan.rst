@@ -1,0 +1,245 @@
+Kakariki-NQE implementation plan
+================================
+
+Kakariki-NQE is the NVMe host queue engine of our RAID-on-chip adapter. It sits between the PCIe
+controller on the west and the RAID core's command dispatcher on the east. It fetches submission
+queue entries from host memory over a 256-bit AXI4 master, checks them, gives each a tag and sends
+it east on a 512-bit stream. Completions come back from the east on a credit link, and the engine
+writes them into the host's completion queues and raises MSI-X vector requests. Firmware sets the
+engine up over a register ring on its own clock.
+
+The block is implemented flat, as one level named ``nqe``, on ASAP7 at 1.1 GHz, with about 80,000
+placed cells and 23 SRAM macros. What is seen at the ports and registers is in
+:doc:`interface`, the signals between units in :doc:`microarchitecture`, and the review of this
+plan in :doc:`design_review`.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Core clock ``clk``
+     - 0.909 ns (1.1 GHz) at SS, 0.63 V, 100 C; hold also at FF
+   * - Ring clock ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+   * - Scan shift
+     - 10 ns on both clocks
+   * - Uncertainty
+     - 25 ps setup, 8 ps hold; 5% on-chip variation on cells and nets
+   * - Port budgets
+     - West 365 ps, east 455 ps, ring 5 ns, every port 3 ns in shift
+   * - Outline
+     - Rectangle of about 1.6 to 1, long side east-west, 62% utilization
+   * - Routing
+     - Signals on M1 to M7, M8 and M9 for power
+   * - Static IR drop
+     - 3% per rail
+   * - Threshold voltages
+     - LVT unrestricted, SLVT at most 35% of cells
+   * - Throughput
+     - One command every two cycles, one completion per cycle
+   * - Latency
+     - Command at the east edge at most 10 cycles after its last R beat; completion written at most
+       10 cycles after it arrives
+
+Units
+-----
+
+The top module only connects units. ``QUEUE_PAIRS`` (planned 128, accepted 48 to 128) sets the
+number of queue pairs, and queue pair 0 is the admin queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``nqe_queue_pointers``
+     - SQ tail, fetch pointer and head, CQ tail, head and phase, sizes, enables, classes, faults,
+       tags held per SQ and parked completions per CQ, all in flops. The one-cycle CQ update.
+   * - ``nqe_doorbell``
+     - Decodes a doorbell a cycle, checks it in a stage of its own, then writes from a register.
+   * - ``nqe_arbiter``
+     - Admin first, then urgent, then weighted round-robin. One grant every two cycles.
+   * - ``nqe_fetch``
+     - Sizes and issues bursts, keeps 128 burst descriptors, pairs R beats into entries.
+   * - ``nqe_fetch_buffer``
+     - 128 entries in two banks.
+   * - ``nqe_validate``
+     - Opcode, fused and PSDT, PRP offset and namespace checks.
+   * - ``nqe_tags``
+     - Free list of 512 tags, in-use vector, tag table and tag context writes, dispatch east.
+   * - ``nqe_completion_in``
+     - Credit link, staging, the in-use check of the returned tag.
+   * - ``nqe_post``
+     - Context lookup, CQ base read, park lists, the 16-byte entry, tag release.
+   * - ``nqe_axi_write``
+     - AW and W, pairing of slots 2j and 2j+1, B responses, interrupt counts.
+   * - ``nqe_interrupts``
+     - Coalescing by count and time, the clearing sweep after reset, vector requests.
+   * - ``nqe_registers``
+     - Register map, cold queue context, counters, diagnostic window.
+   * - ``nqe_ring_node``, ``nqe_ring_crossing``
+     - The ring node in ``ring_clk`` and the four-phase crossing to the core.
+   * - ``nqe_reset_tree``
+     - Reset synchronizers and registered reset tree for both domains.
+
+Memories
+--------
+
+Every macro is behind a wrapper ``nqe_sram_<function>`` that holds the macros and a clock gate on
+each macro clock pin. The gate is enabled only by an access, because the macros' Liberty clock
+power (about 3 mW a pin at 1.1 GHz) is counted on top of the specification's macro power. The
+macro Liberty files have one typical view, so sign-off derates them by 10%, and figures that rest
+on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Organisation
+   * - Tag table
+     - 8 x ``fakeram_256x128``
+     - Two banks by tag bit 0, four 128-bit slices
+   * - Tag context
+     - 4 x ``fakeregfile_128x64``
+     - Four banks by tag bits 8:7
+   * - Fetch buffer
+     - 4 x ``fakeram7_64x256``
+     - Two banks by entry bit 0, two 256-bit slices
+   * - Cold queue context
+     - 3 x ``fakeram7_128x64``
+     - SQ base, CQ base with vector, SQ attributes
+   * - Coalescing state
+     - 2 x ``fakeregfile_64x64``
+     - Two banks by vector bit 0
+   * - Completion staging
+     - 2 x ``fakeregfile_64x64``
+     - Two 64-bit slices, 64 slots
+
+Pipelines
+---------
+
+The command path counts cycles from the acceptance of an entry's last R beat (cycle 0). Cycle 1
+assembles the entry and writes the fetch buffer, cycles 2 and 3 validate, cycle 4 takes the tag
+and writes the tag table and tag context, cycle 5 loads the output register and ``cmd_valid``
+rises in cycle 6. Four of the ten cycles are left for stages that placement may ask for.
+
+The completion path counts from the acceptance of ``cpl_valid`` (cycle 0). Cycle 1 writes staging
+and reads the tag context, cycle 2 registers the context and carries the CQ number west, cycle 3
+reads the CQ base and the CQ's pointers, cycle 4 is the update, cycle 5 adds the base and builds
+the beat, and AW and W are valid in cycle 6.
+
+The update in cycle 4 is the block's critical loop. It takes the CQ tail and phase from its own
+result of the previous cycle when the CQ is the same, and the CQ head from a checked doorbell
+register of the same or the previous cycle. It then advances the tail, toggles the phase on wrap,
+tests for full and decides post, park or drop, all in one cycle. The doorbell's enable and size
+check is a stage of its own, so only a register enters the loop.
+
+Throughput comes from the tag table's single port serving one write and one read every two cycles,
+the fetch buffer's two banks, and the one-cycle update loop. The 128-entry buffer holds 256 beats,
+so the command rate holds for host read latencies up to about 240 cycles.
+
+Clocks and resets
+-----------------
+
+``clk`` drives every core register and, through one clock gate each, the 46 macro clock pins.
+The tree is built from a trunk at the die centre. The clock gates of the macros hang on the
+register tree, so the macros are clocked with their neighbouring flops and not on a separate macro
+tree. ``ring_clk`` has a small tree of its own in the north, for the ring node and the ring side of
+the crossing.
+
+The clocks are asynchronous. The only crossing is the ring crossing, a four-phase handshake whose
+request and acknowledge pass through two-flop synchronizers and whose payload is held stable while
+the handshake is busy. The core's ready level reaches the ring node through a synchronizer too.
+
+Both resets are asynchronous at the pins, synchronized in their own domain and used as synchronous
+resets through two registered tree stages. The minimum lengths are 128 ``clk`` cycles and 16
+``ring_clk`` cycles, and :doc:`interface` states what each reset alone does.
+
+Scan
+----
+
+Every flop is a scan flop. There are 16 chains on ``clk`` and one on ``ring_clk``, stitched by
+location after the first global placement, one domain per chain. The stages of a synchronizer stay
+next to each other in their chain, and no chain ends on a first stage. Clock gates take
+``scan_en`` as their test enable. The shift mode runs both clocks at 10 ns with ``scan_en`` held
+at 1.
+
+Floorplan
+---------
+
+The outline is sized from the area after the clock tree. With about 17,500 um2 of cells (scan
+flops, hold buffers on about 3,000 macro inputs and the clock tree included) and 20,600 um2 of
+macros at 62% utilization, the core needs about 61,500 um2, which at 1.6 to 1 is about 314 by
+196 um. The flow recomputes the outline from the measured synthesized area and records it.
+
+Every macro has its pins on one vertical edge (M4) and blocks M1 to M4, so signals cross over
+macros on M5 to M7. Macros stand in back-to-back pairs that face a shared pin channel, and at least
+15 um from the west and east edges, so the port logic sits behind the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West band
+     - AXI and doorbell port registers, R assembly, AW and W output
+   * - South-west
+     - Fetch buffer as a 2 by 2 group with its pin channel between the columns
+   * - West centre
+     - Queue pointers, doorbell, arbiter, fetch control, the posting update and the AXI write
+       unit, so the one-cycle loop stays local
+   * - North-west
+     - Cold queue context and coalescing state along the north edge
+   * - Centre and east, south edge
+     - The tag table as a row of eight macros in four pairs. The 512-bit command stream runs east
+       above it and completion data runs west in the same band, which is where congestion is
+       expected.
+   * - East
+     - Tag context and staging near the ``cpl_`` pins, dispatch and command output registers near
+       the ``cmd_`` pins
+   * - North centre
+     - Ring node and ring crossing
+
+AXI, doorbell and interrupt pins are on the west edge, command and completion pins on the east
+edge, the ring and its clock and reset on the north edge, and ``clk``, ``rst_n`` and scan on the
+south edge.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, M5 and M6 straps, short M7 straps for the via stack, and an M8 and
+M9 mesh with the block's power pins on M9. Macros connect through the M5 and M6 straps over them.
+The chip's bumps feed each rail on a 50 um pitch, each bump a pad of about 16 um on the M9 straps,
+and the IR analysis takes several source points on the straps under each pad.
+
+The macro power of the specification is 3 mW for each tag-table and fetch-buffer macro and 1.5 mW
+for the others, 52.5 mW in all, and sign-off adds it to the macros' own Liberty power. The grid is
+sized for both. The densest load is the row of tag-table macros. A 3% drop is 21 mV at the typical
+corner's 0.7 V.
+
+Timing budgets
+--------------
+
+Each checkpoint is held to a setup margin at the slow corner: 12% of the period (109 ps) at
+synthesis, 8% (73 ps) at placement, 5% (45 ps) after the clock tree and none at sign-off.
+
+A west input leaves 909 - 365 - 25 = 519 ps, less the capture flop's setup, for the path from the
+pin to the first register, and an output the same from the launching register, so every port is
+registered next to its pin. East ports keep 429 ps. The ring ports run at 10 ns and keep 5 ns.
+
+The macros' clock-to-output is 218 ps in their typical view, 240 ps with the 10% derate, and
+their setup 50 ps, so a macro read leaves about 590 ps for the logic behind it and a macro input
+about 830 ps in front. Macro outputs are registered before they travel.
+
+Flow
+----
+
+The flow is our own Tcl, one script per stage with a saved database at each, driven by make.
+Python writes the technology set-up from the installed kit at build time: don't-use, clock,
+hold-fix, tie and tap cell lists, tracks, layer directions and SRAM views. The README names the
+tool that runs each step, and ``tools/`` holds what is specific to those tools.

@@ -1,0 +1,45 @@
+# Sign-off configuration of the level nqe. The specification's targets are in the locked limits.
+include = "signoff/nqe.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/nqe.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nqe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nqe_shift.sdc"]
+
+# Macros and their models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow; the RTL ties scan_out low"
