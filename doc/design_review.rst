@@ -50,7 +50,7 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
        beats, a lost first ring flit.
      - high
      - ``rst_n`` resets the whole ``clk`` domain, partners included. The engine is the only credit
-       source. The ring master waits 5 cycles after ``ring_rst_n``.
+       source. The ring master waits 6 cycles after ``ring_rst_n``.
      - ``reset``: each reset alone in mid-traffic, an access in the first permitted cycle, both at
        minimum length from a random start
    * - 6

@@ -64,9 +64,10 @@ for the core with an error response. The first doorbell can be accepted in the c
 Ring start-up
 ~~~~~~~~~~~~~
 
-After ``ring_rst_n`` rises, the ring master sends its first flit no earlier than 5 ``ring_clk``
-cycles later (two synchronizer stages, two reset tree stages, plus one). ``ring_out_valid`` is low
-while the ring is in reset and until then.
+After ``ring_rst_n`` rises, the ring master sends its first flit no earlier than 6 ``ring_clk``
+cycles later: two synchronizer stages and two reset tree stages, one cycle for a rising edge that
+lands in the first stage's setup window, plus one. ``ring_out_valid`` is low while the ring is in
+reset and until then.
 
 One reset alone
 ~~~~~~~~~~~~~~~

@@ -146,7 +146,7 @@ so the command rate holds for host read latencies up to about 240 cycles.
 Clocks and resets
 -----------------
 
-``clk`` drives every core register and, through one clock gate each, the 46 macro clock pins.
+``clk`` drives every core register and, through one clock gate each, the 31 macro clock pins.
 The tree is built from a trunk at the die centre. The clock gates of the macros hang on the
 register tree, so the macros are clocked with their neighbouring flops and not on a separate macro
 tree. ``ring_clk`` has a small tree of its own in the north, for the ring node and the ring side of

@@ -1,0 +1,134 @@
+// Unit testbench of nqe_sram_tag_table
+module tb_sram_tag_table;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int PINS = 8;
+
+  `include "bench_common.svh"
+  `include "bench_clocks.svh"
+
+  logic [1:0]        enable = '0;
+  logic [1:0]        write = '0;
+  logic [1:0][7:0]   address = '0;
+  logic [1:0][3:0]   slice_enable = '0;
+  logic [1:0][511:0] write_data = '0;
+  logic [1:0][511:0] read_data;
+
+  nqe_sram_tag_table dut (.*);
+
+  assign macro_clock = {dut.u_bank1_slice3.clk, dut.u_bank1_slice2.clk, dut.u_bank1_slice1.clk, dut.u_bank1_slice0.clk,
+                        dut.u_bank0_slice3.clk, dut.u_bank0_slice2.clk, dut.u_bank0_slice1.clk, dut.u_bank0_slice0.clk};
+
+  // Input registers
+  logic [1:0]        next_enable = '0;
+  logic [1:0]        next_write = '0;
+  logic [1:0][7:0]   next_address = '0;
+  logic [1:0][3:0]   next_slice_enable = '0;
+  logic [1:0][511:0] next_write_data = '0;
+
+  always_ff @(posedge clk) begin
+    enable <= next_enable;
+    write <= next_write;
+    address <= next_address;
+    slice_enable <= next_slice_enable;
+    write_data <= next_write_data;
+  end
+
+  logic [511:0]      shadow [2][256];
+  logic [1:0][3:0]   pending = '0;
+  logic [1:0][511:0] pending_data;
+  logic [1:0][3:0]   held = '0;
+  logic [1:0][511:0] held_data;
+
+  // At a falling edge, check the last edge, then model the access that the next edge takes
+  task automatic step();
+    logic [1:0][3:0] access;
+
+    @(negedge clk);
+    check_clocks();
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        if (pending[bank][slice]) begin
+          check("data", read_data[bank][128*slice +: 128], pending_data[bank][128*slice +: 128]);
+          held[bank][slice] = 1'b1;
+          held_data[bank][128*slice +: 128] = pending_data[bank][128*slice +: 128];
+        end
+        else if (held[bank][slice]) begin
+          check("hold", read_data[bank][128*slice +: 128], held_data[bank][128*slice +: 128]);
+        end
+
+        access[bank][slice] = enable[bank] & slice_enable[bank][slice];
+        pending[bank][slice] = access[bank][slice] & ~write[bank];
+        if (access[bank][slice] && write[bank]) begin
+          shadow[bank][address[bank]][128*slice +: 128] = write_data[bank][128*slice +: 128];
+          held[bank][slice] = 1'b0;
+        end
+      end
+      pending_data[bank] = shadow[bank][address[bank]];
+    end
+    expected_clock = scan_en ? '1 : access;
+  endtask
+
+  initial begin
+    void'($urandom(seed));
+
+    // Fill every row
+    for (int row = 0; row < 256; row++) begin
+      next_enable = '1;
+      next_write = '1;
+      next_slice_enable = '1;
+      next_address = {8'(row), 8'(row)};
+      next_write_data = {random_wide(), random_wide()};
+      step();
+    end
+
+    // Random accesses, half of them to eight rows
+    for (int cycle = 0; cycle < 3000; cycle++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        next_enable[bank] = $urandom_range(3) != 0;
+        next_write[bank] = $urandom_range(2) == 0;
+        next_slice_enable[bank] = 4'($urandom);
+        next_address[bank] = $urandom_range(1) != 0 ? 8'($urandom_range(7)) : 8'($urandom);
+        next_write_data[bank] = random_wide();
+      end
+      step();
+    end
+
+    // Idle with moving inputs
+    for (int cycle = 0; cycle < 50; cycle++) begin
+      next_enable = '0;
+      next_write = 2'($urandom);
+      next_slice_enable = 8'($urandom);
+      next_address = 16'($urandom);
+      step();
+    end
+
+    // Shift mode runs every macro clock
+    next_scan_en = 1'b1;
+    repeat (2)
+      step();
+    clock_check = "scan";
+    repeat (20)
+      step();
+    next_scan_en = 1'b0;
+    repeat (2)
+      step();
+    clock_check = "gating";
+
+    // Read back every row
+    for (int row = 0; row < 256; row++) begin
+      next_enable = '1;
+      next_write = '0;
+      next_slice_enable = '1;
+      next_address = {8'(row), 8'(row)};
+      step();
+    end
+    next_enable = '0;
+    repeat (3)
+      step();
+
+    finish('{"data", "hold", "gating", "scan"});
+  end
+
+endmodule
