@@ -136,10 +136,12 @@ A read fetches 1 to 8 consecutive entries of one SQ. A burst never passes the en
 The engine fetches only what it has buffer space and tags for, so it never stalls R. Several bursts
 of one SQ can be outstanding, and each starts where the previous one ended.
 
-A read that returns ``RRESP`` other than OKAY on any beat faults its SQ: the entries of that burst
-are discarded, no later burst of that SQ is issued, and the SQ's faulted status bit is set. Entries
-of other bursts that are already in flight are discarded too. The fault is cleared by disabling
-the SQ.
+A read that returns ``RRESP`` other than OKAY on any beat faults its SQ: every entry of that SQ
+that has not yet gone on to validation is discarded with its tag, no later burst of that SQ is
+issued (bursts already queued for AR are issued and their entries discarded), and the SQ's
+faulted status bit is set. Entries of the same burst whose two beats arrived before the error beat
+may already be on their way east, because holding them for the burst's last beat would break the
+command latency. The fault is cleared by disabling the SQ.
 
 The SQ head advances by a burst's entry count when the burst's last beat has arrived without error.
 
