@@ -1,5 +1,5 @@
 module nqe #(
-  parameter int QUEUE_PAIRS = 128
+  parameter int QUEUE_PAIRS = 48
 ) (
   // Clocks, resets and scan
   input  logic         clk,
