@@ -37,6 +37,15 @@ model = ["models/fakeram7_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Port budgets beyond the specification's
+# In the functional mode the scan outputs carry the last flop of each chain to the
+# chip's test logic on the south edge; they are budgeted like the west interface.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,184 @@
+# Floorplan: outline, rows, tracks and macros
+
+source [file dirname [info script]]/setup.tcl
+
+read_lef $tech(tech_lef)
+foreach lef [concat $tech(cell_lefs) $tech(macro_lefs)] {
+    read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design nqe
+read_sdc $sdc_file
+source $tech(rc)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+
+proc master_area {name} {
+    global db units
+    set master [$db findMaster $name]
+    expr {double([$master getWidth]) * [$master getHeight] / $units / $units}
+}
+
+# Area after the clock tree
+# The core is sized for 62% utilization of the area expected after the clock
+# tree, which is the synthesized area plus:
+#   scan: every flop becomes its scan twin (counted exactly here),
+#   macro hold: five BUFx2 on each macro input, since the fakeram inputs need
+#     about 50 ps of hold at every corner,
+#   shift hold: one BUFx2 for every three flops on the shift paths,
+#   tree and repair: 8% of the logic.
+# The macros count in full. The outline is 1.6 to 1, long side east-west.
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set macro_inputs 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} { incr macro_inputs }
+        }
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match DFF* [$master getName]]} { incr flops }
+}
+set buffer_area [master_area BUFx2_ASAP7_75t_L]
+set scan_area [expr {$flops * ([master_area SDFHx1_ASAP7_75t_L] - [master_area DFFHQNx1_ASAP7_75t_L])}]
+set macro_hold_area [expr {$macro_inputs * 5 * $buffer_area}]
+set shift_hold_area [expr {$flops / 3.0 * $buffer_area}]
+set tree_area [expr {0.08 * ($cell_area + $scan_area)}]
+set placed_area [expr {$cell_area + $scan_area + $macro_hold_area + $shift_hold_area + $tree_area}]
+set core_need [expr {($placed_area + $macro_area) / 0.62}]
+
+# Outline
+# The macro groups set a least width (20 um edge gaps, the fetch buffer group,
+# 30 um of logic and the tag-table row with its three channels) and a least
+# height (the tag table, a channel, tag context and staging).
+set site [[$db findMaster DFFHQNx1_ASAP7_75t_L] getSite]
+set site_width [expr {double([$site getWidth]) / $units}]
+set row_height [expr {double([$site getHeight]) / $units}]
+set edge_gap 20.0
+set channel 10.0
+set margin [expr {8 * $row_height}]
+
+# Macro sizes rounded up to the site and row grid
+proc macro_size {name} {
+    global db units site_width row_height
+    set master [$db findMaster $name]
+    set width [expr {ceil(double([$master getWidth]) / $units / $site_width - 1e-6) * $site_width}]
+    set height [expr {ceil(double([$master getHeight]) / $units / $row_height - 1e-6) * $row_height}]
+    list $width $height
+}
+lassign [macro_size fakeram7_64x256] fetch_width fetch_height
+lassign [macro_size fakeram_256x128] tag_width tag_height
+lassign [macro_size fakeregfile_128x64] context_width context_height
+lassign [macro_size fakeram7_128x64] queue_width queue_height
+lassign [macro_size fakeregfile_64x64] coalescing_width coalescing_height
+set least_width [expr {2 * $edge_gap + 2 * $fetch_width + $channel + 30.0 + 8 * $tag_width + 3 * $channel - 2 * $margin}]
+set least_height [expr {$tag_height + $channel + $context_height + $coalescing_height}]
+
+set core_width [expr {sqrt(1.6 * $core_need)}]
+if {$core_width < $least_width} { set core_width $least_width }
+set core_height [expr {$core_need / $core_width}]
+if {$core_height < $least_height} { set core_height $least_height }
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {2 * ceil($core_height / $row_height / 2) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.0f um2 (%d flops), after the tree %.0f um2, macros %.0f um2, %d macro inputs" \
+    $cell_area $flops $placed_area $macro_area $macro_inputs]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+
+initialize_floorplan -site $tech(site) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $tech(tracks)
+
+# Macros
+# Each macro has its pins on its west edge in R0 and on its east edge in MY.
+# Macros stand in back-to-back pairs, so that each channel between pairs holds
+# the pins of both neighbours. Places snap up to the site and row grid.
+set core_box [$block getCoreArea]
+set core_left [expr {double([$core_box xMin]) / $units}]
+set core_bottom [expr {double([$core_box yMin]) / $units}]
+set core_top [expr {double([$core_box yMax]) / $units}]
+
+# Staging and coalescing state share one macro type, so macros are also told
+# apart by their wrapper instance in the path.
+proc macros_of {master_name count {path *}} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name && [string match $path [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != $count} {
+        error "floorplan: found [llength $found] macros of $master_name on $path, expected $count"
+    }
+    lsort -dictionary $found
+}
+
+proc put_macro {name x y orientation} {
+    global core_left core_bottom site_width row_height
+    set x [expr {$core_left + ceil(($x - $core_left) / $site_width - 1e-6) * $site_width}]
+    set y [expr {$core_bottom + ceil(($y - $core_bottom) / $row_height - 1e-6) * $row_height}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+# Fetch buffer: 2 by 2 in the south-west, pins in the channel between the columns
+set fetch [macros_of fakeram7_64x256 4]
+set right_column [expr {$edge_gap + $fetch_width + $channel}]
+put_macro [lindex $fetch 0] $edge_gap $core_bottom MY
+put_macro [lindex $fetch 1] $edge_gap [expr {$core_bottom + $fetch_height}] MY
+put_macro [lindex $fetch 2] $right_column $core_bottom R0
+put_macro [lindex $fetch 3] $right_column [expr {$core_bottom + $fetch_height}] R0
+
+# Tag table: a row of four pairs along the south edge, ending at the east gap
+set tag_table [macros_of fakeram_256x128 8]
+set tag_start [expr {$die_width - $edge_gap - 8 * $tag_width - 3 * $channel}]
+for {set pair 0} {$pair < 4} {incr pair} {
+    set x [expr {$tag_start + $pair * (2 * $tag_width + $channel)}]
+    put_macro [lindex $tag_table [expr {2 * $pair}]] $x $core_bottom R0
+    put_macro [lindex $tag_table [expr {2 * $pair + 1}]] [expr {$x + $tag_width}] $core_bottom MY
+}
+
+# Tag context and staging: two pairs above the east end of the tag table, staging on the eastern one
+set context [macros_of fakeregfile_128x64 4]
+set staging [macros_of fakeregfile_64x64 2 *staging*]
+set east_pair [expr {$die_width - $edge_gap - 2 * $context_width}]
+set west_pair [expr {$east_pair - $channel - 2 * $context_width}]
+set context_bottom [expr {$core_bottom + $tag_height + $channel}]
+put_macro [lindex $context 0] $west_pair $context_bottom R0
+put_macro [lindex $context 1] [expr {$west_pair + $context_width}] $context_bottom MY
+put_macro [lindex $context 2] $east_pair $context_bottom R0
+put_macro [lindex $context 3] [expr {$east_pair + $context_width}] $context_bottom MY
+set staging_bottom [expr {$context_bottom + $context_height}]
+put_macro [lindex $staging 0] $east_pair $staging_bottom R0
+put_macro [lindex $staging 1] [expr {$east_pair + $context_width}] $staging_bottom MY
+
+# Cold queue context and coalescing state: along the north edge in the north-west
+set queue [macros_of fakeram7_128x64 3]
+set coalescing [macros_of fakeregfile_64x64 2 *coalescing*]
+set queue_bottom [expr {$core_top - $queue_height}]
+set coalescing_bottom [expr {$core_top - $coalescing_height}]
+set x $edge_gap
+put_macro [lindex $queue 0] $x $queue_bottom R0
+put_macro [lindex $queue 1] [expr {$x + $queue_width}] $queue_bottom MY
+set x [expr {$x + 2 * $queue_width + $channel}]
+put_macro [lindex $queue 2] $x $queue_bottom R0
+put_macro [lindex $coalescing 0] [expr {$x + $queue_width}] $coalescing_bottom MY
+set x [expr {$x + $queue_width + $coalescing_width + $channel}]
+put_macro [lindex $coalescing 1] $x $coalescing_bottom R0
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+write_stage 1_floorplan
+report_stage 1_floorplan 0.08 none

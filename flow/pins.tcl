@@ -1,0 +1,59 @@
+# Pins by interface and edge
+
+source [file dirname [info script]]/setup.tcl
+read_stage 1_floorplan
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $units}]
+set die_height [expr {double([$die dy]) / $units}]
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_name $port]
+    }
+    lsort -dictionary $names
+}
+
+# Each interface gets its own stretch of an edge, in bus order, so that a
+# bus arrives as one block of pins next to the logic that takes it.
+proc pin_stretch {edge from to patterns} {
+    set names [port_names $patterns]
+    set_io_pin_constraint -region $edge:[format %.3f $from]-[format %.3f $to] -group -order -pin_names $names
+}
+
+# West: read data in the south, next to the fetch buffer, then AR, doorbells, AW, W, B and interrupts
+pin_stretch left [expr {0.02 * $die_height}] [expr {0.32 * $die_height}] {m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rready}
+pin_stretch left [expr {0.33 * $die_height}] [expr {0.42 * $die_height}] {m_axi_ar*}
+pin_stretch left [expr {0.43 * $die_height}] [expr {0.52 * $die_height}] {db_*}
+pin_stretch left [expr {0.53 * $die_height}] [expr {0.62 * $die_height}] {m_axi_aw*}
+pin_stretch left [expr {0.63 * $die_height}] [expr {0.93 * $die_height}] {m_axi_w*}
+pin_stretch left [expr {0.94 * $die_height}] [expr {0.97 * $die_height}] {m_axi_b*}
+pin_stretch left [expr {0.975 * $die_height}] [expr {0.995 * $die_height}] {irq_*}
+
+# East: commands beside the tag table, completions beside tag context and staging
+pin_stretch right [expr {0.02 * $die_height}] [expr {0.60 * $die_height}] {cmd_*}
+pin_stretch right [expr {0.62 * $die_height}] [expr {0.95 * $die_height}] {cpl_*}
+
+# North: the ring in the centre, with its clock and reset
+pin_stretch top [expr {0.35 * $die_width}] [expr {0.50 * $die_width}] {ring_clk ring_rst_n ring_in_*}
+pin_stretch top [expr {0.51 * $die_width}] [expr {0.66 * $die_width}] {ring_out_*}
+
+# South: clock, reset and scan in the gap between the fetch buffer and the tag table
+set fetch_east 0
+set tag_west $die_width
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    switch [[$inst getMaster] getName] {
+        fakeram7_64x256 { set fetch_east [expr {max($fetch_east, double([$box xMax]) / $units)}] }
+        fakeram_256x128 { set tag_west [expr {min($tag_west, double([$box xMin]) / $units)}] }
+    }
+}
+pin_stretch bottom [expr {$fetch_east + 2}] [expr {$tag_west - 2}] {clk rst_n scan_en scan_in* scan_out*}
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+write_stage 2_pins
+report_stage 2_pins 0.08 none
