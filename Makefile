@@ -9,6 +9,8 @@ SDC_FUNC := constraints/nqe_func.sdc
 SDC_SHIFT := constraints/nqe_shift.sdc
 
 include tools/tools.mk
+include tools/equivalence.mk
+include tools/scan.mk
 -include protocol/model.mk
 -include $(TECH_DIR)/tech.mk
 
@@ -78,3 +80,8 @@ early: $(PNR_DIR)/8_place.odb
 
 clean:
 	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(PNR_DIR)
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
