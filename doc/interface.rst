@@ -539,7 +539,12 @@ Enabling is refused while the queue is busy:
 
 A refused enable leaves the queue disabled and sets the enable refused status bit. Firmware
 disables the SQs that map to a CQ, and waits for them to go idle, before it disables the CQ, as
-NVMe asks of a host.
+NVMe asks of a host. An SQ is idle once its last completion is posted, which can be before that
+completion's write has its B response. Firmware therefore enables an SQ again only once the CQ
+that took its completions is no longer busy, so that the host never reads an old SQ head as the
+head of the new queue. A tail doorbell that was sent before the disable and arrives after the
+enable is taken as a doorbell of the new queue; the host sends no doorbell to a queue that it is
+deleting.
 
 Requests on one resource
 ------------------------
