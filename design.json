@@ -64,8 +64,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=reset +seed=3",
+      "+test=cqfull +seed=4",
+      "+test=errors +seed=5",
+      "+test=interrupts +seed=6",
+      "+test=ring +seed=7",
+      "+test=arbitration +seed=8",
+      "+test=queues +seed=9",
+      "+test=protocol +seed=10",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
