@@ -29,22 +29,22 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
      - high
      - Burst sized in the grant stage from flops, fetch pointer moved the next cycle, the queue
        masked until then.
-     - ``fetch``: one busy queue with ARREADY held low in stretches; assertions on double fetch
+     - ``arbitration``: one SQ with ARREADY held low in stretches; RTL assertions on double fetch
        and head order
    * - 3
      - A burst could cross a 4 KB boundary, and write pairing could join slots 5 and 6, or the
        last slot and slot 0.
      - high
      - Bursts end at the next 4 KB boundary. Only slots 2j and 2j+1 of one CQ share a beat.
-     - ``fetch``: fetch pointers 57 to 63 mod 64, odd CQ tails; the AXI slave model checks
+     - ``queues``: fetch pointers 57 to 63 mod 64, odd CQ sizes; the AXI slave model checks
        boundaries, addresses and strobes
    * - 4
      - Parked completions kept their staging slots and credits, so one full CQ took every credit
        and stopped the admin queue.
      - high
      - Parking by tag. The staging slot and credit are released at once.
-     - ``park``: CQ 0 keeps posting while another CQ holds 64 or more parked completions;
-       release in order; disable flushes and returns every tag
+     - ``cqfull``: CQ 0 keeps posting while another CQ holds 85 parked completions; release in
+       order; disable flushes and returns every tag
    * - 5
      - A core reset alone left the partners' rights standing: double credits, a stale AW, old R
        beats, a lost first ring flit.
@@ -111,8 +111,8 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
        read into the update loop, about 1,190 ps.
      - medium
      - The doorbell is checked in its own stage and bypassed from a register.
-     - Placed timing of the update loop; ``posting``: back-to-back completions with same-cycle
-       head doorbells to one CQ
+     - Placed timing of the update loop; ``cqfull`` and ``protocol``: back-to-back completions
+       with head doorbells around them to one CQ
    * - 15
      - A queue pair disabled and set up again received the old queue's fetched entries and
        completions, which were written into the new CQ with old command identifiers.
@@ -128,24 +128,26 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
      - Tags are reserved at the grant, so no fetched entry waits. 16 tags stay free for the admin
        queue, and a per-SQ limit caps what one queue holds. Several SQs that all map to the
        stopped CQ can still take all but the admin reserve; the admin queue then goes on.
-     - ``park``: one CQ not read while the other queues and the admin queue go on
+     - ``cqfull``: a CQ the host stops reading while the other queues go on; ``errors``: the 496
+       and 512 tag pool
    * - 17
      - The error completion of a failed command had no tag, so it could not park when its CQ was
        full, and it blocked validation or posting.
      - high
      - A failed command takes a tag and tag context. Its error completion enters posting through
        a register of its own and parks like any other.
-     - ``errors``: validation errors to a full CQ
+     - ``errors``: every validation failure, with write errors on CQs that hold parked
+       completions
    * - 18
      - The interrupt vector was read from the SQ's attributes, so an SQ mapped to another CQ
        raised the wrong vector.
      - medium
      - Vector and interrupt enable belong to the CQ and sit in the CQ base word, which posting
        reads.
-     - ``interrupts``: SQ 2 mapped to CQ 1 raises CQ 1's vector
+     - ``interrupts``: vectors taken from the CQ configuration
    * - 19
      - A second ring request during an access had no defined outcome, and a master that
        pipelined requests lost one.
      - medium
      - The node answers it at once with a busy response in its own slot, and the master retries.
-     - ``ring``: back-to-back requests
+     - ``ring``: busy responses to back-to-back requests
