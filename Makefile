@@ -65,6 +65,9 @@ $(eval $(call stage,6_global_place,global_place,$(PNR_DIR)/5_pdn.odb))
 $(eval $(call stage,7_scan_stitch,scan_stitch,$(PNR_DIR)/6_global_place.odb))
 $(eval $(call stage,8_place,place,$(PNR_DIR)/7_scan_stitch.odb))
 
+# Clock trees, routing, fill, GDS, views and pictures
+include flow/back_end.mk
+
 # Checks on the placed design
 # The checkpoints are held to their setup margins: 12% of the period at
 # synthesis, 8% at placement.

@@ -124,10 +124,22 @@ proc macros_of {master_name count {path *}} {
     lsort -dictionary $found
 }
 
+# A macro's y snaps to 8 rows (2.16 um, also 45 M4 tracks), so that its M4 pins
+# lie on the M4 tracks; off-track pins leave the router no access point.
+set macro_pitch_y [expr {8 * $row_height}]
+
+# Back-to-back partners keep 0.11 um apart: closer than the wide-metal spacing of
+# the macros' M4 blockages (0.072 um plus their edge), but not abutted, breaks it.
+set abut_gap 0.11
+
 proc put_macro {name x y orientation} {
-    global core_left core_bottom site_width row_height
+    global core_left core_bottom core_top site_width macro_pitch_y block
     set x [expr {$core_left + ceil(($x - $core_left) / $site_width - 1e-6) * $site_width}]
-    set y [expr {$core_bottom + ceil(($y - $core_bottom) / $row_height - 1e-6) * $row_height}]
+    set y [expr {$core_bottom + ceil(($y - $core_bottom) / $macro_pitch_y - 1e-6) * $macro_pitch_y}]
+    set height [expr {double([[[$block findInst $name] getMaster] getHeight]) / [$block getDbUnitsPerMicron]}]
+    if {$y + $height > $core_top + 1e-6} {
+        set y [expr {$y - $macro_pitch_y}]
+    }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
 
@@ -145,7 +157,7 @@ set tag_start [expr {$die_width - $edge_gap - 8 * $tag_width - 3 * $channel}]
 for {set pair 0} {$pair < 4} {incr pair} {
     set x [expr {$tag_start + $pair * (2 * $tag_width + $channel)}]
     put_macro [lindex $tag_table [expr {2 * $pair}]] $x $core_bottom R0
-    put_macro [lindex $tag_table [expr {2 * $pair + 1}]] [expr {$x + $tag_width}] $core_bottom MY
+    put_macro [lindex $tag_table [expr {2 * $pair + 1}]] [expr {$x + $tag_width + $abut_gap}] $core_bottom MY
 }
 
 # Tag context and staging: two pairs above the east end of the tag table, staging on the eastern one
@@ -155,12 +167,12 @@ set east_pair [expr {$die_width - $edge_gap - 2 * $context_width}]
 set west_pair [expr {$east_pair - $channel - 2 * $context_width}]
 set context_bottom [expr {$core_bottom + $tag_height + $channel}]
 put_macro [lindex $context 0] $west_pair $context_bottom R0
-put_macro [lindex $context 1] [expr {$west_pair + $context_width}] $context_bottom MY
+put_macro [lindex $context 1] [expr {$west_pair + $context_width + $abut_gap}] $context_bottom MY
 put_macro [lindex $context 2] $east_pair $context_bottom R0
-put_macro [lindex $context 3] [expr {$east_pair + $context_width}] $context_bottom MY
+put_macro [lindex $context 3] [expr {$east_pair + $context_width + $abut_gap}] $context_bottom MY
 set staging_bottom [expr {$context_bottom + $context_height}]
 put_macro [lindex $staging 0] $east_pair $staging_bottom R0
-put_macro [lindex $staging 1] [expr {$east_pair + $context_width}] $staging_bottom MY
+put_macro [lindex $staging 1] [expr {$east_pair + $context_width + $abut_gap}] $staging_bottom MY
 
 # Cold queue context and coalescing state: along the north edge in the north-west
 set queue [macros_of fakeram7_128x64 3]
@@ -169,10 +181,10 @@ set queue_bottom [expr {$core_top - $queue_height}]
 set coalescing_bottom [expr {$core_top - $coalescing_height}]
 set x $edge_gap
 put_macro [lindex $queue 0] $x $queue_bottom R0
-put_macro [lindex $queue 1] [expr {$x + $queue_width}] $queue_bottom MY
+put_macro [lindex $queue 1] [expr {$x + $queue_width + $abut_gap}] $queue_bottom MY
 set x [expr {$x + 2 * $queue_width + $channel}]
 put_macro [lindex $queue 2] $x $queue_bottom R0
-put_macro [lindex $coalescing 0] [expr {$x + $queue_width}] $coalescing_bottom MY
+put_macro [lindex $coalescing 0] [expr {$x + $queue_width + $abut_gap}] $coalescing_bottom MY
 set x [expr {$x + $queue_width + $coalescing_width + $channel}]
 put_macro [lindex $coalescing 1] $x $coalescing_bottom R0
 

@@ -1,0 +1,96 @@
+# Layout after placement: clock trees, routing, ECO, fill, GDS, hand-off views and pictures
+
+HANDOFF_DIR := $(BUILD)/handoff
+ROUTE_THREADS ?= 8
+PICTURE = env QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_TCL) timeout 1200 openroad -no_init -exit flow/picture.tcl
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CLOCK_CORNERS := ss tt ff
+CLOCK_MODES := func shift
+
+# Every stage from the tree on times both modes
+export SHIFT_SDC_FILE := $(SDC_SHIFT)
+
+.PHONY: cts global_route route eco finish gds views pictures clocks stage-clocks back-end
+
+$(eval $(call stage,9_cts,cts,$(PNR_DIR)/8_place.odb $(SDC_SHIFT)))
+$(eval $(call stage,10_global_route,global_route,$(PNR_DIR)/9_cts.odb $(SDC_SHIFT)))
+$(eval $(call stage,11_route,route,$(PNR_DIR)/10_global_route.odb $(SDC_SHIFT)))
+$(eval $(call stage,12_eco,eco,$(PNR_DIR)/11_route.odb $(SDC_SHIFT)))
+$(eval $(call stage,13_finish,finish,$(PNR_DIR)/12_eco.odb $(SDC_SHIFT)))
+
+# Detailed routing gets more threads than the other stages
+$(PNR_DIR)/11_route.odb $(PNR_DIR)/12_eco.odb: PNR_THREADS = $(ROUTE_THREADS)
+
+# Final layout
+$(PNR_DIR)/final.def: $(PNR_DIR)/13_finish.odb
+	@test -f $@ || { echo "finish: $@ was not written"; exit 1; }
+
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py $(TECH_DIR)/tech.mk
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --tech $(TECH_DIR)/tech.mk --out $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -5 $(PNR_DIR)/gds.log; exit 1; }
+	@tail -1 $(PNR_DIR)/gds.log
+
+# Hand-off views, one corner a session: the SPEF from the open extractor on the
+# final DEF, then the model, LEF, netlist and SDC from the database
+views: $(foreach corner,ss tt ff,$(HANDOFF_DIR)/nqe_$(corner).lib $(HANDOFF_DIR)/nqe_$(corner).spef)
+
+$(HANDOFF_DIR)/nqe_%.lib: $(PNR_DIR)/13_finish.odb $(HANDOFF_DIR)/nqe_%.spef flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(HANDOFF_DIR)
+	env VIEW_CORNER=$* VIEW_ROLE=model HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/views.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/nqe_%.spef: $(PNR_DIR)/final.def flow/views.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	env VIEW_CORNER=$* VIEW_ROLE=parasitics HANDOFF_DIR=$(HANDOFF_DIR) TECH_TCL=$(TECH_TCL) PNR_DIR=$(PNR_DIR) \
+		timeout 1800 openroad -no_init -threads 4 -exit flow/views.tcl > $(HANDOFF_DIR)/spef_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/spef_$*.log; exit 1; }
+
+# Pictures of the placed and the routed layout, and the congestion map of the global route
+pictures: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png $(PNR_DIR)/congestion.png
+
+$(PNR_DIR)/placed.png: $(PNR_DIR)/8_place.odb flow/picture.tcl
+	env PICTURE_VIEW=placed PICTURE_DEF=$(PNR_DIR)/8_place.def PICTURE_PNG=$@ $(PICTURE) > $(PNR_DIR)/placed_picture.log 2>&1 || { tail -5 $(PNR_DIR)/placed_picture.log; exit 1; }
+
+$(PNR_DIR)/routed.png: $(PNR_DIR)/final.def flow/picture.tcl
+	env PICTURE_VIEW=routed PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) > $(PNR_DIR)/routed_picture.log 2>&1 || { tail -5 $(PNR_DIR)/routed_picture.log; exit 1; }
+
+$(PNR_DIR)/congestion.png: $(PNR_DIR)/10_global_route.odb flow/picture.tcl
+	env PICTURE_VIEW=congestion PICTURE_DEF=$(PNR_DIR)/10_global_route.def PICTURE_PNG=$@ $(PICTURE) > $(PNR_DIR)/congestion_picture.log 2>&1 || { tail -5 $(PNR_DIR)/congestion_picture.log; exit 1; }
+
+# Clock trees of the final layout at every corner and mode
+CLOCK_REPORTS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(PNR_DIR)/clock_$(mode)_$(corner).rpt))
+
+clocks: $(PNR_DIR)/clock_slew.rpt
+
+$(PNR_DIR)/clock_slew.rpt: $(CLOCK_REPORTS) scripts/clock_slew.py
+	python3 scripts/clock_slew.py $(CLOCK_REPORTS) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+$(PNR_DIR)/clock_%.rpt: $(PNR_DIR)/13_finish.odb $(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/nqe_$(corner).spef) scripts/clock_report.tcl
+	env CLOCK_DB=$(PNR_DIR)/13_finish.odb CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
+		CLOCK_SDC=$(if $(filter shift_%,$*),$(SDC_SHIFT),$(SDC_FUNC)) \
+		CLOCK_PARASITICS=$(HANDOFF_DIR)/nqe_$(word 2,$(subst _, ,$*)).spef CLOCK_OUT=$@ \
+		$(LAYOUT) scripts/clock_report.tcl > $(PNR_DIR)/clock_$*.log 2>&1 || { tail -20 $(PNR_DIR)/clock_$*.log; exit 1; }
+
+# Clock trees of each stage at the slow and the fast corner, on that stage's parasitics
+define stage_clocks
+$(PNR_DIR)/$(1).clocks.rpt: $(PNR_DIR)/$(1).odb scripts/clock_report.tcl scripts/clock_slew.py
+	for corner in ss ff; do \
+		env CLOCK_DB=$(PNR_DIR)/$(1).odb CLOCK_MODE=func CLOCK_CORNER=$$$$corner CLOCK_SDC=$(SDC_FUNC) CLOCK_PARASITICS=$(2) \
+			CLOCK_OUT=$(PNR_DIR)/$(1).clock_$$$$corner.rpt $(LAYOUT) scripts/clock_report.tcl \
+			> $(PNR_DIR)/$(1).clock_$$$$corner.log 2>&1 || { tail -20 $(PNR_DIR)/$(1).clock_$$$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_slew.py $(PNR_DIR)/$(1).clock_ss.rpt $(PNR_DIR)/$(1).clock_ff.rpt > $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(eval $(call stage_clocks,9_cts,placement))
+$(eval $(call stage_clocks,10_global_route,global_routing))
+$(eval $(call stage_clocks,11_route,$(PNR_DIR)/11_route.spef))
+
+stage-clocks: $(foreach stage,9_cts 10_global_route 11_route,$(PNR_DIR)/$(stage).clocks.rpt)
+cts: $(PNR_DIR)/9_cts.clocks.rpt
+global_route: $(PNR_DIR)/10_global_route.clocks.rpt $(PNR_DIR)/congestion.png
+route: $(PNR_DIR)/11_route.clocks.rpt
+
+back-end: gds views pictures clocks stage-clocks

@@ -1,0 +1,124 @@
+# Clock trees, port budgets on the built tree, and repair at both corners
+
+source [file dirname [info script]]/setup.tcl
+
+# Scenes: both modes at the slow and the fast corner
+foreach lib $tech(libs_ff) {
+    read_liberty $lib
+}
+set shift_sdc $::env(SHIFT_SDC_FILE)
+set_mode func
+read_stage 8_place
+read_sdc -mode shift $shift_sdc
+foreach mode {func shift} {
+    define_scene ${mode}_ss -mode $mode -liberty [concat $tech(libs_ss) $tech(macro_libs)]
+    define_scene ${mode}_ff -mode $mode -liberty [concat $tech(libs_ff) $tech(macro_libs)]
+}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set period [get_property [get_clocks clk] period]
+set trunk_buffer [lindex $tech(clock_buffers) end]
+
+# Trunk
+# The clk pin is on the south edge. A trunk buffer at the die centre is the
+# root of the register tree, and repeaters at most 40 um apart bring the
+# clock up to it from a buffer at the pin.
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
+set clock_pin [[$block findBTerm clk] getBBox]
+set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $units}]
+set pin_y [expr {[$clock_pin yMax] / double($units) + 2.0}]
+set trunk [insert_buffer -buffer_cell $trunk_buffer -net clk -location [list $centre_x $centre_y] \
+    -buffer_name clk_trunk -net_name clk_trunk]
+set trunk_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $trunk]/Y]]]
+
+set reach [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
+set repeaters [expr {int(ceil($reach / 40.0)) - 1}]
+for {set step $repeaters} {$step >= 1} {incr step -1} {
+    set share [expr {double($step) / ($repeaters + 1)}]
+    set x [expr {$pin_x + $share * ($centre_x - $pin_x)}]
+    set y [expr {$pin_y + $share * ($centre_y - $pin_y)}]
+    insert_buffer -buffer_cell $trunk_buffer -net clk -location [list $x $y] \
+        -buffer_name clk_repeater -net_name clk_repeater
+}
+insert_buffer -buffer_cell $trunk_buffer -net clk -location [list $pin_x $pin_y] \
+    -buffer_name clk_port -net_name clk_port
+puts "cts: trunk at [format {%.1f %.1f} $centre_x $centre_y] um, $repeaters repeaters from the pin"
+
+# Macro clock gates
+# Each macro clock pin hangs behind its own clock gate, which is a sink of the
+# register tree. The gate is moved next to the pin, since the pin takes 25 fF
+# and a long gated wire would break the clock slew.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[get_full_name [get_nets -of_objects [get_pins [$inst getName]/CLK]]] ne $trunk_net} {
+        error "cts: clock gate [$inst getName] is not on the clk trunk"
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set macro_pin ""
+    foreach iterm [$gated getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin $iterm }
+    }
+    if {$macro_pin eq ""} {
+        error "cts: clock gate [$inst getName] drives no macro"
+    }
+    set pin_box [$macro_pin getBBox]
+    set macro_box [[$macro_pin getInst] getBBox]
+    set gate_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set gate_x [expr {[$macro_box xMin] / double($units) - 3.0 - [[$inst getMaster] getWidth] / double($units)}]
+    } else {
+        set gate_x [expr {[$macro_box xMax] / double($units) + 3.0}]
+    }
+    $inst setLocation [expr {round($gate_x * $units)}] [expr {round($gate_y * $units)}]
+    incr gates
+}
+puts "cts: $gates macro clock gates moved to their macro pins"
+detailed_placement
+
+# Trees
+# The skew limit keeps the builder from spending skew on data paths, which the
+# port budgets and hold at the macros can't afford. The tree nets get no
+# non-default rule, since timing repair after the tree can stop on ruled nets
+# (ODB-0445). Register clock pins aim at 60 ps of slew, the typical-corner
+# limit, at the slow corner. The ring_clk tree stays in the north beside the
+# ring logic.
+clock_tree_synthesis -clk_nets [list $trunk_net ring_clk] \
+    -buf_list $tech(clock_buffers) -root_buf $trunk_buffer \
+    -max_skew 25 -max_slew 60 -apply_ndr none
+detailed_placement
+
+# Port budgets on the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+read_sdc -mode shift $shift_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair
+# Setup keeps the stage margin of 5% of the period. Hold keeps 10 ps at every
+# scene for the step to extracted wires, and what remains after routing goes
+# to the ECO round.
+repair_design
+repair_timing -setup -setup_margin [expr {0.05 * $period}]
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+write_stage 9_cts
+report_stage 9_cts 0.05 placement
+
+# Slack by scene
+set report [open $pnr_dir/9_cts.rpt a]
+foreach scene [get_scenes *] {
+    set name [get_name $scene]
+    puts $report "setup_wns_${name}_ps [format %.1f [worst_slack -max -scene $name]]"
+    puts $report "setup_tns_${name}_ps [format %.1f [total_negative_slack -max -scene $name]]"
+    puts $report "hold_wns_${name}_ps [format %.1f [worst_slack -min -scene $name]]"
+    puts $report "hold_tns_${name}_ps [format %.1f [total_negative_slack -min -scene $name]]"
+}
+close $report
+report_checks -path_delay min -scenes {func_ff shift_ff} -sort_by_slack -group_path_count 10 -digits 1 > $pnr_dir/9_cts.hold.rpt
