@@ -274,9 +274,13 @@ module nqe_arbiter #(
   end
 
   // Design rules
+  logic [127:0] mask_all;
+
+  assign mask_all = 128'(mask);
+
   always_ff @(posedge clk) begin
     if (!reset) begin
-      grant_only_eligible: assert (!search_found || (!mask[search_winner]));
+      grant_only_eligible: assert (!search_found || (!mask_all[search_winner]));
     end
   end
 

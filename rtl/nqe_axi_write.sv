@@ -1,8 +1,9 @@
 // AXI write of completion queue entries and tracking of their B responses.
 // Built entries wait in a short queue for the output register, which drives AW and W as two
 // independent handshakes. When the output is taken from a queue holding slots 2j and 2j+1 of one
-// CQ, both go in one beat. Each issued write leaves its CQ, vector and entry count in a FIFO that
-// the in-order B responses pop.
+// CQ, both go in one beat. A skid register behind the output catches the write that was built while
+// AW or W stalled, so the ready inputs reach only the output registers. Each built write leaves its
+// CQ, vector and entry count in a FIFO that the in-order B responses pop.
 module nqe_axi_write #(
   parameter int WRITE_QUEUE_DEPTH = 8,
   parameter int RESPONSE_DEPTH = 16
@@ -77,10 +78,33 @@ module nqe_axi_write #(
   logic                      push;
 
   logic                      ready;
+  logic [63:5]               build_address;
+  logic [255:0]              build_data;
+  logic [1:0]                build_lanes;
+  response_t                 build_response;
+
+  logic                      skid_valid;
+  logic [63:5]               skid_address;
+  logic [255:0]              skid_data;
+  logic [1:0]                skid_lanes;
+
+  logic                      address_pending;
+  logic                      data_pending;
+  logic [63:5]               output_address;
+  logic [255:0]              output_data;
+  logic [1:0]                output_lanes;
   logic                      out_valid;
   logic                      out_finish;
   logic                      out_free;
-  response_t                 out_response;
+  logic                      out_take;
+  logic [63:5]               next_address;
+  logic [255:0]              next_data;
+  logic [1:0]                next_lanes;
+  logic                      address_valid_next;
+  logic                      data_valid_next;
+  logic [63:5]               address_next;
+  logic [255:0]              data_next;
+  logic [1:0]                lanes_next;
 
   response_t                 responses [RESPONSE_DEPTH];
   logic [RESPONSE_BITS-1:0]  response_read_pointer;
@@ -118,11 +142,9 @@ module nqe_axi_write #(
   assign pair = second_valid & ~first.slot[0] & second_slot[0]
                 & (second_cq == first.cq) & (second_slot[11:1] == first.slot[11:1]);
 
-  assign out_valid     = m_axi_awvalid | m_axi_wvalid;
-  assign out_finish    = out_valid & (~m_axi_awvalid | m_axi_awready) & (~m_axi_wvalid | m_axi_wready);
-  assign out_free      = ~out_valid | out_finish;
-  assign response_room = response_count <= (RESPONSE_BITS + 1)'(RESPONSE_DEPTH - 2);
-  assign load          = ready & out_free & response_room & first_valid;
+  // A write is built whenever the skid register is empty, so the choice needs no ready input
+  assign response_room = response_count != (RESPONSE_BITS + 1)'(RESPONSE_DEPTH);
+  assign load          = ready & ~skid_valid & response_room & first_valid;
   assign taken         = load ? (pair ? 2'd2 : 2'd1) : 2'd0;
 
   // Entries taken from the queue itself, the rest of taken is the incoming entry
@@ -156,40 +178,80 @@ module nqe_axi_write #(
       queue[queue_write_pointer] <= incoming;
   end
 
-  // Output register, AW and W held until each is accepted
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      ready         <= 1'b0;
-      m_axi_bready  <= 1'b0;
-      m_axi_awvalid <= 1'b0;
-      m_axi_wvalid  <= 1'b0;
+  // Built write, with one strobe bit for each 16-byte lane
+  always_comb begin
+    build_address = first.address;
+    if (pair) begin
+      build_data  = {second_entry, first.entry};
+      build_lanes = 2'b11;
+    end
+    else if (first.slot[0]) begin
+      build_data  = {first.entry, 128'd0};
+      build_lanes = 2'b10;
     end
     else begin
-      ready         <= core_ready;
-      m_axi_bready  <= core_ready;
-      m_axi_awvalid <= load | (m_axi_awvalid & ~m_axi_awready);
-      m_axi_wvalid  <= load | (m_axi_wvalid & ~m_axi_wready);
+      build_data  = {128'd0, first.entry};
+      build_lanes = 2'b01;
+    end
+    build_response = '{cq: first.cq, vector: first.vector, irq_enable: first.irq_enable,
+                       entries: pair ? 2'd2 : 2'd1};
+  end
+
+  // Skid register
+  always_ff @(posedge clk) begin
+    if (load) begin
+      skid_address <= build_address;
+      skid_data    <= build_data;
+      skid_lanes   <= build_lanes;
+    end
+  end
+
+  assign out_valid  = address_pending | data_pending;
+  assign out_finish = out_valid & (~address_pending | m_axi_awready)
+                      & (~data_pending | m_axi_wready);
+  assign out_free   = ~out_valid | out_finish;
+  assign out_take   = out_free & (skid_valid | load);
+
+  assign next_address = skid_valid ? skid_address : build_address;
+  assign next_data    = skid_valid ? skid_data : build_data;
+  assign next_lanes   = skid_valid ? skid_lanes : build_lanes;
+
+  // Output register, AW and W held until each is accepted
+  // The port registers hold from internal copies, so that they drive the pins alone.
+  assign address_valid_next = out_free ? (skid_valid | load) : (address_pending & ~m_axi_awready);
+  assign data_valid_next    = out_free ? (skid_valid | load) : (data_pending & ~m_axi_wready);
+  assign address_next       = out_take ? next_address : output_address;
+  assign data_next          = out_take ? next_data : output_data;
+  assign lanes_next         = out_take ? next_lanes : output_lanes;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready           <= 1'b0;
+      m_axi_bready    <= 1'b0;
+      skid_valid      <= 1'b0;
+      address_pending <= 1'b0;
+      data_pending    <= 1'b0;
+      m_axi_awvalid   <= 1'b0;
+      m_axi_wvalid    <= 1'b0;
+    end
+    else begin
+      ready           <= core_ready;
+      m_axi_bready    <= core_ready;
+      skid_valid      <= (skid_valid | load) & ~out_free;
+      address_pending <= address_valid_next;
+      data_pending    <= data_valid_next;
+      m_axi_awvalid   <= address_valid_next;
+      m_axi_wvalid    <= data_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      m_axi_awaddr <= {first.address, 5'd0};
-      if (pair) begin
-        m_axi_wdata <= {second_entry, first.entry};
-        m_axi_wstrb <= '1;
-      end
-      else if (first.slot[0]) begin
-        m_axi_wdata <= {first.entry, 128'd0};
-        m_axi_wstrb <= 32'hFFFF_0000;
-      end
-      else begin
-        m_axi_wdata <= {128'd0, first.entry};
-        m_axi_wstrb <= 32'h0000_FFFF;
-      end
-      out_response <= '{cq: first.cq, vector: first.vector, irq_enable: first.irq_enable,
-                        entries: pair ? 2'd2 : 2'd1};
-    end
+    output_address <= address_next;
+    output_data    <= data_next;
+    output_lanes   <= lanes_next;
+    m_axi_awaddr   <= {address_next, 5'd0};
+    m_axi_wdata    <= data_next;
+    m_axi_wstrb    <= {{16{lanes_next[1]}}, {16{lanes_next[0]}}};
   end
 
   // Responses, in order
@@ -216,15 +278,16 @@ module nqe_axi_write #(
     end
     else begin
       response_read_pointer  <= response_read_pointer + RESPONSE_BITS'(b_valid);
-      response_write_pointer <= response_write_pointer + RESPONSE_BITS'(out_finish);
-      response_count         <= response_count + (RESPONSE_BITS + 1)'(out_finish)
+      response_write_pointer <= response_write_pointer + RESPONSE_BITS'(load);
+      response_count         <= response_count + (RESPONSE_BITS + 1)'(load)
                                 - (RESPONSE_BITS + 1)'(b_valid);
     end
   end
 
+  // A write's response record is written when it is built, ahead of its B response
   always_ff @(posedge clk) begin
-    if (out_finish)
-      responses[response_write_pointer] <= out_response;
+    if (load)
+      responses[response_write_pointer] <= build_response;
   end
 
   always_ff @(posedge clk) begin
@@ -238,8 +301,7 @@ module nqe_axi_write #(
       irq_count_valid      <= b_valid & (b_resp == 2'd0) & b_head.irq_enable;
       count_completion     <= (b_valid & (b_resp == 2'd0)) ? b_head.entries : 2'd0;
       cq_write_error_valid <= b_valid & (b_resp != 2'd0);
-      writes_outstanding   <= write_valid | (queue_count != '0) | out_valid
-                              | (response_count != '0) | b_valid;
+      writes_outstanding   <= write_valid | (queue_count != '0) | (response_count != '0) | b_valid;
     end
   end
 
@@ -256,8 +318,12 @@ module nqe_axi_write #(
         else $error("B response with no write outstanding");
       assert (!(push && queue_count == (QUEUE_BITS + 1)'(WRITE_QUEUE_DEPTH)))
         else $error("AXI write queue overflow");
-      assert (!(m_axi_wvalid && m_axi_awaddr[4:0] != 5'd0))
-        else $error("write address not aligned to the beat");
+      assert (!(out_valid && response_count == '0))
+        else $error("write on the port with no response record");
+      assert (m_axi_awvalid == address_pending && m_axi_wvalid == data_pending)
+        else $error("AXI write valid out of step with its copy");
+      assert (!(skid_valid && !out_valid))
+        else $error("skid register full behind an empty output");
       assert (!(write_valid && !ready))
         else $error("completion write before the core was ready");
     end

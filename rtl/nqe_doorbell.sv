@@ -48,6 +48,18 @@ module nqe_doorbell #(
     capture_data <= db_data;
   end
 
+  // Queue state padded to 128 queues
+  // A queue at or beyond QUEUE_PAIRS then reads as disabled, so its doorbell is invalid.
+  logic [127:0]       sq_enabled_all;
+  logic [127:0]       cq_enabled_all;
+  logic [127:0][11:0] sq_last_slot_all;
+  logic [127:0][11:0] cq_last_slot_all;
+
+  assign sq_enabled_all   = 128'(sq_enabled);
+  assign cq_enabled_all   = 128'(cq_enabled);
+  assign sq_last_slot_all = (128 * 12)'(sq_last_slot);
+  assign cq_last_slot_all = (128 * 12)'(cq_last_slot);
+
   // Check
   logic [31:0] offset;
   logic [31:0] value;
@@ -66,8 +78,8 @@ module nqe_doorbell #(
   assign is_cq         = offset[2];
   assign offset_valid  = (offset[1:0] == 2'd0) && (offset[31:10] == 22'd0)
                          && (32'(queue) < QUEUE_PAIRS);
-  assign queue_enabled = is_cq ? cq_enabled[queue] : sq_enabled[queue];
-  assign last_slot     = is_cq ? cq_last_slot[queue] : sq_last_slot[queue];
+  assign queue_enabled = is_cq ? cq_enabled_all[queue] : sq_enabled_all[queue];
+  assign last_slot     = is_cq ? cq_last_slot_all[queue] : sq_last_slot_all[queue];
   assign value_valid   = (value[31:12] == 20'd0) && (value[11:0] <= last_slot);
 
   // A disable of the same queue in this cycle goes first

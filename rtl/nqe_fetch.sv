@@ -93,6 +93,20 @@ module nqe_fetch #(
     end
   end
 
+  // Queue state padded to 128 queues, so that a queue number at or beyond QUEUE_PAIRS reads as a
+  // disabled, empty queue instead of an undefined value
+  logic [127:0]       sq_active_all;
+  logic [127:0][11:0] sq_tail_all;
+  logic [127:0][11:0] sq_fetch_pointer_all;
+  logic [127:0][11:0] sq_last_slot_all;
+  logic [127:0][9:0]  sq_tags_held_all;
+
+  assign sq_active_all        = 128'(sq_active);
+  assign sq_tail_all          = (128 * 12)'(sq_tail);
+  assign sq_fetch_pointer_all = (128 * 12)'(sq_fetch_pointer);
+  assign sq_last_slot_all     = (128 * 12)'(sq_last_slot);
+  assign sq_tags_held_all     = (128 * 10)'(sq_tags_held);
+
   // Grant: read the queue's pointers and its context words
   logic        size_valid;
   logic [6:0]  size_queue;
@@ -115,10 +129,10 @@ module nqe_fetch #(
 
   always_ff @(posedge clk) begin
     size_queue <= grant_queue;
-    size_tail  <= sq_tail[grant_queue];
-    size_fetch <= sq_fetch_pointer[grant_queue];
-    size_last  <= sq_last_slot[grant_queue];
-    size_held  <= sq_tags_held[grant_queue];
+    size_tail  <= sq_tail_all[grant_queue];
+    size_fetch <= sq_fetch_pointer_all[grant_queue];
+    size_last  <= sq_last_slot_all[grant_queue];
+    size_held  <= sq_tags_held_all[grant_queue];
   end
 
   // Burst size
@@ -176,7 +190,7 @@ module nqe_fetch #(
   logic [12:0] fetch_sum;
   logic [63:0] apply_address;
 
-  assign apply_ok  = apply_valid && apply_count != 4'd0 && sq_active[apply_queue]
+  assign apply_ok  = apply_valid && apply_count != 4'd0 && sq_active_all[apply_queue]
                      && !(sq_fault_valid && sq_fault_queue == apply_queue);
   assign fetch_sum = {1'b0, apply_fetch} + {9'd0, apply_count};
 
@@ -207,54 +221,85 @@ module nqe_fetch #(
 
   // Read address queue
   // The head entry drives the AR port. Grants are held back while the queue and the grants in
-  // flight could fill it.
+  // flight could fill it. Each slot's next value is prepared for both outcomes of the handshake,
+  // so m_axi_arready only makes the last choice.
   logic [AR_SLOTS-1:0]       address_valid;
   logic [AR_SLOTS-1:0][63:0] address_queue;
   logic [AR_SLOTS-1:0][2:0]  length_queue;
+  logic [AR_SLOTS-1:0]       valid_next;
+  logic [AR_SLOTS-1:0][63:0] address_next;
+  logic [AR_SLOTS-1:0][2:0]  length_next;
   logic [1:0]                address_count;
-  logic [1:0]                address_slot;
   logic                      address_pop;
   logic [2:0]                address_reserved;
+  logic [2:0]                apply_length;
 
   assign address_pop  = address_valid[0] & m_axi_arready;
-  assign address_slot = address_count - 2'(address_pop);
+  assign apply_length = 3'(apply_count - 4'd1);
+
+  for (genvar slot = 0; slot < AR_SLOTS; slot++) begin : g_address_slot
+    logic        apply_here;
+    logic        apply_behind;
+    logic        behind_valid;
+    logic [63:0] behind_address;
+    logic [2:0]  behind_length;
+
+    assign apply_here   = apply_ok && address_count == 2'(slot);
+    assign apply_behind = apply_ok && address_count == 2'(slot + 1);
+
+    if (slot == AR_SLOTS - 1) begin : g_last
+      assign behind_valid   = 1'b0;
+      assign behind_address = apply_address;
+      assign behind_length  = apply_length;
+    end
+    else begin : g_inner
+      assign behind_valid   = address_valid[slot + 1];
+      assign behind_address = apply_behind ? apply_address : address_queue[slot + 1];
+      assign behind_length  = apply_behind ? apply_length : length_queue[slot + 1];
+    end
+
+    always_comb begin
+      if (address_pop) begin
+        valid_next[slot]   = behind_valid | apply_behind;
+        address_next[slot] = behind_address;
+        length_next[slot]  = behind_length;
+      end
+      else begin
+        valid_next[slot]   = address_valid[slot] | apply_here;
+        address_next[slot] = apply_here ? apply_address : address_queue[slot];
+        length_next[slot]  = apply_here ? apply_length : length_queue[slot];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       address_valid    <= '0;
+      m_axi_arvalid    <= 1'b0;
       address_count    <= '0;
       address_reserved <= '0;
     end
     else begin
-      if (address_pop) begin
-        address_valid <= {1'b0, address_valid[AR_SLOTS-1:1]};
-      end
-      if (apply_ok) begin
-        address_valid[address_slot] <= 1'b1;
-      end
+      address_valid    <= valid_next;
+      m_axi_arvalid    <= valid_next[0];
       address_count    <= address_count - 2'(address_pop) + 2'(apply_ok);
       address_reserved <= address_reserved + 3'(grant_valid) - 3'(address_pop)
                           - 3'(apply_valid && !apply_ok);
     end
   end
 
+  // The AR port registers load with slot 0, which is their internal copy
+  logic [2:0] port_length;
+
   always_ff @(posedge clk) begin
-    if (address_pop) begin
-      for (int slot = 0; slot < AR_SLOTS - 1; slot++) begin
-        address_queue[slot] <= address_queue[slot + 1];
-        length_queue[slot]  <= length_queue[slot + 1];
-      end
-    end
-    if (apply_ok) begin
-      address_queue[address_slot] <= apply_address;
-      length_queue[address_slot]  <= 3'(apply_count - 4'd1);
-    end
+    address_queue <= address_next;
+    length_queue  <= length_next;
+    m_axi_araddr  <= address_next[0];
+    port_length   <= length_next[0];
   end
 
   assign search_enable = ready_local && (address_reserved + 3'(grant_valid) < 3'(AR_SLOTS));
-  assign m_axi_arvalid = address_valid[0];
-  assign m_axi_araddr  = address_queue[0];
-  assign m_axi_arlen   = {4'd0, length_queue[0], 1'b1};
+  assign m_axi_arlen   = {4'd0, port_length, 1'b1};
 
   // Descriptor FIFO
   logic [127:0][6:0] descriptor_sq;

@@ -116,8 +116,11 @@ module nqe_fetch_buffer #(
   end
 
   // An entry whose SQ was disabled or faulted while it waited is still handed on, marked for
-  // validation to drop.
-  assign entry_discard = !sq_active[entry_sq];
+  // validation to drop. An SQ number at or beyond QUEUE_PAIRS reads as inactive.
+  logic [127:0] sq_active_all;
+
+  assign sq_active_all = 128'(sq_active);
+  assign entry_discard = !sq_active_all[entry_sq];
 
   // Design rules
   always_ff @(posedge clk) begin

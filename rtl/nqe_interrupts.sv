@@ -2,7 +2,8 @@
 // coalescing memory (two banks by vector bit 0), updated by a three-stage read-modify-write per
 // event with forwarding from the two stages behind it. A scan pass over both banks, started by
 // every tick and by a change of the settings, checks the time threshold in cycles that events
-// leave free. Triggered vectors wait as pending bits and go out lowest first on irq_valid.
+// leave free. Triggered vectors wait as pending bits and go out lowest first on irq_valid. A loaded
+// vector's pending bit is cleared in the cycle after the load, so irq_ready reaches only the port.
 module nqe_interrupts (
   input  logic        clk,
   input  logic        reset,
@@ -281,28 +282,36 @@ module nqe_interrupts (
   logic [127:0] pending;
   logic [127:0] pending_set;
   logic [127:0] pending_clear;
+  logic [127:0] pending_open;
   logic         next_valid;
   logic [6:0]   next_vector;
   logic [6:0]   lowest_vector;
   logic         load;
+  logic         loaded;
+  logic         request_valid;
+  logic [6:0]   request_vector;
 
   always_comb begin
     pending_set = 128'd0;
     for (int bank = 0; bank < 2; bank++) begin
       // A trigger for the vector already on irq_vector merges into that request
-      if (stage3_trigger[bank] && !(irq_valid && irq_vector == {stage3_row[bank], 1'(bank)}))
+      if (stage3_trigger[bank]
+          && !(request_valid && request_vector == {stage3_row[bank], 1'(bank)}))
         pending_set[{stage3_row[bank], 1'(bank)}] = 1'b1;
     end
   end
 
-  assign load          = next_valid && (!irq_valid || irq_ready);
-  assign pending_clear = load ? (128'd1 << next_vector) : 128'd0;
+  // The vector on the port is never set again in the cycle of its clear, so the order of set and
+  // clear does not matter.
+  assign load          = next_valid && (!request_valid || irq_ready);
+  assign pending_clear = loaded ? (128'd1 << request_vector) : 128'd0;
+  assign pending_open  = pending & ~pending_clear;
 
   always_ff @(posedge clk) begin
     if (reset)
       pending <= 128'd0;
     else
-      pending <= (pending | pending_set) & ~pending_clear;
+      pending <= pending_open | pending_set;
   end
 
   // Lowest pending vector, in groups of eight
@@ -311,12 +320,12 @@ module nqe_interrupts (
   logic [3:0]       lowest_group;
 
   for (genvar group = 0; group < 16; group++) begin : g_group
-    assign group_any[group] = |pending[8 * group +: 8];
+    assign group_any[group] = |pending_open[8 * group +: 8];
 
     always_comb begin
       group_lowest[group] = 3'd0;
       for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-        if (pending[8 * group + bit_index])
+        if (pending_open[8 * group + bit_index])
           group_lowest[group] = 3'(bit_index);
       end
     end
@@ -337,26 +346,30 @@ module nqe_interrupts (
     if (reset)
       next_valid <= 1'b0;
     else
-      next_valid <= |pending && !load;
+      next_valid <= |pending_open && !load;
   end
 
   always_ff @(posedge clk) begin
     next_vector <= lowest_vector;
   end
 
-  // Port
+  // Port, held from internal copies so that the port registers drive the pins alone
   always_ff @(posedge clk) begin
-    if (reset)
-      irq_valid <= 1'b0;
-    else if (load)
-      irq_valid <= 1'b1;
-    else if (irq_ready)
-      irq_valid <= 1'b0;
+    if (reset) begin
+      loaded        <= 1'b0;
+      request_valid <= 1'b0;
+      irq_valid     <= 1'b0;
+    end
+    else begin
+      loaded        <= load;
+      request_valid <= load | (request_valid & ~irq_ready);
+      irq_valid     <= load | (request_valid & ~irq_ready);
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (load)
-      irq_vector <= next_vector;
+    request_vector <= load ? next_vector : request_vector;
+    irq_vector     <= load ? next_vector : request_vector;
   end
 
   // Port and start-up rules
@@ -365,6 +378,9 @@ module nqe_interrupts (
       event_after_ready : assert (core_ready);
     if (!reset && load)
       loaded_vector_pending : assert (pending[next_vector]);
+    if (!reset)
+      // The vector registers have no reset, so they are compared only while a request is shown
+      port_matches_copy : assert (irq_valid == request_valid && (!irq_valid || irq_vector == request_vector));
   end
 
 endmodule

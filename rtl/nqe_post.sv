@@ -97,11 +97,24 @@ module nqe_post #(
   endfunction
 
   // Park lists
-  logic [8:0]             park_head [QUEUE_PAIRS];
-  logic [8:0]             park_tail [QUEUE_PAIRS];
-  logic [QUEUE_PAIRS-1:0] park_nonempty;
-  logic [QUEUE_PAIRS-1:0] release_flag;
-  logic [QUEUE_PAIRS-1:0] flush_pending;
+  logic [QUEUE_PAIRS-1:0][8:0] park_head;
+  logic [QUEUE_PAIRS-1:0][8:0] park_tail;
+  logic [QUEUE_PAIRS-1:0]      park_nonempty;
+  logic [QUEUE_PAIRS-1:0]      release_flag;
+  logic [QUEUE_PAIRS-1:0]      flush_pending;
+
+  // List state padded to 128 queues for reads by a 7-bit CQ number
+  // A CQ at or beyond QUEUE_PAIRS then has an empty list and no flush, and its completions are
+  // dropped by the queue pointers.
+  logic [127:0][8:0] park_head_all;
+  logic [127:0][8:0] park_tail_all;
+  logic [127:0]      park_nonempty_all;
+  logic [127:0]      flush_pending_all;
+
+  assign park_head_all     = (128 * 9)'(park_head);
+  assign park_tail_all     = (128 * 9)'(park_tail);
+  assign park_nonempty_all = 128'(park_nonempty);
+  assign flush_pending_all = 128'(flush_pending);
 
   // Release engine
   logic         release_busy;
@@ -375,9 +388,10 @@ module nqe_post #(
   end
 
   // Cycle 6: park, pop or free. A park to a CQ that is being flushed is dropped instead.
-  assign stage6_flushing      = flush_pending[stage6_cq] | (flush_active & (flush_cq == stage6_cq));
-  assign stage6_park_nonempty = park_nonempty[stage6_cq];
-  assign stage6_park_tail     = park_tail[stage6_cq];
+  assign stage6_flushing      = flush_pending_all[stage6_cq]
+                                | (flush_active & (flush_cq == stage6_cq));
+  assign stage6_park_nonempty = park_nonempty_all[stage6_cq];
+  assign stage6_park_tail     = park_tail_all[stage6_cq];
   assign stage6_append        = stage6_valid & ~stage6_release & (stage6_action == ACTION_PARK)
                                 & ~stage6_flushing;
   assign stage6_pop           = stage6_valid & stage6_release & (stage6_action != ACTION_PARK);
@@ -443,7 +457,7 @@ module nqe_post #(
     if (!release_busy)
       release_cq <= first_queue(release_candidates);
     if (release_busy && !release_tag_known)
-      release_tag <= park_head[release_cq];
+      release_tag <= park_head_all[release_cq];
     if (fetch_wait) begin
       release_sq  <= context_read_data[6:0];
       release_cid <= context_read_data[29:14];
@@ -481,7 +495,7 @@ module nqe_post #(
       flush_read_wait    <= slot_flush;
       flush_return_valid <= (flush_return_valid & ~flush_return_go) | flush_read_wait;
       if (flush_start)
-        flush_active <= park_nonempty[flush_pick];
+        flush_active <= park_nonempty_all[flush_pick];
       else if (flush_read_wait && flush_tag == flush_last)
         flush_active <= 1'b0;
     end
@@ -490,8 +504,8 @@ module nqe_post #(
   always_ff @(posedge clk) begin
     if (flush_start) begin
       flush_cq   <= flush_pick;
-      flush_tag  <= park_head[flush_pick];
-      flush_last <= park_tail[flush_pick];
+      flush_tag  <= park_head_all[flush_pick];
+      flush_last <= park_tail_all[flush_pick];
     end
     else if (flush_read_wait) begin
       flush_tag <= context_read_data[38:30];
@@ -503,44 +517,55 @@ module nqe_post #(
   end
 
   // Per-CQ list state
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      park_nonempty <= '0;
-      release_flag  <= '0;
-      flush_pending <= '0;
-    end
-    else begin
-      if (stage6_append)
-        park_nonempty[stage6_cq] <= 1'b1;
-      if (stage6_pop && release_tag == stage6_park_tail)
-        park_nonempty[stage6_cq] <= 1'b0;
-      if (flush_start)
-        park_nonempty[flush_pick] <= 1'b0;
+  // A CQ number at or beyond QUEUE_PAIRS matches no queue here, so it writes nothing.
+  for (genvar queue = 0; queue < QUEUE_PAIRS; queue++) begin : g_list
+    logic stage6_here;
+    logic release_here;
+    logic flush_here;
 
-      if (grant_release)
-        release_flag[release_cq] <= 1'b0;
-      if (stage6_valid && stage6_release && stage6_action == ACTION_POST)
-        release_flag[stage6_cq] <= 1'b1;
-      if (flush_start)
-        release_flag[flush_pick] <= 1'b0;
-      if (cq_head_event_valid)
-        release_flag[cq_head_event_cq] <= 1'b1;
+    assign stage6_here  = stage6_cq == 7'(queue);
+    assign release_here = release_cq == 7'(queue);
+    assign flush_here   = flush_pick == 7'(queue);
 
-      if (flush_start)
-        flush_pending[flush_pick] <= 1'b0;
-      if (cq_flush_valid)
-        flush_pending[cq_flush_cq] <= 1'b1;
-    end
-  end
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        park_nonempty[queue] <= 1'b0;
+        release_flag[queue]  <= 1'b0;
+        flush_pending[queue] <= 1'b0;
+      end
+      else begin
+        if (stage6_append && stage6_here)
+          park_nonempty[queue] <= 1'b1;
+        if (stage6_pop && release_tag == stage6_park_tail && stage6_here)
+          park_nonempty[queue] <= 1'b0;
+        if (flush_start && flush_here)
+          park_nonempty[queue] <= 1'b0;
 
-  always_ff @(posedge clk) begin
-    if (stage6_append) begin
-      park_tail[stage6_cq] <= stage6_tag;
-      if (!stage6_park_nonempty)
-        park_head[stage6_cq] <= stage6_tag;
+        if (grant_release && release_here)
+          release_flag[queue] <= 1'b0;
+        if (stage6_valid && stage6_release && stage6_action == ACTION_POST && stage6_here)
+          release_flag[queue] <= 1'b1;
+        if (flush_start && flush_here)
+          release_flag[queue] <= 1'b0;
+        if (cq_head_event_valid && cq_head_event_cq == 7'(queue))
+          release_flag[queue] <= 1'b1;
+
+        if (flush_start && flush_here)
+          flush_pending[queue] <= 1'b0;
+        if (cq_flush_valid && cq_flush_cq == 7'(queue))
+          flush_pending[queue] <= 1'b1;
+      end
     end
-    if (stage6_pop)
-      park_head[stage6_cq] <= release_link;
+
+    always_ff @(posedge clk) begin
+      if (stage6_append && stage6_here) begin
+        park_tail[queue] <= stage6_tag;
+        if (!stage6_park_nonempty)
+          park_head[queue] <= stage6_tag;
+      end
+      if (stage6_pop && stage6_here)
+        park_head[queue] <= release_link;
+    end
   end
 
   // Rules
@@ -550,10 +575,10 @@ module nqe_post #(
         else $error("posting result out of step with the request");
       assert (!(stage6_pop && (stage6_tag != release_tag || stage6_cq != release_cq)))
         else $error("released completion is not the head of its list");
-      assert (!(stage6_pop && !park_nonempty[stage6_cq]))
+      assert (!(stage6_pop && !park_nonempty_all[stage6_cq]))
         else $error("pop from an empty park list");
-      assert (!(stage3_valid && 32'(stage3_cq) >= QUEUE_PAIRS))
-        else $error("completion for a CQ beyond QUEUE_PAIRS");
+      assert (!(stage6_valid && 32'(stage6_cq) >= QUEUE_PAIRS && stage6_action != ACTION_DROP))
+        else $error("completion for a CQ beyond QUEUE_PAIRS not dropped");
       assert (write_credits <= CREDIT_BITS'(WRITE_QUEUE_DEPTH))
         else $error("AXI write credits above the queue depth");
       assert (!(flush_return_valid && flush_read_wait && !flush_return_go))

@@ -96,6 +96,45 @@ module nqe_queue_pointers #(
     assign cq_has_parked[queue] = |cq_parked[queue];
   end
 
+  // State padded to 128 queues for reads by a 7-bit queue number
+  // A queue at or beyond QUEUE_PAIRS reads as disabled and empty, so a completion to such a CQ is
+  // dropped and its state is never undefined.
+  logic [127:0]       sq_enabled_all;
+  logic [127:0]       sq_busy_all;
+  logic [127:0][11:0] sq_head_all;
+  logic [127:0][11:0] sq_tail_all;
+  logic [127:0][11:0] sq_fetch_pointer_all;
+  logic [127:0][11:0] sq_last_slot_all;
+  logic [127:0][1:0]  sq_class_all;
+  logic [127:0]       sq_faulted_all;
+  logic [127:0]       cq_enabled_all;
+  logic [127:0]       cq_faulted_all;
+  logic [127:0]       cq_active_all;
+  logic [127:0]       cq_has_parked_all;
+  logic [127:0][11:0] cq_tail_all;
+  logic [127:0][11:0] cq_head_all;
+  logic [127:0]       cq_phase_all;
+  logic [127:0][9:0]  cq_parked_all;
+  logic [127:0][11:0] cq_last_slot_all;
+
+  assign sq_enabled_all       = 128'(sq_enabled);
+  assign sq_busy_all          = 128'(sq_busy);
+  assign sq_head_all          = (128 * 12)'(sq_head);
+  assign sq_tail_all          = (128 * 12)'(sq_tail);
+  assign sq_fetch_pointer_all = (128 * 12)'(sq_fetch_pointer);
+  assign sq_last_slot_all     = (128 * 12)'(sq_last_slot);
+  assign sq_class_all         = (128 * 2)'(sq_class);
+  assign sq_faulted_all       = 128'(sq_faulted);
+  assign cq_enabled_all       = 128'(cq_enabled);
+  assign cq_faulted_all       = 128'(cq_faulted);
+  assign cq_active_all        = 128'(cq_active);
+  assign cq_has_parked_all    = 128'(cq_has_parked);
+  assign cq_tail_all          = (128 * 12)'(cq_tail);
+  assign cq_head_all          = (128 * 12)'(cq_head);
+  assign cq_phase_all         = 128'(cq_phase);
+  assign cq_parked_all        = (128 * 10)'(cq_parked);
+  assign cq_last_slot_all     = (128 * 12)'(cq_last_slot);
+
   // Configuration decode
   logic config_in_range;
   logic config_enable_bit;
@@ -116,20 +155,20 @@ module nqe_queue_pointers #(
   assign sq_config_hit     = config_valid & ~config_is_cq & config_in_range;
   assign cq_config_hit     = config_valid & config_is_cq & config_in_range;
 
-  assign sq_config_fields  = sq_config_hit & ~sq_enabled[config_queue];
-  assign sq_config_enable  = sq_config_fields & config_enable_bit & ~sq_busy[config_queue];
-  assign sq_config_refuse  = sq_config_fields & config_enable_bit & sq_busy[config_queue];
+  assign sq_config_fields  = sq_config_hit & ~sq_enabled_all[config_queue];
+  assign sq_config_enable  = sq_config_fields & config_enable_bit & ~sq_busy_all[config_queue];
+  assign sq_config_refuse  = sq_config_fields & config_enable_bit & sq_busy_all[config_queue];
   assign sq_config_disable = sq_config_hit & ~config_enable_bit;
 
   // A CQ counts as busy while any completion write awaits its B response, because the AXI
   // write unit reports only that some write is outstanding.
-  assign cq_config_fields  = cq_config_hit & ~cq_enabled[config_queue];
+  assign cq_config_fields  = cq_config_hit & ~cq_enabled_all[config_queue];
   assign cq_config_enable  = cq_config_fields & config_enable_bit
-                             & ~cq_has_parked[config_queue] & ~writes_outstanding;
+                             & ~cq_has_parked_all[config_queue] & ~writes_outstanding;
   assign cq_config_refuse  = cq_config_fields & config_enable_bit
-                             & (cq_has_parked[config_queue] | writes_outstanding);
+                             & (cq_has_parked_all[config_queue] | writes_outstanding);
   assign cq_config_disable = cq_config_hit & ~config_enable_bit;
-  assign cq_config_flush   = cq_config_disable & cq_enabled[config_queue];
+  assign cq_config_flush   = cq_config_disable & cq_enabled_all[config_queue];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -143,7 +182,7 @@ module nqe_queue_pointers #(
   // CQ write errors
   logic cq_fault_hit;
 
-  assign cq_fault_hit = cq_write_error_valid & cq_active[cq_write_error_cq];
+  assign cq_fault_hit = cq_write_error_valid & cq_active_all[cq_write_error_cq];
 
   // SQ head advance, two stages
   // The head advance is read in one cycle and written in the next. Bursts take at least two
@@ -172,8 +211,8 @@ module nqe_queue_pointers #(
     head_read_queue  <= head_advance_queue;
     head_read_count  <= head_advance_count;
     head_write_queue <= head_read_queue;
-    head_write_sum   <= {1'b0, sq_head[head_read_queue]} + {9'd0, head_read_count};
-    head_write_size  <= {1'b0, sq_last_slot[head_read_queue]} + 13'd1;
+    head_write_sum   <= {1'b0, sq_head_all[head_read_queue]} + {9'd0, head_read_count};
+    head_write_size  <= {1'b0, sq_last_slot_all[head_read_queue]} + 13'd1;
   end
 
   assign head_write_value = (head_write_sum == head_write_size) ? 12'd0 : head_write_sum[11:0];
@@ -206,13 +245,14 @@ module nqe_queue_pointers #(
   always_ff @(posedge clk) begin
     update_release   <= post_request_release;
     update_cq        <= post_request_cq;
-    update_tail      <= cq_tail[post_request_cq];
-    update_tail_next <= wrap_increment(cq_tail[post_request_cq], cq_last_slot[post_request_cq]);
-    update_head      <= request_head_bypass ? doorbell_write_value : cq_head[post_request_cq];
-    update_phase     <= cq_phase[post_request_cq];
-    update_parked    <= cq_parked[post_request_cq];
-    update_last_slot <= cq_last_slot[post_request_cq];
-    update_sq_head   <= sq_head[post_request_sq];
+    update_tail      <= cq_tail_all[post_request_cq];
+    update_tail_next <= wrap_increment(cq_tail_all[post_request_cq],
+                                       cq_last_slot_all[post_request_cq]);
+    update_head      <= request_head_bypass ? doorbell_write_value : cq_head_all[post_request_cq];
+    update_phase     <= cq_phase_all[post_request_cq];
+    update_parked    <= cq_parked_all[post_request_cq];
+    update_last_slot <= cq_last_slot_all[post_request_cq];
+    update_sq_head   <= sq_head_all[post_request_sq];
   end
 
   // Posting, cycle 4: decide and update
@@ -249,7 +289,7 @@ module nqe_queue_pointers #(
   assign parked_current = same_cq ? last_parked : update_parked;
   assign head_current   = head_bypass ? doorbell_write_value : update_head;
   assign cq_full        = tail_next == head_current;
-  assign cq_usable      = (32'(update_cq) < QUEUE_PAIRS) && cq_active[update_cq];
+  assign cq_usable      = cq_active_all[update_cq];
 
   always_comb begin
     if (!cq_usable) begin
@@ -488,39 +528,49 @@ module nqe_queue_pointers #(
   end
 
   // Status of the selected queue
-  logic [6:0] status_index;
-
-  assign status_index = (32'(status_queue) < QUEUE_PAIRS) ? status_queue : 7'd0;
-
   always_comb begin
-    status_sq_config   = {sq_enabled[status_index], 17'd0, sq_class[status_index],
-                          sq_last_slot[status_index]};
-    status_cq_config   = {cq_enabled[status_index], 19'd0, cq_last_slot[status_index]};
-    status_flags       = {cq_has_parked[status_index], cq_faulted[status_index],
-                          sq_faulted[status_index],
-                          cq_has_parked[status_index] | writes_outstanding,
-                          sq_busy[status_index]};
-    status_sq_pointers = {4'd0, sq_head[status_index], 4'd0, sq_tail[status_index]};
-    status_cq_pointers = {cq_phase[status_index], 3'd0, cq_head[status_index], 4'd0,
-                          cq_tail[status_index]};
+    status_sq_config   = {sq_enabled_all[status_queue], 17'd0, sq_class_all[status_queue],
+                          sq_last_slot_all[status_queue]};
+    status_cq_config   = {cq_enabled_all[status_queue], 19'd0, cq_last_slot_all[status_queue]};
+    status_flags       = {cq_has_parked_all[status_queue], cq_faulted_all[status_queue],
+                          sq_faulted_all[status_queue],
+                          cq_has_parked_all[status_queue] | writes_outstanding,
+                          sq_busy_all[status_queue]};
+    status_sq_pointers = {4'd0, sq_head_all[status_queue], 4'd0, sq_tail_all[status_queue]};
+    status_cq_pointers = {cq_phase_all[status_queue], 3'd0, cq_head_all[status_queue], 4'd0,
+                          cq_tail_all[status_queue]};
   end
 
   // Design rules
   logic [12:0] fetched_ahead;
   logic [12:0] fetch_room;
 
-  assign fetched_ahead = {1'b0, sq_fetch_pointer[head_write_queue]}
-                         + ((sq_fetch_pointer[head_write_queue] >= sq_head[head_write_queue])
-                            ? 13'd0 : {1'b0, sq_last_slot[head_write_queue]} + 13'd1)
-                         - {1'b0, sq_head[head_write_queue]};
-  assign fetch_room    = {1'b0, sq_tail[fetch_advance_queue]}
-                         + ((sq_tail[fetch_advance_queue] >= sq_fetch_pointer[fetch_advance_queue])
-                            ? 13'd0 : {1'b0, sq_last_slot[fetch_advance_queue]} + 13'd1)
-                         - {1'b0, sq_fetch_pointer[fetch_advance_queue]};
+  logic [11:0] rule_head;
+  logic [11:0] rule_head_fetch;
+  logic [11:0] rule_head_last;
+  logic [11:0] rule_tail;
+  logic [11:0] rule_tail_fetch;
+  logic [11:0] rule_tail_last;
+
+  assign rule_head       = sq_head_all[head_write_queue];
+  assign rule_head_fetch = sq_fetch_pointer_all[head_write_queue];
+  assign rule_head_last  = sq_last_slot_all[head_write_queue];
+  assign rule_tail       = sq_tail_all[fetch_advance_queue];
+  assign rule_tail_fetch = sq_fetch_pointer_all[fetch_advance_queue];
+  assign rule_tail_last  = sq_last_slot_all[fetch_advance_queue];
+  assign fetched_ahead   = {1'b0, rule_head_fetch}
+                           + ((rule_head_fetch >= rule_head)
+                              ? 13'd0 : {1'b0, rule_head_last} + 13'd1)
+                           - {1'b0, rule_head};
+  assign fetch_room      = {1'b0, rule_tail}
+                           + ((rule_tail >= rule_tail_fetch)
+                              ? 13'd0 : {1'b0, rule_tail_last} + 13'd1)
+                           - {1'b0, rule_tail_fetch};
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      head_within_fetched: assert (!(head_write_valid && sq_enabled[head_write_queue]) || (fetched_ahead >= 13'(head_write_sum - {1'b0, sq_head[head_write_queue]})));
+      head_within_fetched: assert (!(head_write_valid && sq_enabled_all[head_write_queue])
+                                   || (fetched_ahead >= 13'(head_write_sum - {1'b0, rule_head})));
       fetch_within_tail: assert (!fetch_advance_valid || (fetch_room >= {9'd0, fetch_advance_count}));
       full_cq_takes_nothing: assert (!do_post || (!cq_full));
       release_has_parked: assert (!(update_valid && update_release && cq_usable) || (parked_current != 10'd0));

@@ -311,33 +311,50 @@ module nqe_registers #(
 
   assign diag_read_tag = diag_tag;
 
-  // Plain read selection
+  // Plain read selection, in two stages
+  // The word within each group is registered in the lookup cycle and the group is chosen in the
+  // decode cycle, because the 512-bit window and the counters do not fit one cycle with the rest.
+  logic [31:0] low_read;
+  logic [31:0] low_word;
+  logic [31:0] diag_word;
+  logic        select_low;
+  logic        select_diag;
+  logic        select_diag_tag;
   logic [31:0] plain_read;
 
   always_comb begin
-    plain_read = 32'd0;
-    case (request_address)
-      20'h000: plain_read = ID_VALUE;
-      20'h001: plain_read = 32'(QUEUE_PAIRS);
-      20'h002: plain_read = {8'd0, arb_weight_low, arb_weight_medium, arb_weight_high};
-      20'h003: plain_read = namespace_count;
-      20'h004: plain_read = {16'd0, coalesce_time, coalesce_threshold};
-      20'h005: plain_read = {12'd0, tick_cycles};
-      20'h006: plain_read = {22'd0, tag_limit};
-      20'h008: plain_read = {27'd0, status_bits};
-      20'h009: plain_read = invalid_doorbells;
-      20'h00A: plain_read = dropped_completions;
-      20'h00B: plain_read = unknown_tags;
-      20'h00C: plain_read = validation_errors;
-      20'h00D: plain_read = commands;
-      20'h00E: plain_read = completions;
-      20'h010: plain_read = {23'd0, diag_tag};
-      default: begin
-        if (request_address[19:4] == 16'h0002 && diag_captured)
-          plain_read = diag_data[32 * request_address[3:0] +: 32];
-      end
+    case (request_address[3:0])
+      4'h0:    low_read = ID_VALUE;
+      4'h1:    low_read = 32'(QUEUE_PAIRS);
+      4'h2:    low_read = {8'd0, arb_weight_low, arb_weight_medium, arb_weight_high};
+      4'h3:    low_read = namespace_count;
+      4'h4:    low_read = {16'd0, coalesce_time, coalesce_threshold};
+      4'h5:    low_read = {12'd0, tick_cycles};
+      4'h6:    low_read = {22'd0, tag_limit};
+      4'h8:    low_read = {27'd0, status_bits};
+      4'h9:    low_read = invalid_doorbells;
+      4'hA:    low_read = dropped_completions;
+      4'hB:    low_read = unknown_tags;
+      4'hC:    low_read = validation_errors;
+      4'hD:    low_read = commands;
+      4'hE:    low_read = completions;
+      default: low_read = 32'd0;
     endcase
   end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_LOOKUP) begin
+      low_word        <= low_read;
+      diag_word       <= diag_data[32 * request_address[3:0] +: 32];
+      select_low      <= request_address[19:4] == 16'h0000;
+      select_diag     <= request_address[19:4] == 16'h0002 && diag_captured;
+      select_diag_tag <= request_address == 20'h010;
+    end
+  end
+
+  assign plain_read = ({32{select_low}} & low_word)
+                    | ({32{select_diag}} & diag_word)
+                    | ({32{select_diag_tag}} & {23'd0, diag_tag});
 
   // Context word merge
   logic [63:0] merge_mask;
@@ -394,9 +411,25 @@ module nqe_registers #(
   logic [2:0][63:0] read_data;
 
   assign functional_read = {context_sq_read_valid, context_cq_read_valid, context_sq_read_valid};
-  assign ring_port_free  = !functional_read[memory_select];
   assign sweep_go        = state == STATE_SWEEP && functional_read == 3'b000;
-  assign memory_word     = read_data[memory_select];
+
+  // Code 3 of memory_select is never written and reads like code 2
+  always_comb begin
+    case (memory_select)
+      MEMORY_SQ_BASE: begin
+        ring_port_free = !functional_read[0];
+        memory_word    = read_data[0];
+      end
+      MEMORY_CQ_BASE: begin
+        ring_port_free = !functional_read[1];
+        memory_word    = read_data[1];
+      end
+      default: begin
+        ring_port_free = !functional_read[2];
+        memory_word    = read_data[2];
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -2,6 +2,8 @@
 // A validated entry takes the tag at the head of the free list in cycle 4 and is written to its
 // tag-table row and tag context. It goes on to the write register when no older command waits,
 // otherwise its tag queues and the command is read back from the tag table when the output frees.
+// The write register and the output register form a two-entry buffer whose fill count is all the
+// dispatch sees, so cmd_ready only reaches the registers of that buffer.
 // A failed command takes its tag too, and its error completion waits in a register for posting.
 module nqe_tags (
   input  logic               clk,
@@ -144,7 +146,10 @@ module nqe_tags (
   logic         write_valid;
   logic [511:0] write_data;
   logic         output_load;
-  logic         write_free;
+  logic         output_room;
+  logic         output_valid;
+  logic [511:0] output_data;
+  logic [1:0]   output_count;
 
   logic         diag_pending;
   logic [8:0]   diag_tag;
@@ -179,12 +184,15 @@ module nqe_tags (
   assign bank_allocate = {2{allocate}} & {allocate_tag[0], ~allocate_tag[0]};
 
   // Dispatch east
-  assign output_load   = write_valid & (~cmd_valid | cmd_ready);
-  assign write_free    = ~write_valid | output_load;
-  assign direct        = allocate_pass & (dispatch_count == 4'd0) & ~dispatch_pending & write_free;
+  // A command is started only while fewer than two are held in flight, in the write register or
+  // in the output register. The count drops a cycle after cmd_ready takes one, so one command
+  // every two cycles still flows.
+  assign output_room   = output_count != 2'd2;
+  assign output_load   = write_valid & (~output_valid | cmd_ready);
+  assign direct        = allocate_pass & (dispatch_count == 4'd0) & ~dispatch_pending & output_room;
   assign dispatch_push = allocate_pass & ~direct;
   assign dispatch_tag  = dispatch_queue[dispatch_read_pointer];
-  assign dispatch_read = (dispatch_count != 4'd0) & ~dispatch_pending & write_free
+  assign dispatch_read = (dispatch_count != 4'd0) & ~dispatch_pending & output_room
                          & ~bank_park[dispatch_tag[0]] & ~bank_release[dispatch_tag[0]]
                          & ~bank_allocate[dispatch_tag[0]];
   assign bank_dispatch = {2{dispatch_read}} & {dispatch_tag[0], ~dispatch_tag[0]};
@@ -196,6 +204,8 @@ module nqe_tags (
       dispatch_count         <= 4'd0;
       dispatch_pending       <= 1'b0;
       write_valid            <= 1'b0;
+      output_count           <= 2'd0;
+      output_valid           <= 1'b0;
       cmd_valid              <= 1'b0;
     end
     else begin
@@ -204,7 +214,10 @@ module nqe_tags (
       dispatch_count         <= dispatch_count + 4'(dispatch_push) - 4'(dispatch_read);
       dispatch_pending       <= dispatch_read;
       write_valid            <= (write_valid & ~output_load) | direct | dispatch_pending;
-      cmd_valid              <= (cmd_valid & ~cmd_ready) | output_load;
+      output_count           <= output_count + 2'(direct | dispatch_read)
+                                - 2'(output_valid & cmd_ready);
+      output_valid           <= (output_valid & ~cmd_ready) | output_load;
+      cmd_valid              <= (output_valid & ~cmd_ready) | output_load;
     end
   end
 
@@ -222,8 +235,12 @@ module nqe_tags (
       write_data <= command_tagged;
     else if (dispatch_pending)
       write_data <= table_read_data[dispatch_bank];
-    if (output_load)
-      cmd_data <= write_data;
+  end
+
+  // The port register holds from its internal copy, so that it drives the pins alone
+  always_ff @(posedge clk) begin
+    output_data <= output_load ? write_data : output_data;
+    cmd_data    <= output_load ? write_data : output_data;
   end
 
   // Diagnostic read takes a cycle that nothing else wants
@@ -394,7 +411,7 @@ module nqe_tags (
       count_validation_error <= 1'b0;
     end
     else begin
-      count_command          <= cmd_valid & cmd_ready;
+      count_command          <= output_valid & cmd_ready;
       count_validation_error <= allocate & command_failed;
     end
   end
@@ -416,6 +433,10 @@ module nqe_tags (
         else $error("allocated tag already in use");
       assert (!(error_taken && !error_valid))
         else $error("error completion taken twice");
+      assert (!((direct || dispatch_pending) && write_valid && !output_load))
+        else $error("write register overwritten");
+      assert (cmd_valid == output_valid)
+        else $error("command output out of step with its copy");
     end
   end
 
