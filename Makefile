@@ -11,6 +11,7 @@ SDC_SHIFT := constraints/nqe_shift.sdc
 include tools/tools.mk
 include tools/equivalence.mk
 include tools/scan.mk
+include tools/xcheck.mk
 -include protocol/model.mk
 -include $(TECH_DIR)/tech.mk
 
