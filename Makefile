@@ -70,11 +70,6 @@ $(eval $(call stage,8_place,place,$(PNR_DIR)/7_scan_stitch.odb))
 include flow/back_end.mk
 
 # Checks on the placed design
-# The checkpoints are held to their setup margins: 12% of the period at
-# synthesis, 8% at placement.
-margins: $(PNR_DIR)/8_place.odb
-	python3 scripts/margins.py --synth-log $(SYNTH_DIR)/synth.log $(SYNTH_DIR)/synth.rpt $(PNR_DIR)/8_place.rpt
-
 check-floorplan: $(PNR_DIR)/8_place.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/8_place.def --chains $(PNR_DIR)/scan_chains.rpt \
 		--report $(PNR_DIR)/8_place.rpt --tech $(TECH_TCL)
@@ -89,3 +84,54 @@ clean:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Stage margins, and the pre-route estimate against extraction of the routed block
+CORRELATION_DIR := $(BUILD)/correlation
+CORRELATION_DB ?= $(PNR_DIR)/13_finish.odb
+CORRELATION_DEF ?= $(PNR_DIR)/final.def
+CORRELATION_RC ?= $(CORRELATION_DIR)/rc_fitted.tcl
+CORRELATION_ESTIMATE ?= global_routing
+
+.PHONY: correlation
+
+margins: $(PNR_DIR)/9_cts.odb
+	python3 scripts/margins.py --all-checkpoints --synth-log $(SYNTH_DIR)/synth.log \
+		$(SYNTH_DIR)/synth.rpt $(PNR_DIR)/8_place.rpt $(PNR_DIR)/9_cts.rpt
+
+$(CORRELATION_DIR)/extract.sha: FORCE
+	@$(STAMP) $@ $(CORRELATION_DEF) tech/correlate.tcl $(TECH_TCL)
+
+# OpenRCX runs in the open tool, because the router's own extraction refuses a
+# layout with shorts left in it.
+$(CORRELATION_DIR)/extracted.spef: $(CORRELATION_DIR)/extract.sha $(CORRELATION_DEF)
+	rm -f $@
+	env TECH_TCL=$(TECH_TCL) CORRELATION_STEP=extract CORRELATION_DIR=$(CORRELATION_DIR) ROUTED_DEF=$(CORRELATION_DEF) \
+		timeout 1800 openroad -no_init -threads 4 -exit tech/correlate.tcl > $(CORRELATION_DIR)/extract.log 2>&1 \
+		|| { tail -20 $(CORRELATION_DIR)/extract.log; exit 1; }
+
+$(CORRELATION_DIR)/rc_fitted.tcl: $(CORRELATION_DIR)/extracted.spef tech/correlate.py $(TECH_TCL)
+	python3 tech/correlate.py --def $(CORRELATION_DEF) --spef $< --platform-rc $(TECH_DIR)/rc.tcl --out $@ \
+		> $(CORRELATION_DIR)/fit.rpt || { cat $(CORRELATION_DIR)/fit.rpt; rm -f $@; exit 1; }
+	cat $(CORRELATION_DIR)/fit.rpt
+
+correlation: $(CORRELATION_DIR)/extracted.spef $(CORRELATION_RC)
+	rm -f $(CORRELATION_DIR)/estimated.spef $(CORRELATION_DIR)/estimated.slack $(CORRELATION_DIR)/extracted.slack
+	env CORRELATION_STEP=compare CORRELATION_DIR=$(CORRELATION_DIR) ROUTED_DB=$(CORRELATION_DB) \
+		CORRELATION_RC=$(CORRELATION_RC) CORRELATION_ESTIMATE=$(CORRELATION_ESTIMATE) \
+		$(LAYOUT) tech/correlate.tcl > $(CORRELATION_DIR)/compare.log 2>&1 || { tail -20 $(CORRELATION_DIR)/compare.log; exit 1; }
+	python3 scripts/correlation_check.py --def $(CORRELATION_DEF) \
+		--estimated-spef $(CORRELATION_DIR)/estimated.spef --extracted-spef $(CORRELATION_DIR)/extracted.spef \
+		--estimated-slack $(CORRELATION_DIR)/estimated.slack --extracted-slack $(CORRELATION_DIR)/extracted.slack
+
+# Whole sign-off: the command on the final layout, then the project's own checks.
+# The feed points of the IR-drop check are committed; a layout whose M9 straps moved
+# fails here until they are written again.
+.PHONY: signoff power-sources
+power-sources: $(PNR_DIR)/final.def
+	python3 scripts/power_sources.py $< --out $(BUILD)/nqe.power.toml
+	cmp $(BUILD)/nqe.power.toml signoff/nqe.power.toml || { echo "power-sources: run scripts/power_sources.py again"; exit 1; }
+
+signoff: gds power-sources
+	signoff run signoff/nqe.toml --out $(BUILD)/signoff/nqe
+	$(MAKE) clocks margins check-floorplan xcheck
+	$(MAKE) equiv-final scan-shift FINAL_DB=$(PNR_DIR)/final.odb SCAN_DB=$(PNR_DIR)/final.odb

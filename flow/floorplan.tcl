@@ -64,6 +64,10 @@ set site_width [expr {double([$site getWidth]) / $units}]
 set row_height [expr {double([$site getHeight]) / $units}]
 set edge_gap 20.0
 set channel 10.0
+
+# The fetch buffer's channel takes the pins of four 256-bit macros, over 2,000 in
+# all, so it gets more room than the others.
+set fetch_channel 16.0
 set margin [expr {8 * $row_height}]
 
 # Macro sizes rounded up to the site and row grid
@@ -79,8 +83,8 @@ lassign [macro_size fakeram_256x128] tag_width tag_height
 lassign [macro_size fakeregfile_128x64] context_width context_height
 lassign [macro_size fakeram7_128x64] queue_width queue_height
 lassign [macro_size fakeregfile_64x64] coalescing_width coalescing_height
-set least_width [expr {2 * $edge_gap + 2 * $fetch_width + $channel + 30.0 + 8 * $tag_width + 3 * $channel - 2 * $margin}]
-set least_height [expr {$tag_height + $channel + $context_height + $coalescing_height}]
+set least_width [expr {2 * $edge_gap + 2 * $fetch_width + $fetch_channel + 30.0 + 8 * $tag_width + 3 * $channel - 2 * $margin}]
+set least_height [expr {$tag_height + 2 * $channel + $context_height + $coalescing_height}]
 
 set core_width [expr {sqrt(1.6 * $core_need)}]
 if {$core_width < $least_width} { set core_width $least_width }
@@ -145,7 +149,7 @@ proc put_macro {name x y orientation} {
 
 # Fetch buffer: 2 by 2 in the south-west, pins in the channel between the columns
 set fetch [macros_of fakeram7_64x256 4]
-set right_column [expr {$edge_gap + $fetch_width + $channel}]
+set right_column [expr {$edge_gap + $fetch_width + $fetch_channel}]
 put_macro [lindex $fetch 0] $edge_gap $core_bottom MY
 put_macro [lindex $fetch 1] $edge_gap [expr {$core_bottom + $fetch_height}] MY
 put_macro [lindex $fetch 2] $right_column $core_bottom R0
@@ -163,9 +167,15 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # Tag context and staging: two pairs above the east end of the tag table, staging on the eastern one
 set context [macros_of fakeregfile_128x64 4]
 set staging [macros_of fakeregfile_64x64 2 *staging*]
-set east_pair [expr {$die_width - $edge_gap - 2 * $context_width}]
+# The group stands 3 um closer to the east edge than the other macros, still more
+# than 15 um from it, so that the west pins of the tag context keep 3 um from the
+# M7 to M9 supply straps at x = 265.4 um; on them the router left 329 markers.
+set east_pair [expr {$die_width - $edge_gap + 3.0 - 2 * $context_width}]
 set west_pair [expr {$east_pair - $channel - 2 * $context_width}]
-set context_bottom [expr {$core_bottom + $tag_height + $channel}]
+# Two channels of height between the tag table and the tag context: the routes
+# out of the tag table's pin channels turn here, and with one channel the tag
+# context's pins above the mouth of a channel were left with 303 router markers.
+set context_bottom [expr {$core_bottom + ceil(($tag_height + 2 * $channel) / $macro_pitch_y) * $macro_pitch_y}]
 put_macro [lindex $context 0] $west_pair $context_bottom R0
 put_macro [lindex $context 1] [expr {$west_pair + $context_width + $abut_gap}] $context_bottom MY
 put_macro [lindex $context 2] $east_pair $context_bottom R0

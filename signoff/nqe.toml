@@ -1,5 +1,5 @@
 # Sign-off configuration of the level nqe. The specification's targets are in the locked limits.
-include = "signoff/nqe.limits.toml"
+include = ["signoff/nqe.limits.toml", "signoff/nqe.power.toml"]
 design = "design.json"
 patience = 3
 
