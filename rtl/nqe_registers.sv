@@ -570,8 +570,6 @@ module nqe_registers #(
       one_access_at_a_time : assert (!request_pending && (state == STATE_SWEEP || state == STATE_IDLE));
     if (!reset && context_sq_read_valid)
       sq_read_in_range : assert ({1'b0, context_sq_read_queue} < 8'(QUEUE_PAIRS));
-    if (!reset && context_cq_read_valid)
-      cq_read_in_range : assert ({1'b0, context_cq_read_queue} < 8'(QUEUE_PAIRS));
   end
 
 endmodule

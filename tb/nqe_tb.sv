@@ -491,10 +491,17 @@ module nqe_tb;
       end
       else if (credits > 0 && !east_hold && random_percent(east_send_percent)) begin
         int pick;
+        int window;
         pick = -1;
-        for (int i = 0; i < east_tags.size() && i < 12; i++)
-          if (east_release[i] <= cycle && !east_pinned.exists(east_tags[i]) && (pick < 0 || random_percent(40)))
+        window = 0;
+        // Pinned tags stay out of the window of 12, or they would stop every other completion
+        for (int i = 0; i < east_tags.size() && window < 12; i++) begin
+          if (east_pinned.exists(east_tags[i]))
+            continue;
+          window++;
+          if (east_release[i] <= cycle && (pick < 0 || random_percent(40)))
             pick = i;
+        end
         if (pick >= 0) begin
           cpl_valid <= 1;
           cpl_data <= completion_data(east_tags[pick]);

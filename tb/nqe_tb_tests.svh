@@ -335,6 +335,54 @@
     end_phase_checks();
   endtask
 
+  // DIAG_DATA of parked tags, even and odd in turn. A parked completion fills one 128-bit quarter
+  // of its tag's row, and the command stays in the other three.
+  task automatic check_parked_rows(int q, int count);
+    nqe_completion parked[$];
+    int            checked;
+    parked = model.cq_east[q];
+    checked = 0;
+    /*verilator unroll_disable*/
+    foreach (parked[i]) begin
+      int         tag;
+      int         replaced;
+      bit [31:0]  value;
+      bit [511:0] row;
+      bit [511:0] command;
+      bit [127:0] quarter;
+      tag = parked[i].command.tag;
+      if (checked == count || tag % 2 != checked % 2)
+        continue;
+      ring_write(REG_DIAG_TAG, 32'(tag));
+      /*verilator unroll_disable*/
+      for (int word = 0; word < 16; word++) begin
+        ring_read(REG_DIAG_DATA + 20'(word), value);
+        row[32 * word +: 32] = value;
+      end
+      if (inject("diag_parked"))
+        row[500] = ~row[500];
+      command = parked[i].command.data;
+      command[31:16] = 16'(tag);
+      replaced = 0;
+      /*verilator unroll_disable*/
+      for (int part = 0; part < 4; part++) begin
+        quarter = row[128 * part +: 128];
+        if (quarter == command[128 * part +: 128])
+          continue;
+        if (quarter[63:0] == parked[i].result && quarter[104:96] == 9'(tag) && quarter[127:113] == parked[i].status)
+          replaced++;
+        else
+          replaced += 4;
+      end
+      if (replaced != 1)
+        bench_error($sformatf("DIAG_DATA of parked tag %0d reads %0h, expected its command %0h with one quarter holding the completion (result %0h)",
+                              tag, row, command, parked[i].result));
+      checked++;
+    end
+    if (checked < count)
+      bench_error($sformatf("bench: found %0d parked tags of CQ %0d to read, wanted %0d", checked, q, count));
+  endtask
+
   // CQ full, parking, release and flush
   task automatic test_cqfull();
     longint started;
@@ -369,6 +417,7 @@
     if (credits != CREDITS || inject("parked_credits"))
       bench_error($sformatf("the east holds %0d credits while CQ 1 parks, expected 64", credits));
     check_register(queue_register(1, QUEUE_STATUS));
+    check_parked_rows(1, 4);
 
     step("Head doorbells release them in arrival order");
     host_consume[1] = 1;
@@ -511,6 +560,9 @@
     int        tag;
     longint    started;
     bit [31:0] value;
+    bit [31:0] invalid_before;
+    int        sent;
+    int        beyond[7] = '{48, 49, 63, 64, 65, 127, 129};
     start_phase("errors");
     quiet_neighbours();
     setup_pair(0, 64, 64);
@@ -644,11 +696,36 @@
     ring_write(REG_STATUS, 32'h1);
     check_register(REG_STATUS);
 
+    step("Doorbells to queues from QUEUE_PAIRS to 127, and to 129, which is queue 1 in 7 bits");
+    ring_read(REG_INVALID_DOORBELLS, value);
+    invalid_before = value;
+    sent = 0;
+    /*verilator unroll_disable*/
+    foreach (beyond[i]) begin
+      if (beyond[i] < model.queue_pairs)
+        continue;
+      // A queue number cut to 6 or 7 bits would hit enabled SQ 1 with a tail it does not have yet
+      ring_doorbell(beyond[i], 0, (model.sq_tail[1] + 1) % model.sq_size(1));
+      ring_doorbell(beyond[i], 1, 1);
+      sent += 2;
+    end
+    wait_quiet(2000);
+    ring_read(REG_INVALID_DOORBELLS, value);
+    if (value != invalid_before + 32'(sent) || inject("beyond_doorbells"))
+      bench_error($sformatf("INVALID_DOORBELLS went from %0d to %0d after %0d doorbells to queues past QUEUE_PAIRS",
+                            invalid_before, value, sent));
+    check_counters();
+    check_queue_registers(1);
+    ring_write(REG_STATUS, 32'h1);
+
     step("Tag pool: non-admin queues get 496 tags, the admin queue the last 16, all distinct");
     ring_write(REG_TAG_LIMIT, 128);
+    // SQ 2 still draws invalid entries from the first step, and their tags would come back
     /*verilator unroll_disable*/
-    for (int q = 1; q <= 4; q++)
+    for (int q = 1; q <= 4; q++) begin
+      host_error_percent[q] = 0;
       disable_sq(q);
+    end
     /*verilator unroll_disable*/
     for (int q = 1; q <= 4; q++)
       setup_sq(q, 256, q);
@@ -976,6 +1053,32 @@
       end
       check_register(REG_DIAG_TAG);
     end
+
+    step("Diagnostic reads while commands wait for the east in both tag-table banks");
+    // With cmd_ready stalled, dispatch reads join allocations on the tag table, so many
+    // DIAG_TAG writes find their bank taken in the first cycle and must wait for a free one
+    cmd_ready_stall_percent = 50;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 24; i++) begin
+      int         tag;
+      int         word;
+      nqe_entry   entry;
+      if (host_remaining[3] < 200)
+        submit(3, 400, 64);
+      tag = east_tags[random_below(east_tags.size())];
+      while (!east_pinned.exists(tag))
+        tag = east_tags[random_below(east_tags.size())];
+      entry = model.east[tag];
+      word = 1 + random_below(15);
+      ring_write(REG_DIAG_TAG, 32'(tag));
+      ring_read(REG_DIAG_DATA + 20'(word), value);
+      if (inject("diag_traffic"))
+        value = ~value;
+      if (value != entry.data[32 * word +: 32])
+        bench_error($sformatf("DIAG_DATA word %0d of tag %0d reads %08h under traffic, the command has %08h", word,
+                              tag, value, entry.data[32 * word +: 32]));
+    end
+    cmd_ready_stall_percent = 0;
     host_remaining[3] = 0;
     east_pinned.delete();
     east_hold = 0;
@@ -1121,7 +1224,11 @@
 
   // Wrap at sizes 2 and 4096, fetch pointers near 4 KB, odd CQ tails, disable and re-enable
   task automatic test_queues();
-    int kind;
+    int        kind;
+    bit [31:0] value;
+    bit [31:0] dropped_before;
+    int        fetched;
+    int        beyond[5] = '{48, 49, 64, 65, 127};
     start_phase("queues");
     busy_neighbours();
     ring_foreign_percent = 0;
@@ -1204,6 +1311,35 @@
     check_register(queue_register(3, SQ_CONFIG));
     submit(3, 4, 2);
     wait_quiet(20000);
+
+    step("An SQ whose CQ is past QUEUE_PAIRS: completions and error completions are dropped and counted");
+    ring_read(REG_DROPPED_COMPLETIONS, value);
+    dropped_before = value;
+    fetched = 0;
+    /*verilator unroll_disable*/
+    foreach (beyond[i]) begin
+      if (beyond[i] < model.queue_pairs)
+        continue;
+      setup_sq(5, 64, beyond[i]);
+      host_error_percent[5] = 25;
+      submit(5, 12, 4);
+      wait_quiet(20000);
+      fetched += 12;
+      check_register(queue_register(5, QUEUE_STATUS));
+      check_register(queue_register(5, SQ_POINTERS));
+      disable_sq(5);
+    end
+    host_error_percent[5] = 0;
+    ring_read(REG_DROPPED_COMPLETIONS, value);
+    if (value != dropped_before + 32'(fetched) || inject("beyond_dropped"))
+      bench_error($sformatf("DROPPED_COMPLETIONS went from %0d to %0d after %0d entries of an SQ mapped past QUEUE_PAIRS",
+                            dropped_before, value, fetched));
+    check_counters();
+    // Every tag came back, so the SQ enables again
+    setup_sq(5, 64, beyond[0]);
+    check_register(REG_STATUS);
+    check_register(queue_register(5, SQ_CONFIG));
+    disable_sq(5);
 
     step("CQ disable while a write waits for B: the enable is refused");
     b_hold = 1;
