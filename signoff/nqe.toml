@@ -46,6 +46,48 @@ modes = ["func"]
 input_ns = [0.0, 0.365]
 output_ns = [0.0, 0.365]
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_tree.u_core_sync.stage_first"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the pin and enters a two-flop synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_tree.u_ring_sync.stage_first"]
+modes = ["func"]
+reason = "the ring reset is asynchronous at the pin and enters a two-flop synchronizer in ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_crossing.request_level", "u_ring_crossing.acknowledge_level", "u_interrupts.core_ready"]
+reason = "the four-phase request and acknowledge levels of the ring crossing, and the core's ready level seen by the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_crossing.payload_write", "u_ring_crossing.payload_address", "u_ring_crossing.payload_data"]
+reason = "the request payload is held while the request level is up and is taken in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_crossing.answer_data"]
+to = ["u_ring_crossing.response_data"]
+reason = "the answer is held while the acknowledge level is up and is taken in ring_clk only after the synchronized acknowledge"
+
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[0]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "a burst is two beats an entry and at most eight entries, so ARLEN is odd and below 16"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "the fetch unit counts the beats of every burst from its descriptor and needs no RLAST"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
