@@ -98,7 +98,7 @@ margins: $(PNR_DIR)/9_cts.odb
 	python3 scripts/margins.py --all-checkpoints --synth-log $(SYNTH_DIR)/synth.log \
 		$(SYNTH_DIR)/synth.rpt $(PNR_DIR)/8_place.rpt $(PNR_DIR)/9_cts.rpt
 
-$(CORRELATION_DIR)/extract.sha: FORCE
+$(CORRELATION_DIR)/extract.sha: $(CORRELATION_DEF) FORCE
 	@$(STAMP) $@ $(CORRELATION_DEF) tech/correlate.tcl $(TECH_TCL)
 
 # OpenRCX runs in the open tool, because the router's own extraction refuses a
@@ -114,7 +114,7 @@ $(CORRELATION_DIR)/rc_fitted.tcl: $(CORRELATION_DIR)/extracted.spef tech/correla
 		> $(CORRELATION_DIR)/fit.rpt || { cat $(CORRELATION_DIR)/fit.rpt; rm -f $@; exit 1; }
 	cat $(CORRELATION_DIR)/fit.rpt
 
-correlation: $(CORRELATION_DIR)/extracted.spef $(CORRELATION_RC)
+correlation: $(CORRELATION_DIR)/extracted.spef $(CORRELATION_RC) $(CORRELATION_DB)
 	rm -f $(CORRELATION_DIR)/estimated.spef $(CORRELATION_DIR)/estimated.slack $(CORRELATION_DIR)/extracted.slack
 	env CORRELATION_STEP=compare CORRELATION_DIR=$(CORRELATION_DIR) ROUTED_DB=$(CORRELATION_DB) \
 		CORRELATION_RC=$(CORRELATION_RC) CORRELATION_ESTIMATE=$(CORRELATION_ESTIMATE) \
