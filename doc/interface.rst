@@ -66,8 +66,9 @@ Ring start-up
 
 After ``ring_rst_n`` rises, the ring master sends its first flit no earlier than 6 ``ring_clk``
 cycles later: two synchronizer stages and two reset tree stages, one cycle for a rising edge that
-lands in the first stage's setup window, plus one. ``ring_out_valid`` is low while the ring is in
-reset and until then.
+lands in the first stage's setup window, plus one. The reset acts through the same synchronizer
+and tree, so ``ring_out_valid`` falls at the latest 5 ``ring_clk`` cycles after ``ring_rst_n``
+falls, and stays low until the first flit after the reset has passed the node.
 
 One reset alone
 ~~~~~~~~~~~~~~~

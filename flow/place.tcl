@@ -16,9 +16,11 @@ estimate_parasitics -placement
 # Repair, with the placement margin held in hand
 # scan_en is held by case analysis, and the repair leaves such nets unbuffered.
 # The case is lifted while the design is repaired, so scan_en gets its tree,
-# and the constraints are read again after it.
+# and the constraints are read again after it. Its tree is built with 20% of
+# slew in hand, since no later repair sees the net: at sign-off five SE pins were
+# 21 ps over the 320 ps limit after the clock tree and hold buffers had moved cells.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 read_sdc $sdc_file
 repair_timing -setup -setup_margin $margin
 

@@ -144,6 +144,11 @@ proc drive_output {name net} {
             if {$loads == 0} {
                 foreach tie $ties { odb::dbInst_destroy $tie }
                 odb::dbNet_destroy $old
+            } else {
+                # Synthesis may share the port's constant with other loads. The net
+                # stays for them under a name of its own, since a netlist wire named
+                # like the port would be read as a second driver of the port.
+                $old rename "[string map {[ _ ] _} $name]constant"
             }
         }
     }
