@@ -1,0 +1,41 @@
+#!/bin/bash
+# Runs the landing checks in order and prints one line a check, then the totals.
+# Each check runs to the end even when an earlier one failed, so the log shows all misses.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+check() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "--- $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+check function signoff run signoff/nqe.toml --only lock,design,bench,mutants --out build/ci/function
+check xcheck make xcheck
+check layout make finish
+check route python3 scripts/route_check.py build/pnr/13_finish.rpt
+check margins make margins
+check check-floorplan make check-floorplan
+check early make early
+check equivalence make equiv-final FINAL_DB=build/pnr/final.odb
+check scan-shift make scan-shift SCAN_DB=build/pnr/final.odb
+
+echo
+if [ $failed -ne 0 ]; then
+    echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
