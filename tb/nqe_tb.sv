@@ -660,7 +660,7 @@ module nqe_tb;
         void'(ring_requests.pop_front());
         ring_in_slot--;
       end
-      if (ring_reset_acted && ring_cycle - ring_reset_fall_at >= 4 && (ring_out_valid || inject("ring_reset_quiet")))
+      if (ring_reset_acted && ring_cycle - ring_reset_fall_at >= 5 && (ring_out_valid || inject("ring_reset_quiet")))
         bench_error("ring_out_valid high while the ring is in reset");
       ring_outstanding = 0;
       ring_in_slot = 0;

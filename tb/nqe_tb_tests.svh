@@ -756,11 +756,25 @@
     wait_cycles(20);
   endtask
 
+  // SQ identifier of a CQ entry as the host sees it in memory
+  function automatic int cq_entry_sq(int q, int slot);
+    bit [63:0]  address;
+    bit [255:0] line;
+    address = model.cq_base(q) + 64'(16 * slot);
+    line = memory_line(address);
+    return int'(line[128 * (slot % 2) + 80 +: 16]);
+  endfunction
+
   // Interrupts by count, by time, merged and lowest first
   task automatic test_interrupts();
     longint first;
     longint seen;
     int     count_before;
+    longint posted_before;
+    longint other_posted_before;
+    longint vector_four_before;
+    longint vector_five_before;
+    int     first_slot;
     start_phase("interrupts");
     quiet_neighbours();
     east_status_percent = 0;
@@ -903,6 +917,114 @@
                               model.irq_first_pending_at[v]));
     if (model.irq_requests[7] != 0 || inject("irq_disabled"))
       bench_error("vector 7 requested although its CQ has interrupts disabled");
+
+    step("SQs 1 and 2 on CQ 1 with vector 4, CQ 2 on vector 5, SQ 3 on CQ 4 with interrupts disabled");
+    quiet_neighbours();
+    east_status_percent = 0;
+    ring_write(REG_TICK_CYCLES, 20'hFFFFF);
+    ring_write(REG_COALESCE, {8'd255, 8'd0});
+    /*verilator unroll_disable*/
+    for (int q = 1; q <= 3; q++)
+      disable_sq(q);
+    disable_cq(1);
+    disable_cq(2);
+    setup_cq(1, 64, 4, 1);
+    setup_cq(2, 64, 5, 1);
+    setup_sq(1, 64, 1);
+    setup_sq(2, 64, 1);
+    setup_sq(3, 64, 4);
+    check_register(queue_register(2, SQ_CONFIG));
+    check_register(queue_register(3, SQ_CONFIG));
+    check_register(queue_register(1, CQ_CONFIG));
+    check_register(queue_register(2, CQ_CONFIG));
+
+    // One entry at a time, so that every entry gives exactly one request
+    count_before = model.irq_log_vector.size();
+    vector_four_before = model.irq_requests[4];
+    vector_five_before = model.irq_requests[5];
+    posted_before = model.cq_posted[1];
+    other_posted_before = model.cq_posted[2];
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      submit(2, 1, 1, 1);
+      wait_quiet(5000);
+    end
+    wait_cycles(100);
+    begin
+      int expected_vector;
+      int wrong;
+      expected_vector = 4;
+      if (inject("irq_shared_vector"))
+        expected_vector = 5;
+      wrong = 0;
+      /*verilator unroll_disable*/
+      for (int i = count_before; i < model.irq_log_vector.size(); i++)
+        if (model.irq_log_vector[i] != expected_vector)
+          wrong++;
+      if (model.irq_log_vector.size() - count_before != 6 || wrong > 0)
+        bench_error($sformatf("6 entries of SQ 2 through CQ 1 gave %0d requests, %0d of them not for vector %0d",
+                              model.irq_log_vector.size() - count_before, wrong, expected_vector));
+    end
+
+    step("SQs 1 and 2 together into CQ 1");
+    submit(1, 4, 4);
+    submit(2, 4, 4);
+    wait_quiet(5000);
+    wait_cycles(100);
+    begin
+      int expected_sq;
+      int mismatches;
+      int from_first;
+      expected_sq = 2;
+      if (inject("irq_shared_entries"))
+        expected_sq = 1;
+      mismatches = 0;
+      from_first = 0;
+      /*verilator unroll_disable*/
+      for (int slot = 0; slot < 14; slot++) begin
+        if (slot < 6 && cq_entry_sq(1, slot) != expected_sq)
+          mismatches++;
+        if (slot >= 6 && cq_entry_sq(1, slot) == 1)
+          from_first++;
+        if (slot >= 6 && !(cq_entry_sq(1, slot) inside {1, 2}))
+          mismatches++;
+      end
+      if (model.cq_posted[1] - posted_before != 14 || model.cq_posted[2] != other_posted_before
+          || mismatches > 0 || from_first != 4)
+        bench_error($sformatf("CQ 1 got %0d of 14 entries with %0d wrong SQ identifiers and %0d of 4 from SQ 1, CQ 2 got %0d",
+                              model.cq_posted[1] - posted_before, mismatches, from_first,
+                              model.cq_posted[2] - other_posted_before));
+    end
+    if (model.irq_requests[4] - vector_four_before < 7 || model.irq_requests[5] != vector_five_before
+        || model.irq_log_vector.size() - count_before != model.irq_requests[4] - vector_four_before
+        || inject("irq_shared_requests"))
+      bench_error($sformatf("CQ 1 entries gave %0d requests for vector 4, %0d for vector 5 and %0d in all, expected vector 4 alone",
+                            model.irq_requests[4] - vector_four_before, model.irq_requests[5] - vector_five_before,
+                            model.irq_log_vector.size() - count_before));
+
+    step("SQ 3 into CQ 4, whose interrupt enable is clear");
+    count_before = model.irq_log_vector.size();
+    posted_before = model.cq_posted[4];
+    first_slot = model.cq_tail[4];
+    submit(3, 6, 2);
+    wait_quiet(5000);
+    wait_cycles(300);
+    begin
+      int mismatches;
+      int expected_count;
+      expected_count = count_before;
+      if (inject("irq_mapped_disabled"))
+        expected_count++;
+      mismatches = 0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 6; i++)
+        if (cq_entry_sq(4, (first_slot + i) % model.cq_size(4)) != 3)
+          mismatches++;
+      if (model.cq_posted[4] - posted_before != 6 || mismatches > 0 || model.irq_log_vector.size() != expected_count)
+        bench_error($sformatf("SQ 3 through CQ 4: %0d of 6 entries posted, %0d with a wrong SQ identifier, %0d requests where none may be",
+                              model.cq_posted[4] - posted_before, mismatches, model.irq_log_vector.size() - count_before));
+    end
+    end_phase_checks();
   endtask
 
   // Register map, busy responses, forwarding and the diagnostic window
