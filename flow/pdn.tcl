@@ -10,16 +10,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The M7 straps lie under the M9 straps so that the stack from M6 to M9 has a
-# via at every crossing of the mesh. The M9 straps of each net are 50 um apart,
-# as are the bumps above them.
+# The M9 straps of each net are 50 um apart, as are the bumps above them. M7
+# straps every 10 um and M8 straps every 25 um bring the mesh down to the M6
+# straps: with M7 only under the M9 straps and M8 every 50 um, sign-off read a
+# static drop of 7.1% on VDD and 7.6% on VSS at the coalescing macros by the
+# north edge, against 3%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 50 -offset 10
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 50 -offset 10
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10 -offset 10
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25 -offset 10
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 50 -offset 10
 
 add_pdn_connect -grid core -layers {M1 M2}

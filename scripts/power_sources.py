@@ -3,7 +3,9 @@
 
 The chip's bumps feed each rail on a 50 um pitch. Each bump is a pad of about 16 um
 on an M9 strap of its net, so every pad becomes five points along the strap, 4 um
-apart. VDD pads sit at y = 25 + 50 j and VSS pads half a pitch higher.
+apart. VDD pads sit at y = 25 + 50 j and VSS pads half a pitch higher. A pad whose
+centre lies on the strap but which reaches past the block's edge keeps the points
+that fall on the strap.
 """
 import argparse
 import re
@@ -51,9 +53,9 @@ def main():
         points = []
         for x, low, high in sorted(straps[net]):
             y = offset
-            while y + POINTS[-1] <= high:
-                if y + POINTS[0] >= low:
-                    points.extend(f'["M9", {x:.3f}, {y + d:.3f}]' for d in POINTS)
+            while y <= high:
+                if y >= low:
+                    points.extend(f'["M9", {x:.3f}, {y + d:.3f}]' for d in POINTS if low <= y + d <= high)
                 y += PITCH
         if not points:
             sys.exit(f"power_sources: no pad fits on the straps of {net}")
