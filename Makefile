@@ -135,3 +135,4 @@ signoff: gds power-sources
 	signoff run signoff/nqe.toml --out $(BUILD)/signoff/nqe
 	$(MAKE) clocks margins check-floorplan xcheck
 	$(MAKE) equiv-final scan-shift FINAL_DB=$(PNR_DIR)/final.odb SCAN_DB=$(PNR_DIR)/final.odb
+	$(MAKE) correlation

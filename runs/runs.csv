@@ -1,3 +1,9 @@
 run,commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-001,e243355,synthesis,-334.4,,,,,42259.6,152899,QUEUE_PAIRS 128; unbuffered slack at zero margin; gatesyn estimate misses the 12% margin
-002,f7a80e9,synthesis,+8.0,,,,,34764.8,100631,QUEUE_PAIRS 48; gatesyn layout estimate against the 12% margin
+001,e243355,synthesis,-334.4,,,,,42259.6,152899,QUEUE_PAIRS 128; unbuffered slack at zero margin; synthesis estimate misses the 12% margin
+002,f7a80e9,synthesis,+8.0,,,,,34764.8,100631,QUEUE_PAIRS 48; synthesis layout estimate against the 12% margin
+003,70980c5,global route (detailed routing stopped: DRT-0073),-174.5,-825.8,1.0,6 gcells,,38068.6,113437,first floorplan: 2781 macro pins off the M4 tracks; global-route estimate
+004,2ee77d2,detailed route,,,,0,427,,114940,macros on the M4 tracks; shorts left OpenRCX without parasitics
+005,2ee77d2+,detailed route,,,,0,303,,,rows 4 um clear of macro sides; fetch channel 16 um
+006a,2ee77d2+,detailed route,,,,0,329,,,tag context two channels above the tag table
+006b,c992666,sign-off,+59.0,0.0,+8.6,0,0,38649.6,115846,tag context 3 um east of the M7-M9 straps; first whole sign-off: IR 7.07/7.60%
+007,44c5f7f,sign-off,+38.1,0.0,+2.9,0,0,,116122,M7 every 10 um and M8 every 25 um; sign-off open on one hold endpoint (-0.56 ps) and VSS drop 3.41%
