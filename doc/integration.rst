@@ -57,7 +57,7 @@ its busy bit. An enable of a busy queue is refused and shown in ``STATUS``.
 Views
 -----
 
-``make handoff`` writes the views that the chip needs from the signed-off layout: GDS, LEF,
+``make gds views`` writes the views that the chip needs from the signed-off layout: GDS, LEF,
 Liberty for the slow, typical and fast corners, the netlist, the SPEF for each corner and the SDC
 of each mode. The Liberty views are written from an SDC without driving cells, one corner a
 session, so that the fast view carries the fast corner's delays.
