@@ -2,7 +2,7 @@ Kakariki-NQE integration notes
 ==============================
 
 These notes are for the chip team that places ``nqe`` between the PCIe controller and the RAID
-core's command dispatcher. The ports and registers are specified in :doc:`interface`.
+core's command dispatcher. The ports and registers are specified in ``interface.rst``.
 
 Placement and pins
 ------------------
@@ -39,7 +39,7 @@ shows by raising ``db_ready`` and by sending its 64 credits.
 ``ring_rst_n`` is the reset of the whole ring. Hold it low for at least 16 ``ring_clk`` cycles,
 and send the first flit no earlier than 6 ``ring_clk`` cycles after it rises.
 
-Either reset can be applied alone; :doc:`interface` says what the other domain sees.
+Either reset can be applied alone; ``interface.rst`` says what the other domain sees.
 
 Register ring
 -------------

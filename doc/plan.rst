@@ -10,8 +10,8 @@ engine up over a register ring on its own clock.
 
 The block is implemented flat, as one level named ``nqe``, on ASAP7 at 1.1 GHz, with about 80,000
 placed cells and 23 SRAM macros. What is seen at the ports and registers is in
-:doc:`interface`, the signals between units in :doc:`microarchitecture`, and the review of this
-plan in :doc:`design_review`.
+``interface.rst``, the signals between units in ``microarchitecture.rst``, and the review of this
+plan in ``design_review.rst``.
 
 Targets
 -------
@@ -158,7 +158,7 @@ the handshake is busy. The core's ready level reaches the ring node through a sy
 
 Both resets are asynchronous at the pins, synchronized in their own domain and used as synchronous
 resets through two registered tree stages. The minimum lengths are 128 ``clk`` cycles and 16
-``ring_clk`` cycles, and :doc:`interface` states what each reset alone does.
+``ring_clk`` cycles, and ``interface.rst`` states what each reset alone does.
 
 Scan
 ----
