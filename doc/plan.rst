@@ -49,7 +49,9 @@ Units
 -----
 
 The top module only connects units. ``QUEUE_PAIRS`` (planned 128, accepted 48 to 128) sets the
-number of queue pairs, and queue pair 0 is the admin queue.
+number of queue pairs, and queue pair 0 is the admin queue. It is set to 48: at 128 the first
+synthesis gave 152,899 cells, above what sign-off fits in one level on this machine, and at 48 it
+gives about 103,000 (runs 001 and 002).
 
 .. list-table::
    :header-rows: 1
