@@ -19,6 +19,15 @@ the ready outputs, which come from a flop through at most one gate. The neighbou
 to do the same: the block's budgets are 365 ps on the west, 455 ps on the east and 5 ns on the
 ring, counted from the mean arrival of the block's clock at its port registers.
 
+Power
+-----
+
+The block's supply pins are the M9 straps of VDD and VSS, 1.8 um wide and 10 um apart for each net.
+The static IR drop was analysed with the chip's bumps on a 50 um pitch for each rail, in columns at
+x = 14 + 50i um, with VDD pads at y = 25 + 50j um and VSS pads at y = 50 + 50j um in the block's
+coordinates. A placement that puts the bumps elsewhere over the block needs the analysis again,
+because the drop in the block grows with the distance from a cell to its nearest pad.
+
 Clocks
 ------
 

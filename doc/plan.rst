@@ -214,10 +214,16 @@ south edge.
 Power
 -----
 
-The grid uses M1 and M2 rails, M5 and M6 straps, short M7 straps for the via stack, and an M8 and
-M9 mesh with the block's power pins on M9. Macros connect through the M5 and M6 straps over them.
-The chip's bumps feed each rail on a 50 um pitch, each bump a pad of about 16 um on the M9 straps,
-and the IR analysis takes several source points on the straps under each pad.
+The grid uses M1 and M2 rails, M5 and M6 straps every 5.4 um, M7 straps every 10 um for the via
+stack, and an M8 and M9 mesh with the block's power pins on M9. Macros connect through the M5 and
+M6 straps over them. M8 and M9 carry no signals, so each holds a strap of 1.8 um for each net every
+10 um, just under the 2 um width limit of those layers. M9 has 0.4 ohm a square, and with straps
+only under the bumps the spread from a bump to cells 25 um away took VSS to 3.4%.
+
+The chip's bumps feed each rail on a 50 um pitch. We assume bump columns at x = 14 + 50i um, with
+VDD pads at y = 25 + 50j um and VSS pads at y = 50 + 50j um. Each pad is about 16 um square and joins
+the M9 straps of its net under it, two for each pad, and the IR analysis takes five source points
+on each of those straps under the pad.
 
 The macro power of the specification is 3 mW for each tag-table and fetch-buffer macro and 1.5 mW
 for the others, 52.5 mW in all, and sign-off adds it to the macros' own Liberty power. The grid is

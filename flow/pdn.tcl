@@ -10,19 +10,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The M9 straps of each net are 50 um apart, as are the bumps above them. M7
-# straps every 10 um and M8 straps every 25 um bring the mesh down to the M6
-# straps: with M7 only under the M9 straps and M8 every 50 um, sign-off read a
-# static drop of 7.1% on VDD and 7.6% on VSS at the coalescing macros by the
-# north edge, against 3%.
+# The bumps of each rail stand 50 um apart, and M8 and M9 carry no signals, so
+# both are a dense mesh of 1.8 um straps (the deck allows 2 um), every 10 um for
+# each net. M9 has 0.4 ohm a square: with straps only under the
+# bumps (M9 every 50 um, M8 every 25 um), the spread from a bump to the cells
+# half a pitch away gave VSS a static drop of 3.4% at the south edge, against 3%.
+# M7 straps every 10 um bring the mesh down to the M6 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10 -offset 10
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25 -offset 10
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 50 -offset 10
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 10 -offset 5
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 10 -offset 5
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
