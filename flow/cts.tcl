@@ -101,10 +101,12 @@ estimate_parasitics -placement
 # Repair
 # Setup keeps the stage margin of 5% of the period. Hold keeps 10 ps at every
 # scene for the step to extracted wires, and what remains after routing goes
-# to the ECO round.
+# to the ECO round. Hold repair keeps the setup margin too: without it, five
+# hold buffers at a coalescing bank's write data took that path 2.7 ps below.
+set setup_margin [expr {0.05 * $period}]
 repair_design
-repair_timing -setup -setup_margin [expr {0.05 * $period}]
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin 10 -setup_margin $setup_margin
 detailed_placement
 check_placement
 

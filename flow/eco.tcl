@@ -2,31 +2,26 @@
 
 source [file dirname [info script]]/setup.tcl
 
-# Scenes: both modes at the slow and the fast corner
+# Scenes: both modes at the slow and the fast corner, on the router's extraction
 foreach lib $tech(libs_ff) {
     read_liberty $lib
 }
-set ::clock_tree_built 1
-set shift_sdc $::env(SHIFT_SDC_FILE)
-set_mode func
-read_stage 11_route
-read_sdc -mode shift $shift_sdc
-foreach mode {func shift} {
-    define_scene ${mode}_ss -mode $mode -liberty [concat $tech(libs_ss) $tech(macro_libs)]
-    define_scene ${mode}_ff -mode $mode -liberty [concat $tech(libs_ff) $tech(macro_libs)]
-}
-set_propagated_clock [all_clocks]
+read_routed_stage 11_route $pnr_dir/11_route.spef
 set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
 set block [ord::get_db_block]
 
-# Misses of the routed database, from its stage report
-set routed [open $pnr_dir/11_route.rpt]
+# Misses
+# Hold counts as missed below 10 ps: sign-off extracts on its own and read
+# hold on an input path 1.8 ps worse than this session.
+set hold_margin 10
 set misses {}
-while {[gets $routed line] >= 0} {
-    lassign $line key value
-    if {[regexp {^(setup|hold)_wns_\w+_ps$} $key] && $value < 0} { lappend misses $key $value }
+foreach scene [get_scenes *] {
+    set name [get_name $scene]
+    set setup [worst_slack -max -scene $name]
+    set hold [worst_slack -min -scene $name]
+    if {$setup < 0} { lappend misses setup_$name [format %.1f $setup] }
+    if {$hold < $hold_margin} { lappend misses hold_$name [format %.1f $hold] }
 }
-close $routed
 puts "eco: misses of 11_route: [expr {[llength $misses] ? $misses : {none}}]"
 
 # Each net's pins, with their cell and place, to find the nets that an edit touched
@@ -46,7 +41,6 @@ proc net_shapes {} {
 }
 
 if {[llength $misses]} {
-    read_spef $pnr_dir/11_route.spef
     set before [net_shapes]
     set masters {}
     foreach inst [$block getInsts] {
@@ -56,7 +50,7 @@ if {[llength $misses]} {
     # Repair
     global_route -start_incremental
     repair_timing -setup
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin $hold_margin
 
     # Legalization moves only the new and the resized cells, so every other
     # cell is locked around it.

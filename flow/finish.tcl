@@ -2,20 +2,12 @@
 
 source [file dirname [info script]]/setup.tcl
 
-# Scenes: both modes at the slow and the fast corner
+# Scenes: both modes at the slow and the fast corner, on the extraction of the
+# ECO round; fill adds no signal wire
 foreach lib $tech(libs_ff) {
     read_liberty $lib
 }
-set ::clock_tree_built 1
-set shift_sdc $::env(SHIFT_SDC_FILE)
-set_mode func
-read_stage 12_eco
-read_sdc -mode shift $shift_sdc
-foreach mode {func shift} {
-    define_scene ${mode}_ss -mode $mode -liberty [concat $tech(libs_ss) $tech(macro_libs)]
-    define_scene ${mode}_ff -mode $mode -liberty [concat $tech(libs_ff) $tech(macro_libs)]
-}
-set_propagated_clock [all_clocks]
+read_routed_stage 12_eco $pnr_dir/12_eco.spef
 
 # Fill
 # Plain filler cells only, since decap cells placed after routing can break the

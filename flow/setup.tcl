@@ -21,6 +21,31 @@ proc read_stage {name} {
     set_dont_use $tech(dont_use)
 }
 
+# A routed stage in both modes at the slow and the fast corner
+# The SDC is read after the SPEF, since its port budgets take a register's
+# clock arrival as reference, and that register is chosen on the parasitics
+# present when the SDC is read.
+proc read_routed_stage {name spef} {
+    global pnr_dir sdc_file tech
+    read_db $pnr_dir/$name.odb
+    set_mode func
+    set_mode shift
+    foreach mode {func shift} {
+        define_scene ${mode}_ss -mode $mode -liberty [concat $tech(libs_ss) $tech(macro_libs)]
+        define_scene ${mode}_ff -mode $mode -liberty [concat $tech(libs_ff) $tech(macro_libs)]
+    }
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc -mode func $sdc_file
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    source $tech(rc)
+    set_dont_use $tech(dont_use)
+    foreach mode {shift func} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+}
+
 proc write_stage {name} {
     global pnr_dir
     write_db $pnr_dir/$name.odb
