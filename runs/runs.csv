@@ -7,3 +7,4 @@ run,commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 006a,2ee77d2+,detailed route,,,,0,329,,,tag context two channels above the tag table
 006b,c992666,sign-off,+59.0,0.0,+8.6,0,0,38649.6,115846,tag context 3 um east of the M7-M9 straps; first whole sign-off: IR 7.07/7.60%
 007,44c5f7f,sign-off,+38.1,0.0,+2.9,0,0,,116122,M7 every 10 um and M8 every 25 um; sign-off open on one hold endpoint (-0.56 ps) and VSS drop 3.41%
+008,2f9b327+,sign-off (ir and slack only),+81.4,0.0,+10.2,3 M6 edges,0,,118142,M8 and M9 straps every 10 um; SDC read after the SPEF; ECO hold margin 10 ps; sign-off IR 1.80/1.83% and hold +9.3 ps
