@@ -7,6 +7,14 @@ and reported faults that they could show. A second reading of the plan added cas
 row gives the failing case, its severity, the fix now in the plan or the reason for none, and the
 test or run that covers it. Bench runs are named by their ``+test`` argument.
 
+The architecture changes of cases 15 to 19 were then reviewed in the same way, by two readers who
+were given only the specification, the plan, the interface and the microarchitecture. They
+reported twenty cases, merged here into rows 20 to 35. Each was then worked against the RTL, by
+reading and, for the high ones, by a directed simulation on a copy of the testbench. Three were
+faults of the RTL and were fixed before the freeze (cases 20 to 22), two stay open as limits of
+this design (23 and 24), and the others were handled in the RTL but not stated in the documents,
+which now state them (25 to 35).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 30 18
@@ -151,3 +159,118 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - The node answers it at once with a busy response in its own slot, and the master retries.
      - ``ring``: busy responses to back-to-back requests
+   * - 20
+     - A CQ disabled with 235 parked completions could be enabled again while posting was still
+       dropping its old list. Completions to the new queue that had to park then were dropped with
+       them, and the CQ showed parked entries with an empty list.
+     - high
+     - The CQ stays busy, and its enable is refused, until posting has emptied its old list
+       (``cq_flushing``). RTL change before the freeze.
+     - Bench run named in the testbench README: re-enable after a flush of a few hundred parked
+       completions
+   * - 21
+     - A completion with an unknown tag, in the cycle in which that tag was handed to a new
+       command, cleared the new command's in-use bit. Its real completion was then dropped as
+       unknown, and its SQ kept the tag.
+     - high
+     - Intake clears the in-use bit only for a known tag. RTL change before the freeze.
+     - Bench run named in the testbench README: stray tags around each dispatch
+   * - 22
+     - The release engine served the lowest CQ with parked completions first, so a CQ whose
+       releases kept posting held back another CQ's releases for as long as its traffic lasted.
+     - high
+     - CQs are served in turn, starting after the CQ served last. RTL change before the freeze.
+     - Bench run named in the testbench README: two CQs with parked completions
+   * - 23
+     - Releases are made one at a time, one every 12 cycles for the whole engine, and a CQ parks
+       its new completions while its list is not empty. A CQ that filled once and keeps receiving
+       completions faster than that posts at the release rate (0.083 a cycle in the directed run,
+       against 0.255 without the fill).
+     - medium
+     - None in this design: overlapping releases would need a new release engine. The rate is
+       stated in the interface (Full CQ and parking).
+     - Open
+   * - 24
+     - A CQ counts as busy while a write to any CQ awaits its B response, so under steady traffic
+       on one CQ no other CQ can be enabled.
+     - medium
+     - None in this design: per-CQ write counts in the AXI write unit would fix it. The rule is
+       stated in the interface (Queue set-up).
+     - Open
+   * - 25
+     - A head doorbell applied while its CQ's first park was still on its way to the list could be
+       lost, and releases of one list could pass each other.
+     - high
+     - No fault: each CQ has a sticky release flag, one release is in flight at a time, and only
+       the list head is popped.
+     - ``cqfull``: head doorbells stepped around a park
+   * - 26
+     - An error on a queue that was already disabled could fault it, and the fault could outlive
+       the next enable.
+     - high
+     - No fault: an error on a disabled queue sets only the status bit, and enabling clears the
+       fault. Now stated in the interface.
+     - Directed simulation during the review (not in the bench)
+   * - 27
+     - A parked completion had no named storage, and a burst granted but not yet queued when its SQ
+       faulted could keep its tag reservation.
+     - high
+     - No fault: a parked completion is held in slice 0 of its tag's tag-table row, and tags are
+       reserved only when the burst is queued for AR. Now stated in the documents.
+     - ``cqfull``, ``errors``
+   * - 28
+     - A write with the enable bit set to an enabled queue could be refused and leave the queue
+       disabled, or reset its pointers.
+     - high
+     - No fault: such a write changes nothing. Now stated in the interface, with the interrupt
+       enable among the fields fixed while a CQ is enabled.
+     - Directed simulation during the review (not in the bench)
+   * - 29
+     - After a core reset alone, a ring write in flight could be carried out again, and the cold
+       queue context could keep its old words although the register map gives 0.
+     - high
+     - No fault: the core side waits to see the request low after its reset, and a sweep clears the
+       three context memories. Now stated in the documents.
+     - ``reset``; directed simulation during the review
+   * - 30
+     - After a ring reset alone during a long core access, the old acknowledge could complete a new
+       request.
+     - high
+     - No fault: a new request waits until the abandoned access has finished in the core. Now
+       stated in the interface.
+     - Directed simulation during the review (not in the bench)
+   * - 31
+     - A master that fills every slot with requests to the engine keeps the finished access's
+       response from leaving.
+     - high
+     - Not an RTL fault: the response needs an empty slot. The interface now asks the master to
+       leave empty slots and to wait for a response before its next request to the engine.
+     - Directed simulation during the review (not in the bench)
+   * - 32
+     - A ring access to the CQ base memory waits while completions post on consecutive cycles.
+     - medium
+     - The wait is bounded (about 1,000 cycles). Now stated in the interface.
+     - Directed simulation during the review (not in the bench)
+   * - 33
+     - The vector used at the B response, the threshold compare and the order of waiting interrupt
+       requests were not given.
+     - medium
+     - The vector and enable are those at posting, a request comes when the count exceeds the
+       threshold, and ``irq_vector`` holds while it waits. Now stated in the interface.
+     - ``interrupts``
+   * - 34
+     - Tag budgets were not derived, the order of error completions against east completions and
+       the point at which entries of a disabled SQ are discarded were not given, and several
+       returns could meet in one cycle.
+     - medium
+     - Now stated in the documents: ``TAG_LIMIT`` at least half the round trip, error completions
+       ahead of later east completions, discard when validation takes the entry, and one tag return
+       and one drop a cycle.
+     - ``workload``, ``errors``, ``queues``
+   * - 35
+     - The windows around each reset in which a request gets the error response, and the cycle at
+       which ``ring_out_valid`` falls, did not match the synchronizer delays.
+     - medium
+     - The interface now gives the windows (4 ``ring_clk`` cycles after ``rst_n`` falls, 3 after
+       the core is ready) and 5 or 6 cycles for the fall.
+     - ``reset``, ``ring``

@@ -67,8 +67,9 @@ Ring start-up
 After ``ring_rst_n`` rises, the ring master sends its first flit no earlier than 6 ``ring_clk``
 cycles later: two synchronizer stages and two reset tree stages, one cycle for a rising edge that
 lands in the first stage's setup window, plus one. The reset acts through the same synchronizer
-and tree, so ``ring_out_valid`` falls at the latest 5 ``ring_clk`` cycles after ``ring_rst_n``
-falls, and stays low until the first flit after the reset has passed the node.
+and tree, so ``ring_out_valid`` falls 5 ``ring_clk`` cycles after ``ring_rst_n`` falls, or 6
+when the fall lands in the first stage's setup window, and stays low until the first flit after the
+reset has passed the node.
 
 One reset alone
 ~~~~~~~~~~~~~~~
@@ -76,11 +77,18 @@ One reset alone
 A reset of the ``clk`` domain alone leaves the ring running. Requests that reach the node while
 the core is in reset or starting get the error response. An access that the crossing had already
 carried to the core when ``rst_n`` fell ends with either its correct response or the error
-response, never with other data.
+response, never with other data. After its reset the core takes no ring request until it has seen
+the crossing's request low, so an access in flight when ``rst_n`` fell is never carried out again.
+
+The node learns the core's state through a two-flop synchronizer. A request that reaches it in the
+first 4 ``ring_clk`` cycles after ``rst_n`` falls can still be taken, and then ends with the error
+response in a later empty slot. Requests can get the error response for up to 3 ``ring_clk``
+cycles after the core is ready.
 
 A reset of the ring alone leaves the core running, with its traffic undisturbed. A register access
 that the core has started is completed in the core (a write takes effect) and its response is
-dropped.
+dropped. A request that the node takes after the ring reset waits until that access has finished
+in the core, and is then carried out on its own with its own response.
 
 Configuration written over the ring (queue set-up, weights, thresholds) is held in the ``clk``
 domain and cleared by ``rst_n`` only.
@@ -144,6 +152,9 @@ faulted status bit is set. Entries of the same burst whose two beats arrived bef
 may already be on their way east, because holding them for the burst's last beat would break the
 command latency. The fault is cleared by disabling the SQ.
 
+An entry is discarded when its SQ is disabled or faulted in the cycle in which validation takes it
+from the fetch buffer. An entry already taken is sent east or gets its error completion.
+
 The SQ head advances by a burst's entry count when the burst's last beat has arrived without error.
 
 Completion writes
@@ -157,6 +168,9 @@ accepts both. Writes to one CQ are issued in slot order, and their B responses c
 A write whose ``BRESP`` is not OKAY faults its CQ: its park list is emptied (tags returned, the
 completions counted as dropped), later completions to it are dropped and counted, and the CQ's
 faulted status bit is set. Cleared by disabling the CQ.
+
+A read or write error on a queue that is already disabled sets the read or write error status bit
+but does not fault the queue, and enabling a queue clears its faulted bit.
 
 Doorbells (west)
 ----------------
@@ -262,7 +276,17 @@ staging slot and credit are returned at once. A CQ head doorbell releases the CQ
 completions in arrival order, as many as there are free slots, ahead of completions that arrive
 later. Completions to other CQs are never held up by a full CQ.
 
-Disabling a CQ drops its parked completions, returns their tags and counts them as dropped.
+The engine releases one parked completion at a time, about one every 12 cycles, and serves the CQs
+with parked completions in turn, starting after the CQ served last. A CQ keeps parking its new
+completions until its list is empty, so a CQ that the host reads again while completions keep
+arriving for it faster than that posts at the release rate until they slow down.
+
+Disabling a CQ drops its parked completions, returns their tags and counts them as dropped. The
+CQ stays busy until the last of them is dropped.
+
+An error completion enters posting ahead of the east completions that have not yet entered it, and
+posts or parks in that order in its CQ. While one waits for posting, the next failing command waits
+too.
 
 Latency
 ~~~~~~~
@@ -318,11 +342,19 @@ Tags
 ----
 
 There are 512 tags. Each fetched entry owns one from its fetch until its completion is posted or
-dropped. The tag is taken when the burst is issued, so a fetched entry never waits for one.
+dropped. The tag is taken when the burst is issued, so a fetched entry never waits for one. Tags and
+buffer space are reserved when the burst is queued for AR, two cycles after its grant, and the next
+grant is sized with that reservation counted. A grant whose SQ has been disabled or faulted by then
+is dropped without a reservation.
 
 - The admin SQ may use every free tag. Any other SQ is granted a burst only if 16 tags stay
   free afterwards, so the admin queue is never starved by a CQ that the host stops reading.
 - No SQ holds more tags than the per-SQ tag limit (register ``TAG_LIMIT``).
+
+A single SQ keeps one command every two cycles only while ``TAG_LIMIT`` is at least half its round
+trip in cycles, from grant to posting (128 tags cover 256 cycles, host read latency included). The
+16 reserved tags are shared by every outstanding admin command, Asynchronous Event Requests
+included.
 
 Arbitration
 -----------
@@ -351,11 +383,14 @@ Interrupts (west)
      - MSI-X vector number.
 
 A posted entry counts towards the interrupt vector of its CQ once the B response of its write has
-arrived, if the CQ's interrupt enable is set. A vector is requested when its count reaches the
-aggregation threshold plus one, or when it has a count and the aggregation time has passed since
-its first counted entry. A request clears the count. A vector has at most one request waiting; a
-further trigger while one waits is merged into it. Waiting requests are presented lowest vector
-first.
+arrived, if the CQ's interrupt enable is set. The vector and enable are those that the CQ had when
+the entry was posted. A vector is requested when its count exceeds the aggregation threshold, also
+when two entries count together or the threshold is lowered below the count, or when it has a
+count and the aggregation time has passed since its first counted entry. A request clears the
+count. A vector has at most one request waiting; a further trigger while one waits is merged into
+it. Waiting requests are presented lowest vector first, and ``irq_vector`` holds while
+``irq_valid`` waits, so a high vector can wait while lower vectors trigger faster than
+``irq_ready`` accepts.
 
 Time is counted in ticks of ``TICK_CYCLES`` cycles (100 us at 1.1 GHz by default). An aggregation
 time of 0 requests at the next check of the vector, which comes at most 128 cycles later while
@@ -404,7 +439,12 @@ except in these cases, where the response goes out in the same slot at once:
 - an address that maps to no register: error.
 
 The response of an accepted access goes into the first empty slot that passes the node once the
-access has finished (a write response has data 0). A read of an unused field returns 0.
+access has finished (a write response has data 0). A read of an unused field returns 0. The
+access stays in progress until its response has left, so the master must leave empty slots, and
+must not send node 1 another request while an access that it started there has had no response.
+
+An access to ``CQ_BASE_LO``, ``CQ_BASE_HI`` or ``CQ_CONFIG`` waits while completions post on
+consecutive cycles, at most about 1,000 cycles, and other requests get busy responses meanwhile.
 
 Registers
 ---------
@@ -526,17 +566,20 @@ ignored. Sizes run from 2 to 4096 entries (size minus one from 1 to 4095).
 Queue set-up
 ~~~~~~~~~~~~
 
-A queue's base, size, class, CQ and vector can be written only while the queue is disabled. Writes
-to them while it is enabled are ignored, except that a write with the enable bit clear disables the
-queue. Enabling an SQ sets its tail, fetch pointer and head to 0. Enabling a CQ sets its tail and
+A queue's base, size, class, CQ, vector and interrupt enable can be written only while the queue
+is disabled. Writes to them while it is enabled are ignored, except that a write with the enable
+bit clear disables the queue. A write with the enable bit set to a queue that is already enabled
+changes nothing, not even the pointers, and does not set the enable refused status bit. Enabling an SQ sets its tail, fetch pointer and head to 0. Enabling a CQ sets its tail and
 head to 0 and its phase to 1.
 
 Enabling is refused while the queue is busy:
 
 - an SQ is busy while any tag is held by one of its commands (fetched, in the engine, in the east,
   or parked);
-- a CQ is busy while it has parked completions or while any completion write awaits its B
-  response.
+- a CQ is busy while it has parked completions, while the parked completions that it had when it
+  was disabled or faulted are still being dropped, or while any completion write awaits its B
+  response. For the two cycles in which a disable or a write error of any CQ waits to reach
+  posting, every CQ counts as busy.
 
 A refused enable leaves the queue disabled and sets the enable refused status bit. Firmware
 disables the SQs that map to a CQ, and waits for them to go idle, before it disables the CQ, as

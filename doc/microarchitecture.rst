@@ -88,6 +88,10 @@ Queue and fetch to tags and posting
      - queue pointers
      - The CQ was disabled or faulted. Posting empties its park list, releasing each tag and
        counting each completion as dropped.
+   * - ``cq_flushing[QP-1:0]``
+     - posting
+     - The CQ's park list is still being emptied after a flush. The queue pointers refuse to
+       enable the CQ and show it busy meanwhile.
    * - ``cq_write_error_valid``, ``cq_write_error_cq[6:0]``
      - AXI write
      - A write to this CQ got an error response. The queue pointers fault the CQ and flush it.
@@ -105,7 +109,16 @@ head as updated by the previous cycle and by a checked head doorbell of this cyc
   wrap, and for a release, count one parked completion less.
 
 The parked count of each CQ is kept in the queue pointers, so the park decision and the update
-stay in one cycle. Posting keeps the park lists themselves (head, tail and links).
+stay in one cycle. Posting keeps the park lists themselves (head, tail and links). A parked
+completion is written into 128 bits (slice 0) of its tag's tag-table row, which the command no
+longer needs once it has been sent east, and the list's link is held in bits 38:30 of the tag's
+context word. In each bank the tag table serves a park write first, then a release read, an
+allocation, a dispatch read and a diagnostic read.
+
+Posting frees one tag a
+cycle, and a flush return waits for a cycle without a posting free, so ``count_dropped`` is a
+single pulse. Intake can free two staging slots in one cycle, and ``credits_owed`` holds the
+credits that ``cpl_credit`` has not yet sent, one a cycle.
 
 Queue and fetch to control
 --------------------------
@@ -197,3 +210,6 @@ The cold queue context holds one word per queue pair in each of three memories.
      - 6:0 CQ of the SQ
 
 The registers write them by read, merge and write, in cycles that no fetch or posting read uses.
+After every ``rst_n`` the registers clear the three memories in a sweep of ``QP`` cycles, in which
+no fetch or posting read can occur. A ring access that arrives during the sweep waits for it, so
+the words read 0 after reset, as the register map gives.

@@ -174,6 +174,7 @@ module nqe #(
   logic [6:0]                   oldest_sq;
   logic [6:0]                   oldest_cq;
   logic                         entry_taken;
+  logic [QUEUE_PAIRS-1:0]       cq_flushing;
 
   // Queue and fetch
   nqe_doorbell #(
@@ -241,6 +242,7 @@ module nqe #(
     .cq_write_error_valid  (cq_write_error_valid),
     .cq_write_error_cq     (cq_write_error_cq),
     .writes_outstanding    (writes_outstanding),
+    .cq_flushing           (cq_flushing),
     .sq_enabled            (sq_enabled),
     .cq_enabled            (cq_enabled),
     .sq_active             (sq_active),
@@ -549,7 +551,8 @@ module nqe #(
     .write_vector          (completion_write_vector),
     .write_irq_enable      (completion_write_irq_enable),
     .write_dequeue         (completion_write_dequeue),
-    .count_dropped         (count_dropped)
+    .count_dropped         (count_dropped),
+    .cq_flushing           (cq_flushing)
   );
 
   nqe_axi_write #(

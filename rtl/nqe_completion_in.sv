@@ -68,11 +68,13 @@ module nqe_completion_in (
   // In-use check, with the clear of the previous cycle bypassed because the vector sees it late
   assign port_known = tag_in_use[port_tag] & ~(intake_clear_valid & (intake_clear_tag == port_tag));
 
+  // Only a known tag is cleared, since an unknown one may be the tag that dispatch takes in
+  // this very cycle.
   always_ff @(posedge clk) begin
     if (reset)
       intake_clear_valid <= 1'b0;
     else
-      intake_clear_valid <= port_valid;
+      intake_clear_valid <= port_valid & port_known;
   end
 
   always_ff @(posedge clk) begin

@@ -78,7 +78,8 @@ module nqe_post #(
   output logic                 write_irq_enable,
   input  logic [1:0]           write_dequeue,
 
-  output logic                 count_dropped
+  output logic                 count_dropped,
+  output logic [QUEUE_PAIRS-1:0] cq_flushing
 );
 
   localparam logic [1:0] ACTION_POST = 2'd0;
@@ -134,6 +135,9 @@ module nqe_post #(
   logic         release_ready;
   logic         release_fetch_want;
   logic [QUEUE_PAIRS-1:0] release_candidates;
+  logic [QUEUE_PAIRS-1:0] release_after_last;
+  logic [6:0]   release_last;
+  logic [6:0]   release_pick;
 
   // Flush engine
   logic         flush_active;
@@ -453,9 +457,29 @@ module nqe_post #(
     end
   end
 
+  // Release order
+  // The search starts after the CQ served last, so that a CQ whose releases keep posting can't
+  // hold back the releases of the others.
+  assign release_after_last[0] = 1'b0;
+
+  for (genvar queue = 1; queue < QUEUE_PAIRS; queue++) begin : g_release_after
+    assign release_after_last[queue] = 7'(queue) > release_last;
+  end
+
+  assign release_pick = (release_candidates & release_after_last) != '0
+                        ? first_queue(release_candidates & release_after_last)
+                        : first_queue(release_candidates);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      release_last <= 7'd0;
+    else if (!release_busy && release_candidates != '0)
+      release_last <= release_pick;
+  end
+
   always_ff @(posedge clk) begin
     if (!release_busy)
-      release_cq <= first_queue(release_candidates);
+      release_cq <= release_pick;
     if (release_busy && !release_tag_known)
       release_tag <= park_head_all[release_cq];
     if (fetch_wait) begin
@@ -566,6 +590,11 @@ module nqe_post #(
       if (stage6_pop && stage6_here)
         park_head[queue] <= release_link;
     end
+  end
+
+  // CQs whose park list is still being emptied
+  for (genvar queue = 0; queue < QUEUE_PAIRS; queue++) begin : g_flushing
+    assign cq_flushing[queue] = flush_pending[queue] | (flush_active & (flush_cq == 7'(queue)));
   end
 
   // Rules

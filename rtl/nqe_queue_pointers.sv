@@ -51,6 +51,7 @@ module nqe_queue_pointers #(
   input  logic                         cq_write_error_valid,
   input  logic [6:0]                   cq_write_error_cq,
   input  logic                         writes_outstanding,
+  input  logic [QUEUE_PAIRS-1:0]       cq_flushing,
 
   output logic [QUEUE_PAIRS-1:0]       sq_enabled,
   output logic [QUEUE_PAIRS-1:0]       cq_enabled,
@@ -111,6 +112,8 @@ module nqe_queue_pointers #(
   logic [127:0]       cq_faulted_all;
   logic [127:0]       cq_active_all;
   logic [127:0]       cq_has_parked_all;
+  logic [127:0]       cq_flushing_all;
+  logic               flush_in_flight;
   logic [127:0][11:0] cq_tail_all;
   logic [127:0][11:0] cq_head_all;
   logic [127:0]       cq_phase_all;
@@ -129,6 +132,7 @@ module nqe_queue_pointers #(
   assign cq_faulted_all       = 128'(cq_faulted);
   assign cq_active_all        = 128'(cq_active);
   assign cq_has_parked_all    = 128'(cq_has_parked);
+  assign cq_flushing_all      = 128'(cq_flushing);
   assign cq_tail_all          = (128 * 12)'(cq_tail);
   assign cq_head_all          = (128 * 12)'(cq_head);
   assign cq_phase_all         = 128'(cq_phase);
@@ -161,12 +165,16 @@ module nqe_queue_pointers #(
   assign sq_config_disable = sq_config_hit & ~config_enable_bit;
 
   // A CQ counts as busy while any completion write awaits its B response, because the AXI
-  // write unit reports only that some write is outstanding.
+  // write unit reports only that some write is outstanding. It also stays busy while posting
+  // still empties its old park list, and while any flush waits here to reach posting, so that
+  // no completion to the enabled queue meets the flush and is dropped.
   assign cq_config_fields  = cq_config_hit & ~cq_enabled_all[config_queue];
   assign cq_config_enable  = cq_config_fields & config_enable_bit
-                             & ~cq_has_parked_all[config_queue] & ~writes_outstanding;
+                             & ~cq_has_parked_all[config_queue] & ~writes_outstanding
+                             & ~cq_flushing_all[config_queue] & ~flush_in_flight;
   assign cq_config_refuse  = cq_config_fields & config_enable_bit
-                             & (cq_has_parked_all[config_queue] | writes_outstanding);
+                             & (cq_has_parked_all[config_queue] | writes_outstanding
+                                | cq_flushing_all[config_queue] | flush_in_flight);
   assign cq_config_disable = cq_config_hit & ~config_enable_bit;
   assign cq_config_flush   = cq_config_disable & cq_enabled_all[config_queue];
 
@@ -490,6 +498,7 @@ module nqe_queue_pointers #(
   logic            flush_pop;
 
   assign flush_pop = flush_count != 3'd0;
+  assign flush_in_flight = (flush_count != 3'd0) | cq_flush_valid;
 
   always_comb begin
     flush_count_next = flush_count - 3'(flush_pop) + 3'(cq_config_flush) + 3'(cq_fault_hit);
@@ -534,7 +543,8 @@ module nqe_queue_pointers #(
     status_cq_config   = {cq_enabled_all[status_queue], 19'd0, cq_last_slot_all[status_queue]};
     status_flags       = {cq_has_parked_all[status_queue], cq_faulted_all[status_queue],
                           sq_faulted_all[status_queue],
-                          cq_has_parked_all[status_queue] | writes_outstanding,
+                          cq_has_parked_all[status_queue] | writes_outstanding
+                          | cq_flushing_all[status_queue] | flush_in_flight,
                           sq_busy_all[status_queue]};
     status_sq_pointers = {4'd0, sq_head_all[status_queue], 4'd0, sq_tail_all[status_queue]};
     status_cq_pointers = {cq_phase_all[status_queue], 3'd0, cq_head_all[status_queue], 4'd0,
