@@ -177,7 +177,10 @@ Floorplan
 The outline is sized from the area after the clock tree. With about 17,500 um2 of cells (scan
 flops, hold buffers on about 3,000 macro inputs and the clock tree included) and 20,600 um2 of
 macros at 62% utilization, the core needs about 61,500 um2, which at 1.6 to 1 is about 314 by
-196 um. The flow recomputes the outline from the measured synthesized area and records it.
+196 um. The flow recomputed the outline from the measured synthesized area up to run 009, which
+gave a die of 329.13 by 207.36 um. That outline is now frozen, because it is the one given to chip
+integration and the tag context's pins were placed against its supply straps. The flow still
+estimates the utilization after the tree and stops if it passes 63% of the frozen core.
 
 Every macro has its pins on one vertical edge (M4) and blocks M1 to M4, so signals cross over
 macros on M5 to M7. Macros stand in back-to-back pairs that face a shared pin channel, and at least

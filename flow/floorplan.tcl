@@ -92,6 +92,21 @@ set core_height [expr {$core_need / $core_width}]
 if {$core_height < $least_height} { set core_height $least_height }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {2 * ceil($core_height / $row_height / 2) * $row_height}]
+
+# Frozen outline
+# The outline given to chip integration is kept, since the tag context's pins and
+# the supply straps were placed against it. The estimate above runs 3 points over
+# the placed utilization (62.0% against 58.7%), so the outline holds while the
+# estimate stays under 63%.
+set frozen_width 324.810
+set frozen_height 203.040
+set estimate [expr {0.62 * $core_width * $core_height / ($frozen_width * $frozen_height)}]
+puts [format "floorplan: estimated utilization after the tree %.1f%% of the frozen outline" [expr {100 * $estimate}]]
+if {$estimate > 0.63} {
+    error [format "floorplan: the cells need %.0f um2 of core, more than the frozen outline allows" [expr {$core_width * $core_height}]]
+}
+set core_width $frozen_width
+set core_height $frozen_height
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: cells %.0f um2 (%d flops), after the tree %.0f um2, macros %.0f um2, %d macro inputs" \
