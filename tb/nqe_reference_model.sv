@@ -12,9 +12,12 @@ package nqe_reference_model_pkg;
     int         slot;
     bit [511:0] data;
     bit [7:0]   code;
+    longint     issued;
     longint     arrival;
     bit         maybe;
     int         tag;
+    bit         stray;
+    bit [127:0] stray_data;
   endclass
 
   class nqe_completion;
@@ -26,11 +29,15 @@ package nqe_reference_model_pkg;
     bit         engine;
     longint     arrival;
     bit         maybe;
+    bit         alternate;
+    bit [63:0]  alternate_result;
+    bit [14:0]  alternate_status;
   endclass
 
   class nqe_burst;
     int         sq;
     int         epoch;
+    longint     issued;
     longint     first_index;
     int         first_slot;
     int         entries;
@@ -103,6 +110,8 @@ package nqe_reference_model_pkg;
     longint cq_posted[MAX_QUEUES];
     nqe_completion cq_east[MAX_QUEUES][$];
     nqe_completion cq_engine[MAX_QUEUES][$];
+    bit     cq_flush_open[MAX_QUEUES];
+    int     cq_flush_drops[MAX_QUEUES];
 
     // Traffic in flight
     nqe_burst bursts[$];
@@ -110,6 +119,10 @@ package nqe_reference_model_pkg;
     nqe_entry east[int];
     nqe_write writes[$];
     int       tags_low;
+
+    // Completions of tags not in use while entries were on their way east
+    bit [127:0] stray_data[int];
+    longint     stray_at[int];
 
     // Interrupt accounting per vector
     longint irq_counted[MAX_QUEUES];
@@ -190,6 +203,8 @@ package nqe_reference_model_pkg;
         cq_posted[q] = 0;
         cq_east[q].delete();
         cq_engine[q].delete();
+        cq_flush_open[q] = 0;
+        cq_flush_drops[q] = 0;
         irq_counted[q] = 0;
         irq_requests[q] = 0;
         irq_last_count_at[q] = 0;
@@ -202,6 +217,8 @@ package nqe_reference_model_pkg;
       irq_log_vector.delete();
       irq_log_cycle.delete();
       tags_low = 0;
+      stray_data.delete();
+      stray_at.delete();
     endfunction
 
     // Field helpers
@@ -290,7 +307,7 @@ package nqe_reference_model_pkg;
       if (certain > 0 || cq_unacknowledged[q] > 0)
         return 1;
       // Any completion write awaiting B may count, of this CQ or of any other
-      if (maybe_count > 0 || writes.size() > 0)
+      if (maybe_count > 0 || writes.size() > 0 || cq_flush_open[q])
         return 2;
       return 0;
     endfunction
@@ -395,6 +412,13 @@ package nqe_reference_model_pkg;
       cq_config[q][31] = 0;
       if (!data[31])
         return;
+      // A flush is taken as running until a QUEUE_STATUS read shows the CQ idle. It returns at
+      // most one tag a cycle, and the bench enables a CQ that had parked completions either
+      // before that could have ended or after such a read.
+      if (cq_flush_open[q]) begin
+        set_status(STATUS_ENABLE_REFUSED);
+        return;
+      end
       busy = cq_busy(q);
       if (busy == 1) begin
         set_status(STATUS_ENABLE_REFUSED);
@@ -426,17 +450,32 @@ package nqe_reference_model_pkg;
             cq_engine[c][i].maybe = 1;
     endfunction
 
-    // Disabling or faulting a CQ drops what waits for it
+    // Disabling or faulting a CQ drops what waits for it. The engine walks the park list for a
+    // while, so the drops only enter the low count once the CQ has been seen idle.
     function void flush_cq(int q);
       nqe_completion completion;
-      while (cq_east[q].size() > 0) begin
-        completion = cq_east[q].pop_front();
-        drop_completion(completion, !completion.maybe && completion.arrival < now - 32);
+      nqe_completion dropped[$];
+      while (cq_east[q].size() > 0)
+        dropped.push_back(cq_east[q].pop_front());
+      while (cq_engine[q].size() > 0)
+        dropped.push_back(cq_engine[q].pop_front());
+      foreach (dropped[i]) begin
+        completion = dropped[i];
+        if (!completion.maybe && completion.arrival < now - 32)
+          cq_flush_drops[q]++;
+        drop_completion(completion, 0);
       end
-      while (cq_engine[q].size() > 0) begin
-        completion = cq_engine[q].pop_front();
-        drop_completion(completion, !completion.maybe && completion.arrival < now - 32);
-      end
+      if (dropped.size() > 0)
+        cq_flush_open[q] = 1;
+    endfunction
+
+    // QUEUE_STATUS of a CQ read with its busy bit clear
+    function void cq_seen_idle(int q);
+      if (!cq_flush_open[q])
+        return;
+      count_low[COUNT_DROPPED_COMPLETIONS] += cq_flush_drops[q];
+      cq_flush_open[q] = 0;
+      cq_flush_drops[q] = 0;
     endfunction
 
     function void drop_completion(nqe_completion completion, bit certain);
@@ -532,6 +571,7 @@ package nqe_reference_model_pkg;
       burst.first_index = sq_fetch_index[q];
       burst.first_slot = slot;
       burst.entries = entries;
+      burst.issued = now;
       burst.discard = !sq_enabled[q] || sq_faulted[q];
       bursts.push_back(burst);
       sq_grants[q]++;
@@ -580,6 +620,7 @@ package nqe_reference_model_pkg;
         entry.burst_index = burst.first_index;
         entry.slot = burst.first_slot + burst.beats / 2;
         entry.data = {data, burst.low_beat};
+        entry.issued = burst.issued;
         entry.arrival = now;
         if (burst.error || burst.discard || burst.epoch != sq_epoch[q] || !sq_enabled[q])
           discard_entry(entry);
@@ -682,6 +723,16 @@ package nqe_reference_model_pkg;
         fail($sformatf("tag %0d sent east while it is still in use", tag));
       entry.tag = tag;
       east[tag] = entry;
+      if (stray_data.exists(tag)) begin
+        if (stray_at[tag] > entry.issued) begin
+          entry.stray = 1;
+          entry.stray_data = stray_data[tag];
+        end
+        else
+          count_low[COUNT_UNKNOWN_TAGS]++;
+        stray_data.delete(tag);
+        stray_at.delete(tag);
+      end
       count(COUNT_COMMANDS);
       total_commands++;
       if (rise - entry.arrival > command_latency_worst)
@@ -703,7 +754,17 @@ package nqe_reference_model_pkg;
       int            cq;
       tag = int'(data[104:96]);
       if (!east.exists(tag)) begin
-        count(COUNT_UNKNOWN_TAGS);
+        // An entry on its way east may already have taken this tag, and then this is its
+        // completion. The command's own completion will then be the unknown one.
+        if (bursts.size() > 0 || expected_commands.size() > 0) begin
+          if (stray_data.exists(tag))
+            count_low[COUNT_UNKNOWN_TAGS]++;
+          stray_data[tag] = data;
+          stray_at[tag] = now;
+          count(COUNT_UNKNOWN_TAGS, 1, 0);
+        end
+        else
+          count(COUNT_UNKNOWN_TAGS);
         set_status(STATUS_UNKNOWN_TAG);
         return;
       end
@@ -721,6 +782,13 @@ package nqe_reference_model_pkg;
       completion.engine = 0;
       completion.arrival = now;
       completion.maybe = cq_closing[cq] || now - cq_closed_at[cq] < 16;
+      // Exactly one of this completion and the stray before it is unknown, and either may post
+      if (entry.stray) begin
+        count_low[COUNT_UNKNOWN_TAGS]++;
+        completion.alternate = entry.stray_data != data;
+        completion.alternate_result = entry.stray_data[63:0];
+        completion.alternate_status = entry.stray_data[127:113];
+      end
       if (!cq_enabled[cq] || cq_faulted[cq]) begin
         drop_completion(completion, !completion.maybe);
         return;
@@ -766,6 +834,11 @@ package nqe_reference_model_pkg;
     function bit entry_matches(nqe_completion completion, bit [127:0] value, bit phase);
       bit [127:0] expected;
       expected = expected_entry(completion, phase);
+      if (completion.alternate && value[63:0] == completion.alternate_result
+          && value[127:113] == completion.alternate_status) begin
+        expected[63:0] = completion.alternate_result;
+        expected[127:113] = completion.alternate_status;
+      end
       return value[63:0] == expected[63:0] && value[127:80] == expected[127:80]
              && head_allowed(completion, value[79:64]);
     endfunction
@@ -1017,6 +1090,9 @@ package nqe_reference_model_pkg;
     // At rest, what could go either way has gone the quiet way
     function void settle();
       nqe_entry entry;
+      count_low[COUNT_UNKNOWN_TAGS] += stray_data.size();
+      stray_data.delete();
+      stray_at.delete();
       for (int i = expected_commands.size() - 1; i >= 0; i--) begin
         if (expected_commands[i].maybe) begin
           entry = expected_commands[i];

@@ -842,6 +842,13 @@ module nqe_tb;
       bench_error($sformatf("register %05h reads %08h, expected %08h (compared bits %08h)", address, value, expected, mask));
   endfunction
 
+  // A QUEUE_STATUS read with the CQ busy bit clear shows that any flush of that CQ has ended
+  function automatic void ring_learn(bit [19:0] address, bit [31:0] value);
+    if (address >= REG_QUEUE_BASE && address < REG_QUEUE_BASE + 20'(16 * model.queue_pairs)
+        && (address - REG_QUEUE_BASE) % 16 == QUEUE_STATUS && !value[1])
+      model.cq_seen_idle(int'(address - REG_QUEUE_BASE) / 16);
+  endfunction
+
   initial begin
     forever begin
       ring_operation_t operation;
@@ -889,6 +896,8 @@ module nqe_tb;
             ring_compare(operation.address, value);
         default: ;
       endcase
+      if (operation.kind == KIND_READ && kind == KIND_READ_RESPONSE)
+        ring_learn(operation.address, value);
       ring_operations_done++;
       ring_operation_kind[ring_operations_done] = kind;
       ring_operation_data[ring_operations_done] = value;
@@ -1137,6 +1146,23 @@ module nqe_tb;
     model.settle();
     // Let the last B responses reach the counters and the interrupt logic
     wait_cycles(40);
+    wait_flushes();
+  endtask
+
+  // Read QUEUE_STATUS of each CQ whose park list was dropped until it shows the CQ idle
+  task automatic wait_flushes(int reads = 100);
+    bit [31:0] value;
+    /*verilator unroll_disable*/
+    for (int q = 0; q < model.queue_pairs; q++) begin
+      int count;
+      count = 0;
+      while (model.cq_flush_open[q] && count < reads) begin
+        ring_read(queue_register(q, QUEUE_STATUS), value);
+        count++;
+      end
+      if (model.cq_flush_open[q] || (count > 0 && inject("flush_end")))
+        bench_error($sformatf("CQ %0d still busy after %0d QUEUE_STATUS reads since its park list was dropped", q, count));
+    end
   endtask
 
   // Queue set-up

@@ -529,6 +529,9 @@
       wait_quiet(5000);
     end
 
+    step("CQ 8 releases its parked completions while CQ 6 keeps parking and releasing");
+    release_turns();
+
     step("A CQ that the host stops reading while other queues and the admin queue go on");
     ring_write(REG_TAG_LIMIT, 128);
     setup_pair(4, 1024, 64);
@@ -553,6 +556,46 @@
     host_consume[4] = 1;
     host_cq_batch[4] = 16;
     end_phase_checks();
+  endtask
+
+  // Both CQs park, then the host reads both while SQ 6 keeps sending. The release engine serves
+  // one parked completion about every 12 cycles, and CQ 8 must get every other turn while both
+  // have releases due, so its 40 or more take about 2 x 40 x 12 = 960 cycles. The bound is three
+  // times that, for the doorbells that the host sends after each B response.
+  task automatic release_turns();
+    longint started;
+    longint release_bound;
+    setup_pair(6, 1024, 16);
+    setup_pair(8, 1024, 16);
+    configured.push_back(8);
+    host_consume[6] = 0;
+    host_consume[8] = 0;
+    east_delay_low = 0;
+    east_delay_high = 20;
+    submit(6, 120, 8);
+    submit(8, 60, 8);
+    started = cycle;
+    while ((model.parked(6) < 90 || model.parked(8) < 40 || model.east.size() > 0) && cycle - started < 20000)
+      @(posedge clk);
+    release_bound = 3 * 2 * model.parked(8) * 12;
+    host_cq_batch[6] = 1;
+    host_cq_batch[8] = 1;
+    host_consume[6] = 1;
+    host_consume[8] = 1;
+    submit(6, 300, 8);
+    started = cycle;
+    while (model.parked(8) > 0 && cycle - started < release_bound)
+      @(posedge clk);
+    $display("CQ 8 released its parked completions in %0d cycles with %0d of CQ 6 still waiting",
+             cycle - started, model.parked(6));
+    if (model.parked(8) > 0 || inject("release_turns"))
+      bench_error($sformatf("CQ 8 still holds %0d parked completions %0d cycles after the host read it, while CQ 6 released",
+                            model.parked(8), cycle - started));
+    if (model.parked(6) < 16 || inject("release_contention"))
+      bench_error($sformatf("bench: CQ 6 holds only %0d completions when CQ 8 is done, so its releases did not compete",
+                            model.parked(6)));
+    wait_quiet(40000);
+    check_counters();
   endtask
 
   // Validation, read, write and tag errors, and invalid doorbells
@@ -745,6 +788,66 @@
     if (model.east.size() != TAGS || inject("pool_admin"))
       bench_error($sformatf("the east holds %0d commands with the admin queue, expected all 512 tags", model.east.size()));
     east_hold = 0;
+    end_phase_checks();
+
+    start_phase("errors, unknown tags as a tag is taken");
+    stray_tags();
+  endtask
+
+  // A completion of an unknown tag that equals the tag the next command takes, sent 0 to 12
+  // cycles after the entry's last R beat, so that one of them meets the tag's allocation. After a
+  // reset the free list hands out tags in order, and the bench checks that the command took the
+  // tag it guessed. The real completion, with the same data, follows as soon as the command has
+  // left. Exactly one of the two must post and the other count as unknown.
+  task automatic stray_tags();
+    longint     started;
+    longint     posted_before;
+    int         tag;
+    bit [31:0]  unknown_before;
+    bit [31:0]  unknown_after;
+    bit [127:0] data;
+    quiet_neighbours();
+    read_latency = 10;
+    setup_pair(1, 64, 64);
+    configured = '{1};
+    wait_quiet(2000);
+    ring_read(REG_UNKNOWN_TAGS, unknown_before);
+    east_hold = 1;
+    tag = 0;
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset <= 12; offset++) begin
+      posted_before = model.cq_posted[1];
+      data = completion_data(tag);
+      submit(1, 1, 1, 1);
+      started = cycle;
+      while (!(m_axi_rvalid && m_axi_rready && m_axi_rlast) && cycle - started < 2000)
+        @(posedge clk);
+      wait_cycles(offset);
+      forced_completions.push_back(data);
+      started = cycle;
+      while (east_tags.size() == 0 && cycle - started < 200)
+        @(posedge clk);
+      if (east_tags.size() == 0 || east_tags[0] != tag || inject("stray_tag")) begin
+        bench_error($sformatf("bench: the command after the stray of tag %0d took tag %0d, so the case is not reached",
+                              tag, east_tags.size() > 0 ? east_tags[0] : -1));
+        break;
+      end
+      forced_completions.push_back(data);
+      east_tags.delete(0);
+      east_release.delete(0);
+      started = cycle;
+      while (model.cq_posted[1] == posted_before && cycle - started < 200)
+        @(posedge clk);
+      if (model.cq_posted[1] == posted_before || inject("stray_posts"))
+        bench_error($sformatf("command with tag %0d not posted after a completion of that tag came %0d cycles after its last R beat",
+                              tag, offset));
+      wait_quiet(5000);
+      tag++;
+    end
+    east_hold = 0;
+    ring_read(REG_UNKNOWN_TAGS, unknown_after);
+    if (unknown_after - unknown_before != 13 || inject("stray_unknown"))
+      bench_error($sformatf("UNKNOWN_TAGS rose by %0d for 13 completions of tags not in use", unknown_after - unknown_before));
     end_phase_checks();
   endtask
 
@@ -1480,6 +1583,74 @@
     setup_sq(3, 256, 3);
     check_register(queue_register(3, CQ_CONFIG));
     submit(3, 20, 3);
+    end_phase_checks();
+
+    step("CQ 6 disabled with 300 parked completions stays busy until they are dropped, then takes new ones");
+    enable_after_flush();
+  endtask
+
+  task automatic enable_after_flush();
+    longint    started;
+    longint    posted_before;
+    int        reads;
+    bit [31:0] status;
+    bit [31:0] config_value;
+    quiet_neighbours();
+    ring_write(REG_TAG_LIMIT, 400);
+    setup_cq(6, 16);
+    setup_sq(6, 1024, 6);
+    setup_sq(7, 64, 6);
+    configured.push_back(6);
+    host_consume[6] = 0;
+    east_delay_low = 0;
+    east_delay_high = 20;
+    submit(6, 330, 8);
+    started = cycle;
+    while ((model.parked(6) < 300 || model.east.size() > 0) && cycle - started < 30000)
+      @(posedge clk);
+    if (model.parked(6) < 300)
+      bench_error($sformatf("bench: CQ 6 holds %0d completions waiting, wanted 300", model.parked(6)));
+
+    // The flush returns at most one tag a cycle, so 300 parked completions keep CQ 6 busy well
+    // past the enable written right after the disable, which arrives about 140 cycles later.
+    disable_sq(6);
+    disable_sq(7);
+    disable_cq(6);
+    setup_cq(6, 2);
+    ring_read(REG_STATUS, status);
+    ring_read(queue_register(6, CQ_CONFIG), config_value);
+    if (!status[STATUS_ENABLE_REFUSED] || config_value[31] || inject("flush_enable_refused"))
+      bench_error($sformatf("CQ 6 enabled while its parked completions were being dropped (STATUS %08h, CQ_CONFIG %08h)",
+                            status, config_value));
+    ring_write(REG_STATUS, 32'h2);
+
+    reads = 0;
+    do begin
+      ring_read(queue_register(6, QUEUE_STATUS), status);
+      reads++;
+    end while (status[1] && reads < 100);
+    $display("CQ 6 busy for %0d QUEUE_STATUS reads after its disable", reads);
+    if (status[1] || inject("flush_busy_end"))
+      bench_error($sformatf("CQ 6 still busy after %0d QUEUE_STATUS reads since its disable", reads));
+
+    // A CQ of two entries holds one, so four of the five completions park
+    setup_cq(6, 2);
+    setup_sq(7, 64, 6);
+    posted_before = model.cq_posted[6];
+    submit(7, 5, 1);
+    started = cycle;
+    while ((model.parked(6) + int'(model.cq_posted[6] - posted_before) < 5 || model.east.size() > 0)
+           && cycle - started < 5000)
+      @(posedge clk);
+    wait_cycles(200);
+    host_consume[6] = 1;
+    host_cq_batch[6] = 1;
+    started = cycle;
+    while (model.cq_posted[6] < posted_before + 5 && cycle - started < 3000)
+      @(posedge clk);
+    if (model.cq_posted[6] < posted_before + 5 || inject("flush_new_posts"))
+      bench_error($sformatf("CQ 6 posted %0d of the 5 completions it took after it was enabled again",
+                            model.cq_posted[6] - posted_before));
     end_phase_checks();
   endtask
 
