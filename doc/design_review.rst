@@ -166,21 +166,21 @@ which now state them (25 to 35).
      - high
      - The CQ stays busy, and its enable is refused, until posting has emptied its old list
        (``cq_flushing``). RTL change before the freeze.
-     - Bench run named in the testbench README: re-enable after a flush of a few hundred parked
-       completions
+     - ``queues``: an enable right after the disable is refused, and the CQ is enabled again once
+       300 parked completions are dropped
    * - 21
      - A completion with an unknown tag, in the cycle in which that tag was handed to a new
        command, cleared the new command's in-use bit. Its real completion was then dropped as
        unknown, and its SQ kept the tag.
      - high
      - Intake clears the in-use bit only for a known tag. RTL change before the freeze.
-     - Bench run named in the testbench README: stray tags around each dispatch
+     - ``errors``: a stray completion of the next command's tag, 0 to 12 cycles after its entry
    * - 22
      - The release engine served the lowest CQ with parked completions first, so a CQ whose
        releases kept posting held back another CQ's releases for as long as its traffic lasted.
      - high
      - CQs are served in turn, starting after the CQ served last. RTL change before the freeze.
-     - Bench run named in the testbench README: two CQs with parked completions
+     - ``cqfull``: two CQs with parked completions, one of them still receiving, take turns
    * - 23
      - Releases are made one at a time, one every 12 cycles for the whole engine, and a CQ parks
        its new completions while its list is not empty. A CQ that filled once and keeps receiving

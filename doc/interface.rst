@@ -342,7 +342,10 @@ Tags
 ----
 
 There are 512 tags. Each fetched entry owns one from its fetch until its completion is posted or
-dropped. The tag is taken when the burst is issued, so a fetched entry never waits for one. Tags and
+dropped. The tag is reserved when the burst is issued, so a fetched entry never waits for one, and
+its number is chosen when validation takes the entry. A completion whose tag is not in use that
+arrives while the command given that tag is on its way east may be taken as either that command's
+completion or an unknown tag, and the command's own completion then counts as the other. Tags and
 buffer space are reserved when the burst is queued for AR, two cycles after its grant, and the next
 grant is sized with that reservation counted. A grant whose SQ has been disabled or faulted by then
 is dropped without a reservation.
@@ -550,7 +553,8 @@ Registers are 32 bits wide, at word addresses. Reset values are 0 unless given.
    * - 0x100 + 16q + 6
      - ``QUEUE_STATUS``
      - RO
-     - 0 SQ busy, 1 CQ busy, 2 SQ faulted, 3 CQ faulted, 4 CQ has parked completions
+     - 0 SQ busy, 1 CQ busy, 2 SQ faulted, 3 CQ faulted, 4 CQ has parked completions (clear
+       from its disable or fault on, while bit 1 stays set until they are dropped)
    * - 0x100 + 16q + 7
      - ``SQ_POINTERS``
      - RO
