@@ -75,7 +75,7 @@ check-floorplan: $(PNR_DIR)/8_place.odb
 		--report $(PNR_DIR)/8_place.rpt --tech $(TECH_TCL)
 
 early: $(PNR_DIR)/8_place.odb
-	signoff run signoff/nqe.toml --early $(PNR_DIR)/8_place.def
+	signoff run signoff/nqe.toml -D build=$(BUILD) --early $(PNR_DIR)/8_place.def --out $(BUILD)/signoff/nqe.early
 
 clean:
 	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(PNR_DIR)
@@ -132,7 +132,7 @@ power-sources: $(PNR_DIR)/final.def
 	cmp $(BUILD)/nqe.power.toml signoff/nqe.power.toml || { echo "power-sources: run scripts/power_sources.py again"; exit 1; }
 
 signoff: gds power-sources
-	signoff run signoff/nqe.toml --out $(BUILD)/signoff/nqe
+	signoff run signoff/nqe.toml -D build=$(BUILD) --out $(BUILD)/signoff/nqe
 	$(MAKE) clocks margins check-floorplan xcheck
 	$(MAKE) equiv-final scan-shift FINAL_DB=$(PNR_DIR)/final.odb SCAN_DB=$(PNR_DIR)/final.odb
 	$(MAKE) correlation

@@ -3,10 +3,14 @@ include = ["signoff/nqe.limits.toml", "signoff/nqe.power.toml"]
 design = "design.json"
 patience = 3
 
+# The build folder, build unless a run names another (-D build=...)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/nqe.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "$build/synth/nqe.v"
+def = "$build/pnr/final.def"
+gds = "$build/pnr/final.gds"
 
 [[mode]]
 name = "func"
