@@ -10,7 +10,7 @@ CLOCK_MODES := func shift
 # Every stage from the tree on times both modes
 export SHIFT_SDC_FILE := $(SDC_SHIFT)
 
-.PHONY: cts global_route route eco finish gds views pictures clocks stage-clocks back-end
+.PHONY: cts global_route route eco finish gds views pictures clocks stage-clocks back-end readme-picture
 
 $(eval $(call stage,9_cts,cts,$(PNR_DIR)/8_place.odb $(SDC_SHIFT)))
 $(eval $(call stage,10_global_route,global_route,$(PNR_DIR)/9_cts.odb $(SDC_SHIFT)))
@@ -94,3 +94,7 @@ global_route: $(PNR_DIR)/10_global_route.clocks.rpt $(PNR_DIR)/congestion.png
 route: $(PNR_DIR)/11_route.clocks.rpt
 
 back-end: gds views pictures clocks stage-clocks
+
+# The README's picture: the routed layout at 480 pixels across, in 64 colours
+readme-picture: $(PNR_DIR)/routed.png
+	convert $< -resize 480x -colors 64 doc/images/nqe_layout.png
