@@ -120,6 +120,12 @@ package nqe_reference_model_pkg;
     nqe_write writes[$];
     int       tags_low;
 
+    // A register read samples QUEUE_STATUS in the core some ring cycles before its response
+    // arrives, and the CQ busy bit follows every write in flight, so the bit is not compared for
+    // this many cycles after the last write was outstanding.
+    localparam longint WRITE_BUSY_WINDOW = 400;
+    longint   writes_seen_until;
+
     // Completions of tags not in use while entries were on their way east
     bit [127:0] stray_data[int];
     longint     stray_at[int];
@@ -214,6 +220,7 @@ package nqe_reference_model_pkg;
       expected_commands.delete();
       east.delete();
       writes.delete();
+      writes_seen_until = 0;
       irq_log_vector.delete();
       irq_log_cycle.delete();
       tags_low = 0;
@@ -875,6 +882,7 @@ package nqe_reference_model_pkg;
       for (int s = 0; s < slots; s++)
         post_entry(q, first_slot + s, data[128 * ((first_slot + s) % 2) +: 128], valid_at, write_record);
       writes.push_back(write_record);
+      writes_seen_until = now + WRITE_BUSY_WINDOW;
     endfunction
 
     function void post_entry(int q, int slot, bit [127:0] value, longint valid_at, nqe_write write_record);
@@ -948,6 +956,7 @@ package nqe_reference_model_pkg;
         return;
       end
       write_record = writes.pop_front();
+      writes_seen_until = now + WRITE_BUSY_WINDOW;
       q = write_record.cq;
       cq_unacknowledged[q] -= write_record.entries.size();
       if (response != 0) begin
@@ -1040,6 +1049,8 @@ package nqe_reference_model_pkg;
             mask[1] = 0;
             mask[4] = 0;
           end
+          if (now < writes_seen_until)
+            mask[1] = 0;
           // Parked and not yet posted cannot be told apart from outside, so bit 4 is read only at rest
           if (cq_unacknowledged[q] > 0)
             mask[4] = 0;
