@@ -8,3 +8,5 @@ run,commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 006b,c992666,sign-off,+59.0,0.0,+8.6,0,0,38649.6,115846,tag context 3 um east of the M7-M9 straps; first whole sign-off: IR 7.07/7.60%
 007,44c5f7f,sign-off,+38.1,0.0,+2.9,0,0,,116122,M7 every 10 um and M8 every 25 um; sign-off open on one hold endpoint (-0.56 ps) and VSS drop 3.41%
 008,2f9b327+,sign-off (ir and slack only),+81.4,0.0,+10.2,3 M6 edges,0,,118142,M8 and M9 straps every 10 um; SDC read after the SPEF; ECO hold margin 10 ps; sign-off IR 1.80/1.83% and hold +9.3 ps
+010,caf3608,sign-off (stopped after corners),+66.4,0.0,+10.9,4 M6 edges,0,,121545,review fixes (RTL b13bf0b) on the frozen outline; gate simulation of ring failed on a bench window of the CQ busy bit; derived outline first left 488 router violations
+011,83e249e,sign-off,+66.4,0.0,+10.9,4 M6 edges,0,,121545,same layout as 010 with the bench window fixed; sign-off setup +74.0 ps hold +8.8 ps IR 1.51/1.53%
