@@ -26,7 +26,9 @@ The block's supply pins are the M9 straps of VDD and VSS, 1.8 um wide and 10 um 
 The static IR drop was analysed with the chip's bumps on a 50 um pitch for each rail, in columns at
 x = 14 + 50i um, with VDD pads at y = 25 + 50j um and VSS pads at y = 50 + 50j um in the block's
 coordinates. A placement that puts the bumps elsewhere over the block needs the analysis again,
-because the drop in the block grows with the distance from a cell to its nearest pad.
+because the drop in the block grows with the distance from a cell to its nearest pad. With those
+bumps the block's own static drop is 1.51% on VDD and 1.53% on VSS (sign-off run 011), so the
+chip's grid above the pads has about 1.5% of the 3% left, since the two drops add.
 
 Clocks
 ------
