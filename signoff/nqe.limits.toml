@@ -86,3 +86,9 @@ max = 10
 [[goal]]
 figure = "bench_cpl_latency_cycles"
 max = 10
+
+# Outline at 62% utilization: 39,270 um2 of cells and macros over a 1.6:1 core,
+# with its 2.16 um ring, gives a die of about 65,500 um2
+[[goal]]
+figure = "die_area_um2"
+max = 66000
