@@ -8,10 +8,10 @@ it east on a 512-bit stream. Completions come back from the east on a credit lin
 writes them into the host's completion queues and raises MSI-X vector requests. Firmware sets the
 engine up over a register ring on its own clock.
 
-The block is implemented flat, as one level named ``nqe``, on ASAP7 at 1.1 GHz, with about 80,000
-placed cells and 23 SRAM macros. What is seen at the ports and registers is in
-``interface.rst``, the signals between units in ``microarchitecture.rst``, and the review of this
-plan in ``design_review.rst``.
+The block is implemented flat, as one level named ``nqe``, on ASAP7 at 1.1 GHz, with 48 queue
+pairs, 23 SRAM macros and 113,696 placed cells (run 010). What is seen at the ports and registers
+is in the Kakariki-NQE interface, the signals between units in the Kakariki-NQE microarchitecture,
+and the review of this plan in the Kakariki-NQE design review.
 
 Targets
 -------
@@ -49,9 +49,9 @@ Units
 -----
 
 The top module only connects units. ``QUEUE_PAIRS`` (planned 128, accepted 48 to 128) sets the
-number of queue pairs, and queue pair 0 is the admin queue. It is set to 48: at 128 the first
-synthesis gave 152,899 cells, above what sign-off fits in one level on this machine, and at 48 it
-gives about 103,000 (runs 001 and 002).
+number of queue pairs, and queue pair 0 is the admin queue. It is set to 48, because at 128 the
+first synthesis gave 152,899 cells (run 001), above the 110,000 synthesized cells that sign-off
+fits in one level on this machine. The size at 48 is given below under Size.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,115 @@ gives about 103,000 (runs 001 and 002).
      - The ring node in ``ring_clk`` and the four-phase crossing to the core.
    * - ``nqe_reset_tree``
      - Reset synchronizers and registered reset tree for both domains.
+
+Size
+----
+
+The specification estimates about 80,000 cells. At 48 queue pairs the design measures 104,648
+cells after synthesis, 113,696 after placement, 118,188 after the clock tree and 121,545 after
+hold repair, filler not counted (run 010). The estimate stays in the specification, and this plan
+carries the measured size.
+
+.. list-table:: Cells, registers and macros per unit after synthesis (run 010)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Macros
+     - Area (um2, macros included)
+   * - ``nqe_tags``
+     - 27,301
+     - 6,875
+     - 12
+     - 16,017.3
+   * - ``nqe_queue_pointers``
+     - 20,623
+     - 5,572
+     - 0
+     - 3,205.2
+   * - ``nqe_fetch``
+     - 10,660
+     - 3,192
+     - 0
+     - 1,731.3
+   * - ``nqe_axi_write``
+     - 10,331
+     - 3,024
+     - 0
+     - 1,620.1
+   * - ``nqe_post``
+     - 7,689
+     - 2,145
+     - 0
+     - 1,162.4
+   * - ``nqe_registers``
+     - 6,966
+     - 1,159
+     - 3
+     - 2,049.0
+   * - ``nqe_arbiter``
+     - 3,883
+     - 750
+     - 0
+     - 561.8
+   * - ``nqe_fetch_buffer``
+     - 3,349
+     - 551
+     - 4
+     - 6,562.8
+   * - ``nqe_validate``
+     - 3,049
+     - 1,080
+     - 0
+     - 494.6
+   * - ``nqe_interrupts``
+     - 2,094
+     - 389
+     - 2
+     - 729.3
+   * - ``nqe_doorbell``
+     - 763
+     - 88
+     - 0
+     - 118.5
+   * - ``nqe_ring_crossing``, ``nqe_ring_node``, ``nqe_reset_tree``
+     - 849
+     - 333
+     - 0
+     - 143.5
+   * - ``nqe_completion_in``
+     - 317
+     - 170
+     - 2
+     - 521.3
+   * - Top level
+     - 6,774
+     - 0
+     - 0
+     - 438.9
+   * - Total
+     - 104,648
+     - 25,328
+     - 23
+     - 35,356.0
+
+The difference is in the registers. The plan keeps much of the engine's state in flops, and most
+registers cost two cells, because the kit's flops have only an inverted output and synthesis keeps
+each register's polarity. The netlist of run 010 holds 25,328 registers, and 18,620 inverters sit
+directly on a register's output, so these alone make up 43,948 cells, 42% of the design. The
+largest stores are:
+
+- the free list of 512 nine-bit tags, 4,608 registers, and the tag in-use vector, 512 more;
+- the queue-pointer file, 5,572 registers, 111 of them for each queue pair (seven 12-bit pointers
+  and last-slot values, the tag and park counts, the class and five flags);
+- the 128 burst descriptors of the fetch unit, 2,176 registers;
+- the write queue of the AXI write unit, 1,712 registers;
+- seven 512-bit data registers along the command path and in the diagnostic window, 3,584
+  registers.
+
+The specification allows fewer than 48 queue pairs only when synthesis gives more than 110,000
+cells, so the design stays at 48 and the plan takes its measured size.
 
 Memories
 --------
@@ -160,7 +269,8 @@ the handshake is busy. The core's ready level reaches the ring node through a sy
 
 Both resets are asynchronous at the pins, synchronized in their own domain and used as synchronous
 resets through two registered tree stages. The minimum lengths are 128 ``clk`` cycles and 16
-``ring_clk`` cycles, and ``interface.rst`` states what each reset alone does.
+``ring_clk`` cycles, and the interface specification (Clocks and resets, One reset alone) states
+what each reset alone does.
 
 Scan
 ----
@@ -174,13 +284,15 @@ at 1.
 Floorplan
 ---------
 
-The outline is sized from the area after the clock tree. With about 17,500 um2 of cells (scan
-flops, hold buffers on about 3,000 macro inputs and the clock tree included) and 20,600 um2 of
-macros at 62% utilization, the core needs about 61,500 um2, which at 1.6 to 1 is about 314 by
-196 um. The flow recomputed the outline from the measured synthesized area up to run 009, which
-gave a die of 329.13 by 207.36 um. That outline is now frozen, because it is the one given to chip
-integration and the tag context's pins were placed against its supply straps. The flow still
-estimates the utilization after the tree and stops if it passes 63% of the frozen core.
+The outline is this block's own. No outline has been handed to chip integration, and the outline is
+derived again from each layout's measured area. The core is sized for 62% utilization after the
+clock tree. The area after the tree is the synthesized area grown by what scan, hold repair on the
+macro and shift paths and the tree added in the last measured layout, and the macros count in full.
+The core is 1.6 to 1 with the long side east-west, rounded to rows and sites, and the utilization
+measured after the tree must fall within one point of 62%. The macro positions and the offsets of
+the supply straps are derived from each other, so that the macro pin edges keep their clearance from
+the M7 to M9 straps on any outline. In run 010 a 0.3 um shift of the tag context against the straps
+left 488 router violations at its pins.
 
 Every macro has its pins on one vertical edge (M4) and blocks M1 to M4, so signals cross over
 macros on M5 to M7. Macros stand in back-to-back pairs that face a shared pin channel, and at least
@@ -237,7 +349,8 @@ Timing budgets
 --------------
 
 Each checkpoint is held to a setup margin at the slow corner: 12% of the period (109 ps) at
-synthesis, 8% (73 ps) at placement, 5% (45 ps) after the clock tree and none at sign-off.
+synthesis, 8% (73 ps) at placement, 5% (45 ps) after the clock tree and none at sign-off. The
+margin record gives what each run held at each checkpoint.
 
 A west input leaves 909 - 365 - 25 = 519 ps, less the capture flop's setup, for the path from the
 pin to the first register, and an output the same from the launching register, so every port is

@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+"""Setup and hold held at each checkpoint of a layout run and its sign-off, as a reStructuredText table."""
+
+import argparse
+import csv
+import shlex
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from margins import STAGE_MARGINS, UTILIZATION_STAGES, check_margin, read_report, synth_estimate  # noqa: E402
+
+LAYOUT_STAGES = [
+    ("8_place", "Placement"),
+    ("9_cts", "After the clock tree"),
+    ("13_finish", "After routing, hold repair and fill (the flow's extraction)"),
+]
+SIGNOFF_FIGURES = ("period_ns", "setup_slack_ns", "hold_slack_ns")
+
+
+class Unusable(Exception):
+    pass
+
+
+def needed(values, path, *keys):
+    for key in keys:
+        if key not in values:
+            raise Unusable(f"{path} lacks {key}")
+    return [values[key] for key in keys]
+
+
+def signed(value):
+    return f"{value:+.1f} ps"
+
+
+def margin_text(share, period):
+    return "none" if not share else f"{100 * share:.0f}% ({share * period:.1f} ps)"
+
+
+def hold_of(values):
+    holds = [float(value) for key, value in values.items() if key.startswith("hold_wns_") and key.endswith("_ff_ps")]
+    return min(holds) if holds else None
+
+
+def read_signoff(path, design):
+    figures = {}
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            if row.get("name") == design:
+                figures[row["figure"]] = row["value"]
+    for key in SIGNOFF_FIGURES:
+        if key not in figures:
+            raise Unusable(f"{path} has no {key} for {design}")
+    return {key: float(figures[key]) for key in SIGNOFF_FIGURES}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", required=True, help="build folder of the layout run")
+    parser.add_argument("--run", required=True, help="run that built the layout")
+    parser.add_argument("--signoff-run", required=True, help="sign-off run of that layout")
+    parser.add_argument("--signoff-figures", default="runs/signoff.csv", help="figures written by that sign-off run")
+    parser.add_argument("--design", default="nqe")
+    arguments = parser.parse_args()
+    build = Path(arguments.build)
+
+    rows = []
+    missed = []
+    try:
+        # Synthesis is judged by its estimate of the layout against the margin
+        path = build / "synth" / "synth.rpt"
+        values = read_report(path)
+        stage, margin, cells = needed(values, path, "stage", "margin_ps", "cells")
+        period, beyond = synth_estimate(build / "synth" / "synth.log")
+        check_margin(stage, float(margin), period)
+        share = STAGE_MARGINS[stage]
+        rows.append(["Synthesis", margin_text(share, period), f"{signed(float(margin) + beyond)} (estimate)",
+                     signed(beyond), "not timed", f"{int(cells):,}", "-", arguments.run])
+        if beyond < 0:
+            missed.append("synthesis")
+
+        for stage_name, label in LAYOUT_STAGES:
+            path = build / "pnr" / f"{stage_name}.rpt"
+            values = read_report(path)
+            stage, margin, period, wns, beyond, cells = needed(
+                values, path, "stage", "margin_ps", "period_ps", "wns_ps", "wns_against_margin_ps", "cells")
+            period = float(period)
+            if stage != stage_name:
+                raise Unusable(f"{path} reports stage {stage}")
+            check_margin(stage, float(margin), period)
+            share = STAGE_MARGINS.get(stage, 0.0)
+            if not share and float(margin) != 0.0:
+                raise Unusable(f"{path} holds {stage} to {margin} ps, where no margin is set")
+            hold = hold_of(values)
+            utilization = "-"
+            if stage in UTILIZATION_STAGES:
+                utilization = f"{100 * float(needed(values, path, 'utilization')[0]):.1f}%"
+            rows.append([label, margin_text(share, period), signed(float(wns)), signed(float(beyond)),
+                         "not timed" if hold is None else signed(hold), f"{int(cells):,}", utilization,
+                         arguments.run])
+            if float(beyond) < 0 or (hold is not None and hold < 0):
+                missed.append(label.lower())
+
+        signoff = read_signoff(arguments.signoff_figures, arguments.design)
+        if abs(1000 * signoff["period_ns"] - period) > 0.1:
+            raise Unusable(f"sign-off timed {1000 * signoff['period_ns']:.1f} ps, the layout {period} ps")
+        setup = 1000 * signoff["setup_slack_ns"]
+        hold = 1000 * signoff["hold_slack_ns"]
+        rows.append(["Sign-off (its own extraction)", "none", signed(setup), signed(setup), signed(hold), "-", "-",
+                     arguments.signoff_run])
+        if setup < 0 or hold < 0:
+            missed.append("sign-off")
+    except (OSError, ValueError, KeyError, Unusable) as error:
+        print(f"margin_table: {error}", file=sys.stderr)
+        return 1
+
+    command = " ".join(shlex.quote(word) for word in ["python3", "scripts/margin_table.py"] + sys.argv[1:])
+    lines = [f".. Generated by {command}; do not edit.", ""]
+    lines += [f".. list-table:: Margins held at each checkpoint (runs {arguments.run} and {arguments.signoff_run})",
+              "   :header-rows: 1", "   :widths: 22 12 14 12 10 10 10 6", ""]
+    header = ["Checkpoint", "Setup margin", "Setup WNS at SS", "Beyond the margin", "Hold WNS at FF", "Cells",
+              "Utilization", "Run"]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    print("\n".join(lines))
+
+    if missed:
+        print(f"margin_table: missed at {', '.join(missed)}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
