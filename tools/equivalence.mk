@@ -21,7 +21,7 @@ status=5; cd "$$(realpath $(1))" && { status=0; \
 	cat eqcheck.time; grep -m1 "Verdict:" eqcheck.out || tail -5 eqcheck.out; grep -m2 "Found difference for" eqcheck.out; }
 endef
 
-.PHONY: equiv-synth equiv-final equiv-fault
+.PHONY: equiv-synth equiv-final equiv-fault equiv-final-fault
 
 # Synthesized netlist, with the stages of its own run as hints
 equiv-synth: $(SYNTH_DIR)/nqe.v
@@ -45,3 +45,11 @@ equiv-fault: $(SYNTH_DIR)/nqe.v
 	@$(call eqcheck_in,$(EQUIV_DIR)/fault); \
 	if [ $$status -eq 1 ]; then echo "equiv-fault: the broken netlist was found not equivalent"; \
 	else echo "equiv-fault: expected exit 1, got $$status"; exit 1; fi
+
+# The same for the final netlist, under the job of equiv-final
+equiv-final-fault: $(EQUIV_DIR)/final.v
+	python3 tools/equivalence.py --break-driver cpl_credit --netlist $< --broken $(EQUIV_DIR)/final_fault.v
+	$(EQUIV_JOB) --scan --netlist $(EQUIV_DIR)/final_fault.v --stages $(SYNTH_DIR)/stages --out $(EQUIV_DIR)/final_fault
+	@$(call eqcheck_in,$(EQUIV_DIR)/final_fault); \
+	if [ $$status -eq 1 ]; then echo "equiv-final-fault: the broken netlist was found not equivalent"; \
+	else echo "equiv-final-fault: expected exit 1, got $$status"; exit 1; fi

@@ -149,10 +149,10 @@ def main():
     if "stop" in findings:
         fail(f"gatesyn ref wrote no reference: {findings['stop']}")
 
-    # Values that the RTL leaves open (x, reads past an end) may be taken as
-    # any value by synthesis, so the job lets the netlist choose them.
+    # The netlist must match whatever an x of the reference holds. The x found
+    # so far can never be selected (tools/README.rst, Equivalence), and a
+    # don't-care would hide one that can.
     open_values = sorted(kind for kind in findings if kind in OPEN_VALUE_KINDS)
-    golden_x = "dont_care" if open_values else "free"
     for kind in open_values:
         for place in findings[kind]:
             print(f"equivalence: open value in the RTL ({kind}): {place}")
@@ -166,7 +166,7 @@ def main():
         f"verilog_design2_top: '{top}'",
         f"liberty_files: {quoted(libraries)}",
         "mode: replace",
-        f"golden_x: {golden_x}",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(clocks)}",
         "control_rule: off",
@@ -181,7 +181,7 @@ def main():
         "log_file: 'eqcheck.log'",
     ]
     (work / "job.yaml").write_text("\n".join(lines) + "\n")
-    print(f"equivalence: wrote {work / 'job.yaml'} ({len(clocks)} clocks, golden_x {golden_x})")
+    print(f"equivalence: wrote {work / 'job.yaml'} ({len(clocks)} clocks, golden_x free)")
 
 
 if __name__ == "__main__":
