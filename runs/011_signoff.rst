@@ -62,3 +62,58 @@ clock pins (insertion 364.5 to 403.4 ps) and 18.3 ps over the 31 macro clock pin
 at SS, TT and FF (setup +75.5, +180.3 and +227.3 ps, hold +26.2, +19.7 and +8.9 ps on the
 hand-off SPEF). The RC correlation misses its target (56.6% of nets within 10% against 90%, and
 72 endpoints beyond 5% of the period) and stays listed in ``signoff/pending``.
+
+Routing markers in tile 17
+--------------------------
+
+The routing check of this run ran OpenROAD's DRC over the die in five vertical
+strips (edges at x = 68.605, 126.792, 183.492 and 242.955 um), once with GCells
+of 2.428 um (tile 17) and once with GCells of 3.042 um (tile 21.3). The first
+strip read 63 markers with tile 17 and none with tile 21.3, and the item
+``rules`` passed with 0 violations. From the check's logs and reports:
+
+.. code-block:: text
+
+   tile17.log    GCELLGRID X 0 DO 135 STEP 2428 ;   MARKERS 63
+   tile21.log    GCELLGRID X 0 DO 108 STEP 3042 ;   MARKERS 0
+   tile17.rpt    violation type: Metal Spacing
+                 srcs: net:net5112
+                 bbox = (14.9760, 128.0450) - (14.9940, 128.0470) on Layer M3
+   report.json   routing/rules: pass, "0 violations"
+
+=====================  =====  =====  ========================================
+Rule                   Layer  Count  Where (um)
+=====================  =====  =====  ========================================
+Lef58EolKeepOut        M2     5      x = 19.00 and 65.98
+Lef58EolKeepOut        M3     19     x = 14.98 and 52.99
+Lef58EolKeepOut        M4     6      y = 48.97
+Lef58EolKeepOut        M5     6      x = 48.97 and 65.96
+Lef58EolKeepOut        M6     1      x = 65.94
+Lef58SpacingEndOfLine  M3     5      x = 14.98 and 52.99
+Lef58SpacingEndOfLine  M4     1      y = 48.97
+Lef58SpacingEndOfLine  M5     2      x = 48.97 and 65.96
+Metal Spacing          M1     4      x = 19.00
+Metal Spacing          M3     5      x = 14.98 and 52.99
+Metal Spacing          M4     1      y = 48.97
+Metal Spacing          M5     2      x = 48.97 and 65.96
+Corner Spacing         M2     1      y = 52.99
+Corner Spacing         M3     4      x = 49.00 and 52.99
+Min Width              M5     1      y = 116.97
+=====================  =====  =====  ========================================
+
+The markers are not real violations. Every one of them lies on a line 2.0 um
+either side of an edge of the 7-GCell blocks (16.996 um) that the check lays over
+the die, and none of the 194 markers read with tile 17 over the five strips lies
+within 0.1 um of any of the 49 read with tile 21.3. A fault in the layout would
+not move with the grid. The 63 markers sit at 23 places and name 33 signal nets,
+such as ``net5112``, ``u_queue_pointers._06787_`` and the clock net
+``clknet_leaf_46_clk_trunk17768``. None of them touches a macro pin, since the
+strip's SRAMs (the fetch buffer and the queue context) lie more than 1 um away.
+At ``net5112`` the wire is an ordinary M3 jog of 33 nm between a VIA34 and a
+VIA23, and its left edge lies on the line x = 14.976 um. The router checked
+the same strip of the final database as one area and read 0 violations (build
+folder ``build/eqx_h/strip``), in line with its check of the whole database
+after fill. No change to the layout is needed.
+
+The routing check was not run again. Only the markers of the first strip were
+read one by one, and the wires under them were looked at for ``net5112`` alone.
