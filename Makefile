@@ -36,7 +36,7 @@ synth: $(SYNTH_DIR)/nqe.v
 
 $(SYNTH_DIR)/inputs.sha: $(TECH_TCL) FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
-	@$(STAMP) $@ $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(TECH_TCL) $(LIBS_SS) $(MACRO_LIBS) --value "$(SYNTH_MARGIN)"
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(TECH_TCL) tech/rc_fitted.tcl $(LIBS_SS) $(MACRO_LIBS) --value "$(SYNTH_MARGIN)"
 
 $(SYNTH_DIR)/nqe.v: $(SYNTH_DIR)/inputs.sha
 	mkdir -p $(SYNTH_DIR)
@@ -50,7 +50,7 @@ $(2): $(PNR_DIR)/$(1).odb
 
 $(PNR_DIR)/$(1).sha: $(3) FORCE
 	@mkdir -p $(PNR_DIR)
-	@$(STAMP) $$@ flow/$(2).tcl flow/setup.tcl tools/pnr_hook.tcl $(SDC_FUNC) $(TECH_TCL) $(3)
+	@$(STAMP) $$@ flow/$(2).tcl flow/setup.tcl tools/pnr_hook.tcl $(SDC_FUNC) $(TECH_TCL) tech/rc_fitted.tcl $(3)
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha
 	/usr/bin/time -o $(PNR_DIR)/$(1).time -f "$(2): %e s, %M kB" $(LAYOUT) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }
@@ -70,9 +70,9 @@ $(eval $(call stage,8_place,place,$(PNR_DIR)/7_scan_stitch.odb))
 include flow/back_end.mk
 
 # Checks on the placed design
-check-floorplan: $(PNR_DIR)/8_place.odb
+check-floorplan: $(PNR_DIR)/9_cts.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/8_place.def --chains $(PNR_DIR)/scan_chains.rpt \
-		--report $(PNR_DIR)/8_place.rpt --tech $(TECH_TCL)
+		--report $(PNR_DIR)/9_cts.rpt --tech $(TECH_TCL)
 
 early: $(PNR_DIR)/8_place.odb
 	signoff run signoff/nqe.toml -D build=$(BUILD) --early $(PNR_DIR)/8_place.def --out $(BUILD)/signoff/nqe.early
@@ -89,38 +89,60 @@ ci:
 CORRELATION_DIR := $(BUILD)/correlation
 CORRELATION_DB ?= $(PNR_DIR)/13_finish.odb
 CORRELATION_DEF ?= $(PNR_DIR)/final.def
-CORRELATION_RC ?= $(CORRELATION_DIR)/rc_fitted.tcl
+CORRELATION_RC ?= tech/rc_fitted.tcl
 CORRELATION_ESTIMATE ?= global_routing
+CORRELATION_LAYOUT ?= $(CORRELATION_DEF)
+RC_TOLERANCE ?= 0.03
 
-.PHONY: correlation
+.PHONY: correlation rc-fit rc-fit-check
 
 margins: $(PNR_DIR)/9_cts.odb
 	python3 scripts/margins.py --all-checkpoints --synth-log $(SYNTH_DIR)/synth.log \
 		$(SYNTH_DIR)/synth.rpt $(PNR_DIR)/8_place.rpt $(PNR_DIR)/9_cts.rpt
 
 $(CORRELATION_DIR)/extract.sha: $(CORRELATION_DEF) FORCE
+	@mkdir -p $(CORRELATION_DIR)
 	@$(STAMP) $@ $(CORRELATION_DEF) tech/correlate.tcl $(TECH_TCL)
 
 # OpenRCX runs in the open tool, because the router's own extraction refuses a
 # layout with shorts left in it.
-$(CORRELATION_DIR)/extracted.spef: $(CORRELATION_DIR)/extract.sha $(CORRELATION_DEF)
-	rm -f $@
+$(CORRELATION_DIR)/extracted.spef $(CORRELATION_DIR)/wire.spef &: $(CORRELATION_DIR)/extract.sha $(CORRELATION_DEF)
+	rm -f $(CORRELATION_DIR)/extracted.spef $(CORRELATION_DIR)/wire.spef
 	env TECH_TCL=$(TECH_TCL) CORRELATION_STEP=extract CORRELATION_DIR=$(CORRELATION_DIR) ROUTED_DEF=$(CORRELATION_DEF) \
 		timeout 1800 openroad -no_init -threads 4 -exit tech/correlate.tcl > $(CORRELATION_DIR)/extract.log 2>&1 \
 		|| { tail -20 $(CORRELATION_DIR)/extract.log; exit 1; }
 
-$(CORRELATION_DIR)/rc_fitted.tcl: $(CORRELATION_DIR)/extracted.spef tech/correlate.py $(TECH_TCL)
-	python3 tech/correlate.py --def $(CORRELATION_DEF) --spef $< --platform-rc $(TECH_DIR)/rc.tcl --out $@ \
-		> $(CORRELATION_DIR)/fit.rpt || { cat $(CORRELATION_DIR)/fit.rpt; rm -f $@; exit 1; }
+$(CORRELATION_DIR)/lengths.sha: $(CORRELATION_DB) FORCE
+	@mkdir -p $(CORRELATION_DIR)
+	@$(STAMP) $@ $(CORRELATION_DB) tech/correlate.tcl $(TECH_TCL) $(SDC_FUNC)
+
+$(CORRELATION_DIR)/lengths/placement.spef: $(CORRELATION_DIR)/lengths.sha
+	rm -rf $(CORRELATION_DIR)/lengths
+	env CORRELATION_STEP=lengths CORRELATION_DIR=$(CORRELATION_DIR) ROUTED_DB=$(CORRELATION_DB) \
+		$(LAYOUT) tech/correlate.tcl > $(CORRELATION_DIR)/lengths.log 2>&1 || { tail -20 $(CORRELATION_DIR)/lengths.log; exit 1; }
+
+$(CORRELATION_DIR)/rc_fitted.tcl: $(CORRELATION_DIR)/wire.spef $(CORRELATION_DIR)/lengths/placement.spef tech/correlate.py $(TECH_TCL)
+	python3 tech/correlate.py --def $(CORRELATION_DEF) --spef $(CORRELATION_DIR)/extracted.spef \
+		--wire-spef $(CORRELATION_DIR)/wire.spef --lengths $(CORRELATION_DIR)/lengths --platform-rc $(TECH_DIR)/rc.tcl \
+		--layout "$(CORRELATION_LAYOUT)" --out $@ > $(CORRELATION_DIR)/fit.rpt || { cat $(CORRELATION_DIR)/fit.rpt; rm -f $@; exit 1; }
 	cat $(CORRELATION_DIR)/fit.rpt
 
-correlation: $(CORRELATION_DIR)/extracted.spef $(CORRELATION_RC) $(CORRELATION_DB)
+# Refit on a layout, for example
+#   make rc-fit CORRELATION_DB=.../13_finish.odb CORRELATION_DEF=.../final.def CORRELATION_LAYOUT="run 010, commit caf3608"
+rc-fit: $(CORRELATION_DIR)/rc_fitted.tcl
+	cp $< tech/rc_fitted.tcl
+
+# The committed values and a new fit must agree, or the estimate moved
+rc-fit-check: $(CORRELATION_DIR)/rc_fitted.tcl
+	python3 scripts/rc_compare.py --tolerance $(RC_TOLERANCE) tech/rc_fitted.tcl $<
+
+correlation: $(CORRELATION_DIR)/extracted.spef $(CORRELATION_DIR)/wire.spef $(CORRELATION_RC) $(CORRELATION_DB)
 	rm -f $(CORRELATION_DIR)/estimated.spef $(CORRELATION_DIR)/estimated.slack $(CORRELATION_DIR)/extracted.slack
 	env CORRELATION_STEP=compare CORRELATION_DIR=$(CORRELATION_DIR) ROUTED_DB=$(CORRELATION_DB) \
 		CORRELATION_RC=$(CORRELATION_RC) CORRELATION_ESTIMATE=$(CORRELATION_ESTIMATE) \
 		$(LAYOUT) tech/correlate.tcl > $(CORRELATION_DIR)/compare.log 2>&1 || { tail -20 $(CORRELATION_DIR)/compare.log; exit 1; }
 	python3 scripts/correlation_check.py --def $(CORRELATION_DEF) \
-		--estimated-spef $(CORRELATION_DIR)/estimated.spef --extracted-spef $(CORRELATION_DIR)/extracted.spef \
+		--estimated-spef $(CORRELATION_DIR)/estimated.spef --wire-spef $(CORRELATION_DIR)/wire.spef \
 		--estimated-slack $(CORRELATION_DIR)/estimated.slack --extracted-slack $(CORRELATION_DIR)/extracted.slack
 
 # Whole sign-off: the command on the final layout, then the project's own checks.
@@ -131,8 +153,11 @@ power-sources: $(PNR_DIR)/final.def
 	python3 scripts/power_sources.py $< --out $(BUILD)/nqe.power.toml
 	cmp $(BUILD)/nqe.power.toml signoff/nqe.power.toml || { echo "power-sources: run scripts/power_sources.py again"; exit 1; }
 
+# SIGNOFF_FLAGS takes the command's own options, such as --release --record
+SIGNOFF_FLAGS ?=
+
 signoff: gds power-sources
-	signoff run signoff/nqe.toml -D build=$(BUILD) --out $(BUILD)/signoff/nqe
+	signoff run signoff/nqe.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nqe
 	$(MAKE) clocks margins check-floorplan xcheck
 	$(MAKE) equiv-final scan-shift FINAL_DB=$(PNR_DIR)/final.odb SCAN_DB=$(PNR_DIR)/final.odb
 	$(MAKE) correlation

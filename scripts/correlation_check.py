@@ -10,7 +10,6 @@ import numpy
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tech"))
 import correlate  # noqa: E402
 
-CAP_TOLERANCE = 0.10
 CAP_SHARE = 0.90
 SLACK_SHARE_OF_PERIOD = 0.05
 
@@ -36,6 +35,20 @@ def read_slacks(path):
     return period, slacks
 
 
+def coupling_lines(path):
+    count = 0
+    in_cap = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*CAP"):
+                in_cap = True
+            elif line.startswith("*"):
+                in_cap = False
+            elif in_cap and len(line.split()) == 4:
+                count += 1
+    return count
+
+
 def capacitance_check(nets, estimated, extracted):
     long_nets = sorted(net.name for net in nets.values() if net.total_length() > correlate.MIN_LENGTH_UM)
     for name, table in (("estimate", estimated), ("extraction", extracted)):
@@ -46,10 +59,10 @@ def capacitance_check(nets, estimated, extracted):
     if not long_nets:
         raise correlate.ReadError(f"no routed net over {correlate.MIN_LENGTH_UM:g} um")
     error = numpy.array([(estimated[net] - extracted[net]) / extracted[net] for net in long_nets])
-    share = float(numpy.mean(numpy.abs(error) <= CAP_TOLERANCE))
+    share = float(numpy.mean(numpy.abs(error) <= correlate.CAP_TOLERANCE))
     total = sum(estimated[net] for net in long_nets) / sum(extracted[net] for net in long_nets) - 1
     print(f"wire capacitance: {len(long_nets)} nets over {correlate.MIN_LENGTH_UM:g} um, "
-          f"{100 * share:.1f}% within {100 * CAP_TOLERANCE:.0f}% of extracted (needs {100 * CAP_SHARE:.0f}%), "
+          f"{100 * share:.1f}% within {100 * correlate.CAP_TOLERANCE:.0f}% of extracted (needs {100 * CAP_SHARE:.0f}%), "
           f"median error {100 * numpy.median(error):+.1f}%, summed capacitance {100 * total:+.1f}%")
     return share >= CAP_SHARE
 
@@ -83,7 +96,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF, for the routed length of each net")
     parser.add_argument("--estimated-spef", required=True)
-    parser.add_argument("--extracted-spef", required=True)
+    parser.add_argument("--wire-spef", required=True, help="OpenRCX SPEF with every coupling kept")
     parser.add_argument("--estimated-slack", required=True)
     parser.add_argument("--extracted-slack", required=True)
     arguments = parser.parse_args()
@@ -91,7 +104,11 @@ def main():
     try:
         nets = correlate.read_def(arguments.def_file)
         estimated, _ = correlate.read_spef(arguments.estimated_spef)
-        extracted, _ = correlate.read_spef(arguments.extracted_spef)
+        extracted, _ = correlate.read_spef(arguments.wire_spef)
+        coupled = coupling_lines(arguments.estimated_spef)
+        if coupled:
+            raise correlate.ReadError(f"{arguments.estimated_spef} has {coupled} coupling capacitors, and its "
+                                      f"net totals would not be its wire capacitance")
         capacitance_met = capacitance_check(nets, estimated, extracted)
         slack_met = slack_check(arguments.estimated_slack, arguments.extracted_slack)
     except (OSError, ValueError, correlate.ReadError) as error:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Per-layer R and C for pre-route estimation, fitted to the extraction of the routed block."""
+"""Per-layer R and C for pre-route estimation, fitted to the extraction of a routed layout."""
 
 import argparse
 import re
@@ -14,6 +14,9 @@ CUT_LAYERS = [f"V{index}" for index in range(1, 9)]
 
 # Nets shorter than this are left out of the fit and of the capacitance criterion
 MIN_LENGTH_UM = 20.0
+
+# Within this relative error a net's estimate counts as close
+CAP_TOLERANCE = 0.10
 
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 LEF_VIA = re.compile(r"^VIA(\d)(\d)$")
@@ -216,130 +219,198 @@ def read_rc(path):
     return layers
 
 
+# Estimator lengths
+
+def read_lengths(folder):
+    """Per net, the estimator's capacitive and resistive length by layer (um) and via count by cut."""
+    folder = Path(folder)
+    capacitive = {}
+    resistive = {}
+    vias = {}
+    for layer in ROUTING_LAYERS:
+        cap, res = read_spef(folder / f"{layer}.spef")
+        capacitive[layer] = cap
+        resistive[layer] = {net: value / 1e3 for net, value in res.items()}
+    for cut in CUT_LAYERS:
+        _, res = read_spef(folder / f"{cut}.spef")
+        vias[cut] = {net: value / 1e3 for net, value in res.items()}
+    cap, res = read_spef(folder / "placement.spef")
+    placement = (cap, {net: value / 1e3 for net, value in res.items()})
+    return capacitive, resistive, vias, placement
+
+
 # Fit
 
-def fit(rows, targets, names):
-    """Least squares on the relative error, so short and long nets weigh alike."""
+def fit(rows, targets, names, fixed=None):
+    """Least squares on the log of estimate over target, so that the fit is centred on the median net.
+
+    A column whose value comes out at zero or below is held at its value in fixed,
+    when given, and the rest are fitted again.
+    """
     matrix = numpy.array(rows, dtype=float)
     target = numpy.array(targets, dtype=float)
-    weights = 1.0 / target
-    solution, _, rank, _ = numpy.linalg.lstsq(matrix * weights[:, None], target * weights, rcond=None)
-    if rank < len(names):
-        raise ReadError(f"the fit over {', '.join(names)} is rank {rank} only")
-    bad = [name for name, value in zip(names, solution) if value <= 0]
-    if bad:
-        raise ReadError(f"non-positive fitted values on {', '.join(bad)}: the layer is too little used to fit")
-    residual = (matrix @ solution - target) / target
-    return dict(zip(names, solution)), residual
+    held = {}
+    while True:
+        free = [index for index, name in enumerate(names) if name not in held]
+        offset = sum(matrix[:, names.index(name)] * value for name, value in held.items()) if held else 0.0
+        part = matrix[:, free]
+        rank = numpy.linalg.matrix_rank(part)
+        if rank < len(free):
+            raise ReadError(f"the fit over {', '.join(names[index] for index in free)} is rank {rank} only")
+        solution = numpy.linalg.lstsq(part / target[:, None], 1.0 - offset / target, rcond=None)[0]
+        for _ in range(50):
+            estimate = part @ solution + offset
+            if numpy.any(estimate <= 0):
+                break
+            step = numpy.linalg.lstsq(part / estimate[:, None], numpy.log(estimate / target), rcond=None)[0]
+            solution = solution - step
+            if numpy.max(numpy.abs(step) / numpy.maximum(numpy.abs(solution), 1e-12)) < 1e-9:
+                break
+        bad = [names[index] for index, value in zip(free, solution) if value <= 0]
+        if not bad:
+            break
+        if fixed is None or any(name not in fixed for name in bad):
+            raise ReadError(f"non-positive fitted values on {', '.join(bad)}: the layer is too little used to fit")
+        for name in bad:
+            held[name] = fixed[name]
+    values = dict(held)
+    values.update({names[index]: value for index, value in zip(free, solution)})
+    error = (matrix @ numpy.array([values[name] for name in names]) - target) / target
+    return values, error, sorted(held)
 
 
-def sample(nets, extracted_cap, extracted_res):
-    chosen = [net for net in nets.values()
-              if net.total_length() > MIN_LENGTH_UM and net.name in extracted_cap and net.name in extracted_res]
-    missing = [net.name for net in nets.values()
-               if net.total_length() > MIN_LENGTH_UM
-               and (net.name not in extracted_cap or net.name not in extracted_res)]
-    if missing:
-        raise ReadError(f"{len(missing)} routed nets over {MIN_LENGTH_UM:g} um are not in the extraction, "
-                        f"such as {missing[0]}")
-    return chosen
+def spread(error):
+    return (f"{100 * numpy.mean(numpy.abs(error) <= CAP_TOLERANCE):.1f}% within {100 * CAP_TOLERANCE:.0f}%, "
+            f"median error {100 * numpy.median(numpy.abs(error)):.1f}%, "
+            f"90th percentile {100 * numpy.percentile(numpy.abs(error), 90):.1f}%")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
-    parser.add_argument("--spef", required=True, help="OpenRCX SPEF of the same DEF")
+    parser.add_argument("--spef", required=True, help="OpenRCX SPEF of the same DEF, for resistance")
+    parser.add_argument("--wire-spef", required=True, help="OpenRCX SPEF with every coupling kept, for capacitance")
+    parser.add_argument("--lengths", required=True, help="folder of the unit-value estimates of the same layout")
     parser.add_argument("--platform-rc", required=True, help="RC file of the technology set-up")
+    parser.add_argument("--layout", required=True, help="run and commit of the layout, for the file's first line")
     parser.add_argument("--out", required=True, help="fitted RC file to write")
     parser.add_argument("--min-share", type=float, default=0.01,
-                        help="layers with a smaller share of the routed length keep the platform values")
+                        help="layers with a smaller share of the length, and cuts of the vias, keep the platform values")
     arguments = parser.parse_args()
 
     try:
         nets = read_def(arguments.def_file)
-        extracted_cap, extracted_res = read_spef(arguments.spef)
+        _, extracted_res = read_spef(arguments.spef)
+        wire_cap, _ = read_spef(arguments.wire_spef)
+        capacitive, resistive, estimated_vias, placement = read_lengths(arguments.lengths)
         platform = read_rc(arguments.platform_rc)
-        chosen = sample(nets, extracted_cap, extracted_res)
-        if len(chosen) < 1000:
-            raise ReadError(f"only {len(chosen)} nets over {MIN_LENGTH_UM:g} um to fit on")
 
-        # Layers and cuts with enough wire to fit
-        length = defaultdict(float)
-        vias = defaultdict(int)
-        for net in chosen:
-            for layer, value in net.length.items():
-                length[layer] += value
-            for cut, count in net.vias.items():
-                vias[cut] += count
-        total = sum(length.values())
-        layers = [layer for layer in ROUTING_LAYERS if length[layer] > arguments.min_share * total]
-        cuts = [cut for cut in CUT_LAYERS if vias[cut] > 0]
-        for cut in cuts:
+        long_nets = [net for net in nets.values() if net.total_length() > MIN_LENGTH_UM]
+        missing = [net.name for net in long_nets
+                   if net.name not in wire_cap or net.name not in extracted_res or net.name not in capacitive["M2"]]
+        if missing:
+            raise ReadError(f"{len(missing)} routed nets over {MIN_LENGTH_UM:g} um are not in the extraction "
+                            f"or the estimate, such as {missing[0]}")
+        chosen = [net for net in long_nets if sum(capacitive[layer][net.name] for layer in ROUTING_LAYERS) > 0]
+        if len(chosen) < 1000:
+            raise ReadError(f"only {len(chosen)} nets over {MIN_LENGTH_UM:g} um with an estimate to fit on")
+
+        def used(totals, floor):
+            mass = sum(totals.values())
+            return [name for name in totals if totals[name] > floor * mass]
+
+        routed_length = {layer: sum(net.length[layer] for net in chosen) for layer in ROUTING_LAYERS}
+        guide_length = {layer: sum(capacitive[layer][net.name] for net in chosen) for layer in ROUTING_LAYERS}
+        routed_vias = {cut: sum(net.vias[cut] for net in chosen) for cut in CUT_LAYERS}
+        guide_vias = {cut: sum(estimated_vias[cut][net.name] for net in chosen) for cut in CUT_LAYERS}
+        routed_layers = used(routed_length, arguments.min_share)
+        guide_layers = used(guide_length, arguments.min_share)
+        routed_cuts = used(routed_vias, arguments.min_share)
+        guide_cuts = used(guide_vias, arguments.min_share)
+        for cut in set(routed_cuts) | set(guide_cuts):
             if cut not in platform or "resistance" not in platform[cut]:
                 raise ReadError(f"the platform RC file has no resistance for {cut}")
+        wire = [wire_cap[net.name] for net in chosen]
+        resistance = [extracted_res[net.name] for net in chosen]
 
-        # Capacitance: per-layer length against the extracted total
-        cap_rows = [[net.length[layer] for layer in layers] for net in chosen]
-        capacitance, cap_residual = fit(cap_rows, [extracted_cap[net.name] for net in chosen], layers)
+        # Capacitance, on the routed lengths and on the estimator's own
+        routed_cap, routed_cap_error, _ = fit([[net.length[layer] for layer in routed_layers] for net in chosen],
+                                              wire, routed_layers)
+        guide_cap, guide_cap_error, _ = fit([[capacitive[layer][net.name] for layer in guide_layers]
+                                             for net in chosen], wire, guide_layers)
 
-        # Resistance: per-layer length and vias by cut against the summed resistors
-        res_names = layers + cuts
-        res_rows = [[net.length[layer] for layer in layers] + [net.vias[cut] for cut in cuts] for net in chosen]
-        resistance, res_residual = fit(res_rows, [extracted_res[net.name] for net in chosen], res_names)
-    except (OSError, ReadError, ValueError) as error:
+        # Resistance, from lengths and vias. A cut that the estimator's fit can't
+        # tell from the layers keeps its value from the routed vias.
+        names = routed_layers + routed_cuts
+        routed_res, routed_res_error, _ = fit([[net.length[layer] for layer in routed_layers]
+                                               + [net.vias[cut] for cut in routed_cuts] for net in chosen],
+                                              resistance, names)
+        names = guide_layers + guide_cuts
+        guide_res, guide_res_error, held = fit([[resistive[layer][net.name] for layer in guide_layers]
+                                                + [estimated_vias[cut][net.name] for cut in guide_cuts]
+                                                for net in chosen], resistance, names, fixed=routed_res)
+
+        # Wire values of the placement estimate, on its Steiner lengths
+        wire_values = {}
+        for use in ("SIGNAL", "CLOCK"):
+            group = [net for net in chosen if (net.use == "CLOCK") == (use == "CLOCK")
+                     and placement[0].get(net.name, 0) > 0 and placement[1].get(net.name, 0) > 0]
+            if len(group) < 10:
+                raise ReadError(f"only {len(group)} {use.lower()} nets with a placement estimate")
+            cap, cap_error, _ = fit([[placement[0][net.name]] for net in group],
+                                    [wire_cap[net.name] for net in group], ["wire"])
+            res, _, _ = fit([[placement[1][net.name]] for net in group],
+                            [extracted_res[net.name] for net in group], ["wire"])
+            wire_values[use] = (res["wire"] / 1e3, cap["wire"], len(group), cap_error)
+    except (OSError, ReadError, ValueError, KeyError) as error:
         print(f"correlate: {error}", file=sys.stderr)
         return 1
 
-    # Mean signal and clock values, weighted by this block's own routed length
-    def weighted(values, use):
-        weights = defaultdict(float)
-        for net in chosen:
-            if (net.use == "CLOCK") == (use == "CLOCK"):
-                for layer in layers:
-                    weights[layer] += net.length[layer]
-        mass = sum(weights.values())
-        if mass == 0:
-            raise ReadError(f"no {use.lower()} wire over {MIN_LENGTH_UM:g} um")
-        return sum(values[layer] * weights[layer] for layer in layers) / mass
+    print(f"{len(chosen)} nets over {MIN_LENGTH_UM:g} um, wire capacitance with every coupling, fF/um and kohm/um")
+    print(f"{'layer':6} {'routed um':>10} {'guide um':>10} {'C platform':>11} {'C routed':>9} {'C guides':>9} "
+          f"{'R platform':>11} {'R routed':>10} {'R guides':>10}")
+    nan = float("nan")
+    for layer in ROUTING_LAYERS:
+        if layer not in routed_layers and layer not in guide_layers:
+            continue
+        base = platform.get(layer, {})
+        print(f"{layer:6} {routed_length[layer]:10.0f} {guide_length[layer]:10.0f} "
+              f"{base.get('capacitance', nan):11.4e} {routed_cap.get(layer, nan):9.4f} {guide_cap.get(layer, nan):9.4f} "
+              f"{base.get('resistance', nan):11.4e} {routed_res.get(layer, nan) / 1e3:10.4e} "
+              f"{guide_res.get(layer, nan) / 1e3:10.4e}")
+    for cut in CUT_LAYERS:
+        if cut not in routed_cuts and cut not in guide_cuts:
+            continue
+        mark = " (held)" if cut in held else ""
+        print(f"{cut:6} {routed_vias[cut]:10.0f} {guide_vias[cut]:10.0f} {'':11} {'':9} {'':9} "
+              f"{platform[cut]['resistance']:11.4e} {routed_res.get(cut, nan) / 1e3:10.4e} "
+              f"{guide_res.get(cut, nan) / 1e3:10.4e}{mark}")
+    print(f"capacitance on routed lengths: {spread(routed_cap_error)}")
+    print(f"capacitance on guide lengths: {spread(guide_cap_error)}")
+    print(f"resistance on routed lengths and vias: {spread(routed_res_error)}")
+    print(f"resistance on guide lengths and vias: {spread(guide_res_error)}")
+    for use, (r_value, c_value, count, error) in wire_values.items():
+        print(f"{use.lower()} wire on placement lengths ({count} nets): {r_value:.4e} kohm/um, {c_value:.4f} fF/um, "
+              f"{spread(error)}")
 
-    try:
-        signal = (weighted(resistance, "SIGNAL") / 1e3, weighted(capacitance, "SIGNAL"))
-        clock = (weighted(resistance, "CLOCK") / 1e3, weighted(capacitance, "CLOCK"))
-    except ReadError as error:
-        print(f"correlate: {error}", file=sys.stderr)
-        return 1
-
-    lines = [f"# Generated by tech/correlate.py from the extraction of {arguments.def_file}; do not edit",
-             f"# {len(chosen)} nets over {MIN_LENGTH_UM:g} um, units kohm/um and fF/um"]
-    print(f"{'layer':6} {'length um':>10} {'R platform':>11} {'R fitted':>10} {'C platform':>11} {'C fitted':>10}")
+    # The estimate before routing works from guides, so their fit is the one written
+    lines = [f"# Generated by tech/correlate.py (make rc-fit) from the layout of {arguments.layout}; do not edit",
+             f"# {len(chosen)} nets over {MIN_LENGTH_UM:g} um, fitted on guide lengths; kohm/um, fF/um, kohm a via"]
     for layer in ROUTING_LAYERS:
         base = platform.get(layer, {})
-        if layer in layers:
-            r_value = resistance[layer] / 1e3
-            c_value = capacitance[layer]
-            lines.append(f"set_layer_rc -layer {layer} -resistance {r_value:.5e} -capacitance {c_value:.5e}")
-            print(f"{layer:6} {length[layer]:10.0f} {base.get('resistance', float('nan')):11.4e} {r_value:10.4e} "
-                  f"{base.get('capacitance', float('nan')):11.4e} {c_value:10.4e}")
+        if layer in guide_layers:
+            lines.append(f"set_layer_rc -layer {layer} -resistance {guide_res[layer] / 1e3:.5e} "
+                         f"-capacitance {guide_cap[layer]:.5e}")
         elif base:
             words = [f"-{key} {value:.5e}" for key, value in base.items()]
             lines.append(f"set_layer_rc -layer {layer} {' '.join(words)}")
     for cut in CUT_LAYERS:
-        if cut in cuts:
-            r_value = resistance[cut] / 1e3
-            lines.append(f"set_layer_rc -via {cut} -resistance {r_value:.5e}")
-            print(f"{cut:6} {vias[cut]:10d} {platform[cut]['resistance']:11.4e} {r_value:10.4e}")
-        elif cut in platform:
-            lines.append(f"set_layer_rc -via {cut} -resistance {platform[cut]['resistance']:.5e}")
-    lines.append(f"set_wire_rc -signal -resistance {signal[0]:.5e} -capacitance {signal[1]:.5e}")
-    lines.append(f"set_wire_rc -clock -resistance {clock[0]:.5e} -capacitance {clock[1]:.5e}")
-
-    spread = numpy.percentile(numpy.abs(cap_residual), [50, 90])
-    print(f"capacitance fit: median error {100 * spread[0]:.1f}%, 90th percentile {100 * spread[1]:.1f}%, "
-          f"{100 * numpy.mean(numpy.abs(cap_residual) <= 0.1):.1f}% of nets within 10% on their routed lengths")
-    spread = numpy.percentile(numpy.abs(res_residual), [50, 90])
-    print(f"resistance fit: median error {100 * spread[0]:.1f}%, 90th percentile {100 * spread[1]:.1f}%")
-    print(f"signal wire {signal[0]:.4e} kohm/um, {signal[1]:.4e} fF/um; clock wire {clock[0]:.4e} kohm/um, "
-          f"{clock[1]:.4e} fF/um")
+        value = guide_res[cut] / 1e3 if cut in guide_cuts else platform.get(cut, {}).get("resistance")
+        if value is not None:
+            lines.append(f"set_layer_rc -via {cut} -resistance {value:.5e}")
+    for use in ("SIGNAL", "CLOCK"):
+        r_value, c_value, _, _ = wire_values[use]
+        lines.append(f"set_wire_rc -{use.lower()} -resistance {r_value:.5e} -capacitance {c_value:.5e}")
 
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text("\n".join(lines) + "\n")

@@ -65,6 +65,10 @@ SCAN_TWINS.update({f"DFFLQNx{size}": f"SDFLx{size}" for size in (1, 2, 3)})
 # leaves out. Clock wires are taken as M5, not the platform's 51 ohm/um.
 MESH_RC = {"M8": 8.4e-3, "M9": 8.9e-3}
 
+# Every estimate before routing uses the values fitted to this block's own
+# extraction; the platform's values stay for the comparison of the fit.
+FITTED_RC = Path("tech/rc_fitted.tcl")
+
 
 def fail(message):
     print(f"tech/setup.py: {message}", file=sys.stderr)
@@ -231,7 +235,8 @@ def main():
         f"set tech(clock_layers) {CLOCK_LAYERS[0]}-{CLOCK_LAYERS[1]}",
         f"set tech(power_layers) {tcl_list(POWER_LAYERS)}",
         f"set tech(tracks) {out / 'tracks.tcl'}",
-        f"set tech(rc) {out / 'rc.tcl'}",
+        f"set tech(rc) {must_exist(FITTED_RC)}",
+        f"set tech(rc_platform) {out / 'rc.tcl'}",
         f"set tech(rcx_rules) {must_exist(platform / 'rcx_patterns.rules')}",
     ]
     for name in routing:
