@@ -21,31 +21,24 @@ set period [get_property [get_clocks clk] period]
 set trunk_buffer [lindex $tech(clock_buffers) end]
 
 # Trunk
-# The clk pin is on the south edge. A trunk buffer at the die centre is the
-# root of the register tree, and repeaters at most 40 um apart bring the
-# clock up to it from a buffer at the pin.
+# The clk pin is on the south edge. A buffer at the pin drives one trunk buffer
+# half way to the die centre, and the tree builder takes the trunk buffer's net
+# and puts its root at the centre of the sinks. Each further repeater on this
+# way added 25 ps of insertion for about 2 ps of wire.
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
 set clock_pin [[$block findBTerm clk] getBBox]
 set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $units}]
 set pin_y [expr {[$clock_pin yMax] / double($units) + 2.0}]
-set trunk [insert_buffer -buffer_cell $trunk_buffer -net clk -location [list $centre_x $centre_y] \
+set trunk_x [expr {($pin_x + $centre_x) / 2.0}]
+set trunk_y [expr {($pin_y + $centre_y) / 2.0}]
+set trunk [insert_buffer -buffer_cell $trunk_buffer -net clk -location [list $trunk_x $trunk_y] \
     -buffer_name clk_trunk -net_name clk_trunk]
 set trunk_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $trunk]/Y]]]
-
-set reach [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
-set repeaters [expr {int(ceil($reach / 40.0)) - 1}]
-for {set step $repeaters} {$step >= 1} {incr step -1} {
-    set share [expr {double($step) / ($repeaters + 1)}]
-    set x [expr {$pin_x + $share * ($centre_x - $pin_x)}]
-    set y [expr {$pin_y + $share * ($centre_y - $pin_y)}]
-    insert_buffer -buffer_cell $trunk_buffer -net clk -location [list $x $y] \
-        -buffer_name clk_repeater -net_name clk_repeater
-}
 insert_buffer -buffer_cell $trunk_buffer -net clk -location [list $pin_x $pin_y] \
     -buffer_name clk_port -net_name clk_port
-puts "cts: trunk at [format {%.1f %.1f} $centre_x $centre_y] um, $repeaters repeaters from the pin"
+puts "cts: trunk buffer at [format {%.1f %.1f} $trunk_x $trunk_y] um"
 
 # Macro clock gates
 # Each macro clock pin hangs behind its own clock gate, which is a sink of the

@@ -15,45 +15,27 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 
-proc master_area {name} {
-    global db units
-    set master [$db findMaster $name]
-    expr {double([$master getWidth]) * [$master getHeight] / $units / $units}
-}
-
 # Area after the clock tree
-# The core is sized for 62% utilization of the area expected after the clock
-# tree, which is the synthesized area plus:
-#   scan: every flop becomes its scan twin (counted exactly here),
-#   macro hold: five BUFx2 on each macro input, since the fakeram inputs need
-#     about 50 ps of hold at every corner,
-#   shift hold: one BUFx2 for every three flops on the shift paths,
-#   tree and repair: 8% of the logic.
-# The macros count in full. The outline is 1.6 to 1, long side east-west.
+# Scan twins, the hold buffers of the macro inputs and the shift paths, the
+# clock tree and timing repair add to the synthesized cells. Run 010 measured
+# 15,229 um2 synthesized and 18,680 um2 after the tree (before fill), so the
+# cells are scaled by that growth and the core is sized for 62% of cells and
+# macros after the tree. The outline is 1.6 to 1, long side east-west.
+set growth_after_tree 1.2266
+set target_utilization 0.62
 set cell_area 0.0
 set macro_area 0.0
-set flops 0
-set macro_inputs 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} { incr macro_inputs }
-        }
-        continue
+    } else {
+        set cell_area [expr {$cell_area + $area}]
     }
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match DFF* [$master getName]]} { incr flops }
 }
-set buffer_area [master_area BUFx2_ASAP7_75t_L]
-set scan_area [expr {$flops * ([master_area SDFHx1_ASAP7_75t_L] - [master_area DFFHQNx1_ASAP7_75t_L])}]
-set macro_hold_area [expr {$macro_inputs * 5 * $buffer_area}]
-set shift_hold_area [expr {$flops / 3.0 * $buffer_area}]
-set tree_area [expr {0.08 * ($cell_area + $scan_area)}]
-set placed_area [expr {$cell_area + $scan_area + $macro_hold_area + $shift_hold_area + $tree_area}]
-set core_need [expr {($placed_area + $macro_area) / 0.62}]
+set placed_area [expr {$growth_after_tree * $cell_area}]
+set core_need [expr {($placed_area + $macro_area) / $target_utilization}]
 
 # Outline
 # The macro groups set a least width (20 um edge gaps, the fetch buffer group,
@@ -64,6 +46,10 @@ set site_width [expr {double([$site getWidth]) / $units}]
 set row_height [expr {double([$site getHeight]) / $units}]
 set edge_gap 20.0
 set channel 10.0
+
+# The tag table's channels each take two columns of about 270 pins, and global
+# routing overflowed on M6 at their pin columns with 10 um (run 013).
+set tag_channel 12.0
 
 # The fetch buffer's channel takes the pins of four 256-bit macros, over 2,000 in
 # all, so it gets more room than the others.
@@ -83,7 +69,7 @@ lassign [macro_size fakeram_256x128] tag_width tag_height
 lassign [macro_size fakeregfile_128x64] context_width context_height
 lassign [macro_size fakeram7_128x64] queue_width queue_height
 lassign [macro_size fakeregfile_64x64] coalescing_width coalescing_height
-set least_width [expr {2 * $edge_gap + 2 * $fetch_width + $fetch_channel + 30.0 + 8 * $tag_width + 3 * $channel - 2 * $margin}]
+set least_width [expr {2 * $edge_gap + 2 * $fetch_width + $fetch_channel + 30.0 + 8 * $tag_width + 3 * $tag_channel - 2 * $margin}]
 set least_height [expr {$tag_height + 2 * $channel + $context_height + $coalescing_height}]
 
 set core_width [expr {sqrt(1.6 * $core_need)}]
@@ -93,24 +79,10 @@ if {$core_height < $least_height} { set core_height $least_height }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {2 * ceil($core_height / $row_height / 2) * $row_height}]
 
-# Frozen outline
-# The outline given to chip integration is kept, since the tag context's pins and
-# the supply straps were placed against it. The estimate above runs 3 points over
-# the placed utilization (62.0% against 58.7%), so the outline holds while the
-# estimate stays under 63%.
-set frozen_width 324.810
-set frozen_height 203.040
-set estimate [expr {0.62 * $core_width * $core_height / ($frozen_width * $frozen_height)}]
-puts [format "floorplan: estimated utilization after the tree %.1f%% of the frozen outline" [expr {100 * $estimate}]]
-if {$estimate > 0.63} {
-    error [format "floorplan: the cells need %.0f um2 of core, more than the frozen outline allows" [expr {$core_width * $core_height}]]
-}
-set core_width $frozen_width
-set core_height $frozen_height
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.0f um2 (%d flops), after the tree %.0f um2, macros %.0f um2, %d macro inputs" \
-    $cell_area $flops $placed_area $macro_area $macro_inputs]
+puts [format "floorplan: cells %.0f um2, after the tree %.0f um2, macros %.0f um2, %.1f%% expected after the tree" \
+    $cell_area $placed_area $macro_area [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -site $tech(site) \
@@ -121,7 +93,7 @@ source $tech(tracks)
 # Macros
 # Each macro has its pins on its west edge in R0 and on its east edge in MY.
 # Macros stand in back-to-back pairs, so that each channel between pairs holds
-# the pins of both neighbours. Places snap up to the site and row grid.
+# the pins of both neighbours.
 set core_box [$block getCoreArea]
 set core_left [expr {double([$core_box xMin]) / $units}]
 set core_bottom [expr {double([$core_box yMin]) / $units}]
@@ -151,15 +123,54 @@ set macro_pitch_y [expr {8 * $row_height}]
 # the macros' M4 blockages (0.072 um plus their edge), but not abutted, breaks it.
 set abut_gap 0.11
 
+# A macro's pins are 24 nm squares at its edge, 24 nm from its own M4 supply
+# stripes. Where an M5 track crosses a pin, the router takes the via down to it
+# as an access point, and its M4 landing then breaks the spacing to the supply
+# stripe: the tag context's bank 2 was left with about 300 markers along its pin
+# column in the first tries of run 012, wherever the straps stood. A macro
+# therefore moves east by whole sites, at most 0.43 um, until no M5 track
+# crosses one of its signal pins, and the pins are reached along M4.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+
+proc pins_clear_of_tracks {inst} {
+    global m5_tracks
+    set pin_left {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        if {$pin_left eq ""} {
+            set pin_left [$box xMin]
+            set pin_right [$box xMax]
+        } else {
+            set pin_left [expr {min($pin_left, [$box xMin])}]
+            set pin_right [expr {max($pin_right, [$box xMax])}]
+        }
+    }
+    foreach track $m5_tracks {
+        if {$track >= $pin_left && $track <= $pin_right} { return 0 }
+    }
+    return 1
+}
+
+# Places snap up to the site and row grid; the x where the macro stands is returned
 proc put_macro {name x y orientation} {
     global core_left core_bottom core_top site_width macro_pitch_y block
     set x [expr {$core_left + ceil(($x - $core_left) / $site_width - 1e-6) * $site_width}]
     set y [expr {$core_bottom + ceil(($y - $core_bottom) / $macro_pitch_y - 1e-6) * $macro_pitch_y}]
-    set height [expr {double([[[$block findInst $name] getMaster] getHeight]) / [$block getDbUnitsPerMicron]}]
+    set inst [$block findInst $name]
+    set height [expr {double([[$inst getMaster] getHeight]) / [$block getDbUnitsPerMicron]}]
     if {$y + $height > $core_top + 1e-6} {
         set y [expr {$y - $macro_pitch_y}]
     }
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    for {set step 0} {$step < 8} {incr step} {
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+        if {[pins_clear_of_tracks $inst]} {
+            return $x
+        }
+        set x [expr {$x + $site_width}]
+        $inst setPlacementStatus PLACED
+    }
+    error "floorplan: no place within 8 sites keeps the pins of $name off the M5 tracks"
 }
 
 # Fetch buffer: 2 by 2 in the south-west, pins in the channel between the columns
@@ -172,32 +183,29 @@ put_macro [lindex $fetch 3] $right_column [expr {$core_bottom + $fetch_height}] 
 
 # Tag table: a row of four pairs along the south edge, ending at the east gap
 set tag_table [macros_of fakeram_256x128 8]
-set tag_start [expr {$die_width - $edge_gap - 8 * $tag_width - 3 * $channel}]
+set tag_start [expr {$die_width - $edge_gap - 8 * $tag_width - 3 * $tag_channel}]
 for {set pair 0} {$pair < 4} {incr pair} {
-    set x [expr {$tag_start + $pair * (2 * $tag_width + $channel)}]
-    put_macro [lindex $tag_table [expr {2 * $pair}]] $x $core_bottom R0
+    set x [expr {$tag_start + $pair * (2 * $tag_width + $tag_channel)}]
+    set x [put_macro [lindex $tag_table [expr {2 * $pair}]] $x $core_bottom R0]
     put_macro [lindex $tag_table [expr {2 * $pair + 1}]] [expr {$x + $tag_width + $abut_gap}] $core_bottom MY
 }
 
 # Tag context and staging: two pairs above the east end of the tag table, staging on the eastern one
 set context [macros_of fakeregfile_128x64 4]
 set staging [macros_of fakeregfile_64x64 2 *staging*]
-# The group stands 3 um closer to the east edge than the other macros, still more
-# than 15 um from it, so that the west pins of the tag context keep 3 um from the
-# M7 to M9 supply straps at x = 265.4 um; on them the router left 329 markers.
-set east_pair [expr {$die_width - $edge_gap + 3.0 - 2 * $context_width}]
+set east_pair [expr {$die_width - $edge_gap - 2 * $context_width}]
 set west_pair [expr {$east_pair - $channel - 2 * $context_width}]
 # Two channels of height between the tag table and the tag context: the routes
 # out of the tag table's pin channels turn here, and with one channel the tag
 # context's pins above the mouth of a channel were left with 303 router markers.
 set context_bottom [expr {$core_bottom + ceil(($tag_height + 2 * $channel) / $macro_pitch_y) * $macro_pitch_y}]
-put_macro [lindex $context 0] $west_pair $context_bottom R0
-put_macro [lindex $context 1] [expr {$west_pair + $context_width + $abut_gap}] $context_bottom MY
-put_macro [lindex $context 2] $east_pair $context_bottom R0
-put_macro [lindex $context 3] [expr {$east_pair + $context_width + $abut_gap}] $context_bottom MY
+set x [put_macro [lindex $context 0] $west_pair $context_bottom R0]
+put_macro [lindex $context 1] [expr {$x + $context_width + $abut_gap}] $context_bottom MY
+set x [put_macro [lindex $context 2] $east_pair $context_bottom R0]
+put_macro [lindex $context 3] [expr {$x + $context_width + $abut_gap}] $context_bottom MY
 set staging_bottom [expr {$context_bottom + $context_height}]
-put_macro [lindex $staging 0] $east_pair $staging_bottom R0
-put_macro [lindex $staging 1] [expr {$east_pair + $context_width + $abut_gap}] $staging_bottom MY
+set x [put_macro [lindex $staging 0] $east_pair $staging_bottom R0]
+put_macro [lindex $staging 1] [expr {$x + $context_width + $abut_gap}] $staging_bottom MY
 
 # Cold queue context and coalescing state: along the north edge in the north-west
 set queue [macros_of fakeram7_128x64 3]
@@ -205,10 +213,10 @@ set coalescing [macros_of fakeregfile_64x64 2 *coalescing*]
 set queue_bottom [expr {$core_top - $queue_height}]
 set coalescing_bottom [expr {$core_top - $coalescing_height}]
 set x $edge_gap
-put_macro [lindex $queue 0] $x $queue_bottom R0
+set x [put_macro [lindex $queue 0] $x $queue_bottom R0]
 put_macro [lindex $queue 1] [expr {$x + $queue_width + $abut_gap}] $queue_bottom MY
 set x [expr {$x + 2 * $queue_width + $channel}]
-put_macro [lindex $queue 2] $x $queue_bottom R0
+set x [put_macro [lindex $queue 2] $x $queue_bottom R0]
 put_macro [lindex $coalescing 0] [expr {$x + $queue_width + $abut_gap}] $coalescing_bottom MY
 set x [expr {$x + $queue_width + $coalescing_width + $channel}]
 put_macro [lindex $coalescing 1] $x $coalescing_bottom R0

@@ -41,7 +41,45 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $tech(macros) -halo {2 2 2 2}
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# M7 clear of the macro pin columns
+# Every macro's signal pins stand in one column along a vertical edge. The M7
+# straps, and the via stacks that bring them down to M6, are kept 2 um away from
+# each column, cut for the height of the pins where they would come closer,
+# so that the pins keep the M5 to M7 tracks that they leave on. The cut is made
+# by routing obstructions, which pdngen respects and which are removed again
+# once the grid is built.
+set pin_clearance 2.0
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set m7 [[ord::get_db_tech] findLayer M7]
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set column {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        if {$column eq ""} {
+            set column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            lassign $column x1 y1 x2 y2
+            set column [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+        }
+    }
+    if {$column eq ""} continue
+    set reach [expr {round($pin_clearance * $units)}]
+    lassign $column x1 y1 x2 y2
+    lappend keepouts [odb::dbObstruction_create $block $m7 \
+        [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+}
+puts "pdn: [llength $keepouts] macro pin columns kept clear of M7 by $pin_clearance um"
+
 pdngen
+
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 
 write_stage 5_pdn
 report_stage 5_pdn 0.08 none

@@ -33,24 +33,33 @@ pin_stretch left [expr {0.63 * $die_height}] [expr {0.93 * $die_height}] {m_axi_
 pin_stretch left [expr {0.94 * $die_height}] [expr {0.97 * $die_height}] {m_axi_b*}
 pin_stretch left [expr {0.975 * $die_height}] [expr {0.995 * $die_height}] {irq_*}
 
-# East: commands beside the tag table, completions beside tag context and staging
-pin_stretch right [expr {0.02 * $die_height}] [expr {0.60 * $die_height}] {cmd_*}
-pin_stretch right [expr {0.62 * $die_height}] [expr {0.95 * $die_height}] {cpl_*}
+# Macro edges that the stretches keep to
+set fetch_east 0
+set tag_west $die_width
+set tag_top 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    switch [[$inst getMaster] getName] {
+        fakeram7_64x256 { set fetch_east [expr {max($fetch_east, double([$box xMax]) / $units)}] }
+        fakeram_256x128 {
+            set tag_west [expr {min($tag_west, double([$box xMin]) / $units)}]
+            set tag_top [expr {max($tag_top, double([$box yMax]) / $units)}]
+        }
+    }
+}
+
+# East: commands and completions above the tag table
+# With the commands beside the tag table (run 012), their routes ran down the
+# east gap and across the tag table on M6, the one horizontal layer over the
+# macros, and global routing overflowed at the tag table's pin columns.
+pin_stretch right [expr {$tag_top + 4}] [expr {0.72 * $die_height}] {cmd_*}
+pin_stretch right [expr {0.73 * $die_height}] [expr {0.95 * $die_height}] {cpl_*}
 
 # North: the ring in the centre, with its clock and reset
 pin_stretch top [expr {0.35 * $die_width}] [expr {0.50 * $die_width}] {ring_clk ring_rst_n ring_in_*}
 pin_stretch top [expr {0.51 * $die_width}] [expr {0.66 * $die_width}] {ring_out_*}
 
 # South: clock, reset and scan in the gap between the fetch buffer and the tag table
-set fetch_east 0
-set tag_west $die_width
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    switch [[$inst getMaster] getName] {
-        fakeram7_64x256 { set fetch_east [expr {max($fetch_east, double([$box xMax]) / $units)}] }
-        fakeram_256x128 { set tag_west [expr {min($tag_west, double([$box xMin]) / $units)}] }
-    }
-}
 pin_stretch bottom [expr {$fetch_east + 2}] [expr {$tag_west - 2}] {clk rst_n scan_en scan_in* scan_out*}
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2

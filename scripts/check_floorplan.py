@@ -17,8 +17,8 @@ EDGE_GAP_UM = 15.0
 HALO_UM = 2.0
 CHANNEL_UM = 8.0
 BACK_TO_BACK_UM = 1.0
-# Sized for 62% after the clock tree, so placement sits a few points below
-UTILIZATION = (0.55, 0.64)
+# Cells and macros over the core after the clock tree, before fill: 62% within a point
+UTILIZATION = (0.61, 0.63)
 PIN_SIDES = [
     ("m_axi_", "west"), ("db_", "west"), ("irq_", "west"),
     ("cmd_", "east"), ("cpl_", "east"),
@@ -376,7 +376,7 @@ def check_layers(tech, design, misses):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed design as DEF")
-    parser.add_argument("--report", required=True, help="placement stage report (key value lines)")
+    parser.add_argument("--report", required=True, help="clock tree stage report (key value lines)")
     parser.add_argument("--tech", required=True, help="tech.tcl of the technology set-up")
     parser.add_argument("--chains", help="the stitch's own chain list, printed for reference")
     arguments = parser.parse_args()
