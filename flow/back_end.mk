@@ -31,21 +31,66 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py $(TECH_DIR)/tech.mk
 	$(KLAYOUT_PYTHON) flow/gds.py --def $< --tech $(TECH_DIR)/tech.mk --out $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -5 $(PNR_DIR)/gds.log; exit 1; }
 	@tail -1 $(PNR_DIR)/gds.log
 
-# Hand-off views, one corner a session: the SPEF from the open extractor on the
-# final DEF, then the model, LEF, netlist and SDC from the database
-views: $(foreach corner,ss tt ff,$(HANDOFF_DIR)/nqe_$(corner).lib $(HANDOFF_DIR)/nqe_$(corner).spef)
+# Hand-off views: GDS, LEF, netlists, SPEF, the SDC of each mode and a model
+# for each corner, each model in a session with only its corner loaded
+VIEWS_DIR := $(BUILD)/views
+VIEWS_FLOP := DFFHQNx1_ASAP7_75t_L
+VIEWS_TOLERANCE := 2
+VIEWS_LISTED := rst_n,ring_rst_n
+VIEWS_SPEF := $(foreach corner,ss tt ff,$(HANDOFF_DIR)/nqe_$(corner).spef)
+VIEWS = env HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_FLOP=$(VIEWS_FLOP)
 
-$(HANDOFF_DIR)/nqe_%.lib: $(PNR_DIR)/13_finish.odb $(HANDOFF_DIR)/nqe_%.spef flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+.PHONY: views-check
+
+views: $(HANDOFF_DIR)/nqe.gds $(HANDOFF_DIR)/nqe.lef $(HANDOFF_DIR)/nqe.v $(HANDOFF_DIR)/nqe_power.v $(VIEWS_SPEF) \
+	$(foreach corner,ss tt ff,$(HANDOFF_DIR)/nqe_$(corner).lib) $(foreach mode,func shift,$(HANDOFF_DIR)/nqe_$(mode).sdc)
+
+$(HANDOFF_DIR)/nqe.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
-	env VIEW_CORNER=$* VIEW_ROLE=model HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/views.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+	cp $< $@
 
-$(HANDOFF_DIR)/nqe_%.spef: $(PNR_DIR)/final.def flow/views.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	env VIEW_CORNER=$* VIEW_ROLE=parasitics HANDOFF_DIR=$(HANDOFF_DIR) TECH_TCL=$(TECH_TCL) PNR_DIR=$(PNR_DIR) \
-		timeout 1800 openroad -no_init -threads 4 -exit flow/views.tcl > $(HANDOFF_DIR)/spef_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/spef_$*.log; exit 1; }
+$(VIEWS_SPEF) &: $(PNR_DIR)/final.def flow/views.tcl
+	@mkdir -p $(HANDOFF_DIR) $(VIEWS_DIR)
+	$(VIEWS) VIEW_ROLE=parasitics TECH_TCL=$(TECH_TCL) PNR_DIR=$(PNR_DIR) \
+		timeout 1800 openroad -no_init -threads 4 -exit flow/views.tcl > $(VIEWS_DIR)/spef.log 2>&1 || { tail -20 $(VIEWS_DIR)/spef.log; exit 1; }
 
-# Pictures of the placed and the routed layout, and the congestion map of the global route
-pictures: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png $(PNR_DIR)/congestion.png
+$(HANDOFF_DIR)/nqe.lef $(HANDOFF_DIR)/nqe.v $(HANDOFF_DIR)/nqe_power.v &: $(PNR_DIR)/13_finish.odb flow/views.tcl
+	@mkdir -p $(HANDOFF_DIR) $(VIEWS_DIR)
+	$(VIEWS) VIEW_ROLE=layout $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/layout.log 2>&1 || { tail -20 $(VIEWS_DIR)/layout.log; exit 1; }
+
+$(HANDOFF_DIR)/nqe_%.sdc: $(PNR_DIR)/13_finish.odb $(HANDOFF_DIR)/nqe_ss.spef flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(VIEWS) VIEW_ROLE=constraints VIEW_MODE=$* VIEW_CORNER=ss $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/nqe_%.lib: $(PNR_DIR)/13_finish.odb $(HANDOFF_DIR)/nqe_%.spef $(HANDOFF_DIR)/nqe_func.sdc flow/views.tcl $(SDC_FUNC)
+	$(VIEWS) VIEW_ROLE=model VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/model_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/model_$*.log; exit 1; }
+	@grep "^views:" $(VIEWS_DIR)/model_$*.log
+
+# Read-back: LEF and models in a fresh session, and the model of each corner in
+# a wrapper with a flop on every port bit against the flat block's port timing
+CHECK_MODEL_SS ?= $(HANDOFF_DIR)/nqe_ss.lib
+CHECK_MODEL_FF ?= $(HANDOFF_DIR)/nqe_ff.lib
+
+$(VIEWS_DIR)/nqe_%.ports: $(PNR_DIR)/13_finish.odb $(HANDOFF_DIR)/nqe_%.spef flow/views.tcl scripts/port_timing.tcl $(SDC_FUNC)
+	$(VIEWS) VIEW_ROLE=ports VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/ports_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/ports_$*.log; exit 1; }
+
+$(VIEWS_DIR)/wrapper.v: $(HANDOFF_DIR)/nqe.v $(VIEWS_DIR)/nqe_ss.ports scripts/views_wrapper.py
+	python3 scripts/views_wrapper.py --netlist $< --ports $(VIEWS_DIR)/nqe_ss.ports --flop $(VIEWS_FLOP) --out $@
+
+views-check: views $(VIEWS_DIR)/wrapper.v $(VIEWS_DIR)/nqe_ss.ports $(VIEWS_DIR)/nqe_ff.ports
+	rm -f $(VIEWS_DIR)/load.log $(VIEWS_DIR)/wrapper_ss.ports $(VIEWS_DIR)/wrapper_ff.ports
+	env TECH_TCL=$(TECH_TCL) HANDOFF_DIR=$(HANDOFF_DIR) \
+		timeout 600 openroad -no_init -threads 4 -exit scripts/load_views.tcl > $(VIEWS_DIR)/load.log 2>&1 || { tail -20 $(VIEWS_DIR)/load.log; exit 1; }
+	env TECH_TCL=$(TECH_TCL) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) CHECK_CORNER=ss CHECK_MODEL=$(CHECK_MODEL_SS) \
+		timeout 900 sta -no_init -threads 4 -exit scripts/check_views.tcl > $(VIEWS_DIR)/check_ss.log 2>&1 || { tail -20 $(VIEWS_DIR)/check_ss.log; exit 1; }
+	env TECH_TCL=$(TECH_TCL) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) CHECK_CORNER=ff CHECK_MODEL=$(CHECK_MODEL_FF) \
+		timeout 900 sta -no_init -threads 4 -exit scripts/check_views.tcl > $(VIEWS_DIR)/check_ff.log 2>&1 || { tail -20 $(VIEWS_DIR)/check_ff.log; exit 1; }
+	python3 scripts/check_views.py --load-log $(VIEWS_DIR)/load.log --tolerance $(VIEWS_TOLERANCE) --listed $(VIEWS_LISTED) \
+		--corner ss $(VIEWS_DIR)/nqe_ss.ports $(VIEWS_DIR)/wrapper_ss.ports \
+		--corner ff $(VIEWS_DIR)/nqe_ff.ports $(VIEWS_DIR)/wrapper_ff.ports > $(VIEWS_DIR)/check.rpt; \
+		status=$$?; cat $(VIEWS_DIR)/check.rpt; exit $$status
+
+# Pictures of the placed and the routed layout, the placement density and the congestion map of the global route
+pictures: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png $(PNR_DIR)/congestion.png $(PNR_DIR)/density.png
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/8_place.odb flow/picture.tcl
 	env PICTURE_VIEW=placed PICTURE_DEF=$(PNR_DIR)/8_place.def PICTURE_PNG=$@ $(PICTURE) > $(PNR_DIR)/placed_picture.log 2>&1 || { tail -5 $(PNR_DIR)/placed_picture.log; exit 1; }
@@ -54,7 +99,10 @@ $(PNR_DIR)/routed.png: $(PNR_DIR)/final.def flow/picture.tcl
 	env PICTURE_VIEW=routed PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) > $(PNR_DIR)/routed_picture.log 2>&1 || { tail -5 $(PNR_DIR)/routed_picture.log; exit 1; }
 
 $(PNR_DIR)/congestion.png: $(PNR_DIR)/10_global_route.odb flow/picture.tcl
-	env PICTURE_VIEW=congestion PICTURE_DEF=$(PNR_DIR)/10_global_route.def PICTURE_PNG=$@ $(PICTURE) > $(PNR_DIR)/congestion_picture.log 2>&1 || { tail -5 $(PNR_DIR)/congestion_picture.log; exit 1; }
+	env PICTURE_VIEW=congestion PICTURE_DEF=$(PNR_DIR)/10_global_route.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 $(PICTURE) > $(PNR_DIR)/congestion_picture.log 2>&1 || { tail -5 $(PNR_DIR)/congestion_picture.log; exit 1; }
+
+$(PNR_DIR)/density.png: $(PNR_DIR)/8_place.odb flow/picture.tcl
+	env PICTURE_VIEW=density PICTURE_DEF=$(PNR_DIR)/8_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 $(PICTURE) > $(PNR_DIR)/density_picture.log 2>&1 || { tail -5 $(PNR_DIR)/density_picture.log; exit 1; }
 
 # Clock trees of the final layout at every corner and mode
 CLOCK_REPORTS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(PNR_DIR)/clock_$(mode)_$(corner).rpt))

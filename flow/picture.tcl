@@ -1,11 +1,14 @@
-# Layout picture of one DEF: placed, routed or congestion view
+# Layout picture of one DEF: placed, routed, congestion or density view
 
 source $::env(TECH_TCL)
 set view $::env(PICTURE_VIEW)
 set image $::env(PICTURE_PNG)
-if {$view ni {placed routed congestion}} {
-    error "picture: view must be placed, routed or congestion, not $view"
+if {$view ni {placed routed congestion density}} {
+    error "picture: view must be placed, routed, congestion or density, not $view"
 }
+# Pixels across the die: the README picture is cut down from the routed view,
+# the heat maps stay large enough to read the macro names
+set width_pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
 
 read_lef $tech(tech_lef)
 foreach lef [concat $tech(cell_lefs) $tech(macro_lefs)] {
@@ -22,7 +25,7 @@ if {$view eq "congestion"} {
 
 # Display settings work only inside the window, which gui::show opens and
 # closes again.
-proc draw_view {view image} {
+proc draw_view {view image width_pixels} {
     gui::fit
     gui::set_display_controls "*" visible false
     foreach group {Layers/* Nets/* Instances/* {Shape Types/*} Misc/Instances/Pins {Misc/Detailed view} {Misc/Scale bar}} {
@@ -37,13 +40,50 @@ proc draw_view {view image} {
         }
         congestion {
             gui::set_display_controls "Nets/*" visible false
+            gui::set_display_controls "Instances/StdCells/*" visible false
             gui::set_display_controls "Heat Maps/Routing Congestion" visible true
             gui::set_heatmap Routing ShowLegend 1
         }
+        density {
+            gui::set_display_controls "Shape Types/Routing/*" visible false
+            gui::set_display_controls "Nets/*" visible false
+            gui::set_display_controls "Instances/StdCells/*" visible false
+            gui::set_display_controls "Heat Maps/Placement Density" visible true
+            gui::set_heatmap Placement ShowLegend 1
+        }
     }
-    set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-    save_image -resolution [expr {$height / 600.0}] $image
+    set die [[ord::get_db_block] getDieArea]
+    set width [ord::dbu_to_microns [$die dx]]
+    set height [ord::dbu_to_microns [$die dy]]
+    set resolution [expr {$width / double($width_pixels)}]
+    save_image -area [list 0 0 $width $height] -resolution $resolution $image
+    set ::die_width $width
+    set ::die_height $height
+    set ::resolution $resolution
 }
 
-gui::show [list draw_view $view $image] false
+gui::show [list draw_view $view $image $width_pixels] false
+
+# Macro names on the heat maps
+# The GUI's own instance names drown under the heat map, so each macro gets its
+# unit and bank written across it (u_tags.u_tag_table.u_bank1_slice2 becomes
+# "tag_table 1.2"), turned along the macro's long side.
+if {$view in {congestion density}} {
+    set annotations {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x [expr {round(([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]] - $::die_width) / 2 / $::resolution)}]
+        set y [expr {round(($::die_height - [ord::dbu_to_microns [$box yMin]] - [ord::dbu_to_microns [$box yMax]]) / 2 / $::resolution)}]
+        set parts [split [$inst getName] .]
+        set unit [lindex $parts end-1]
+        if {$unit eq "u_memory"} { set unit [lindex $parts end-2] }
+        regsub {^u_} $unit {} unit
+        regexp {bank(\d+)_slice(\d+)} [lindex $parts end] -> bank slice
+        set angle [expr {[$box getDY] > 2 * [$box getDX] ? 270 : 0}]
+        lappend annotations -annotate [format "%dx%d%+d%+d" $angle $angle $x $y] "$unit $bank.$slice"
+    }
+    exec convert $image -gravity Center -font DejaVu-Sans-Bold -pointsize 18 -fill white \
+        -stroke black -strokewidth 1 {*}$annotations $image
+}
 puts "picture: $view view of $::env(PICTURE_DEF) in $image"
