@@ -26,4 +26,27 @@ module fakeram_256x128 (
     end
   end
 
+  // Clock gating: each clock pin pulses exactly in the cycles with its access. It never pulses
+  // without its enable, and while the enable is held it pulses within 1.25 periods of +period_ns.
+  // The shift mode opens every gate by its test enable, so the scan simulation switches both
+  // rules off with +no_clock_gating_check; a simulation without +period_ns checks the first only.
+  bit      check_clock_gating = !$test$plusargs("no_clock_gating_check");
+  realtime clock_period = 0;
+  initial void'($value$plusargs("period_ns=%f", clock_period));
+
+  realtime clk_due = 0;  // time by which clk must pulse while ce_in is held, 0 for none
+  always @(ce_in or posedge clk)
+    clk_due = (ce_in === 1'b1) ? $realtime + 1.25 * clock_period : 0;
+
+  always @(posedge clk)
+    if (check_clock_gating)
+      assert (ce_in !== 1'b0) else $error("%m: clk pulsed in a cycle without an access");
+
+  always begin
+    wait (check_clock_gating && clock_period > 0 && clk_due > 0);
+    #(clock_period / 4);
+    assert (!(clk_due > 0 && $realtime > clk_due))
+      else $error("%m: ce_in was held for a period without a pulse of clk");
+  end
+
 endmodule

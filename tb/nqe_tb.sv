@@ -20,9 +20,11 @@ module nqe_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
-  // The ring clock starts at an odd offset so that its edges drift against clk
+  // The ring clock starts at an odd offset so that its edges drift against clk. The offset is not a
+  // multiple of 5 ps, so no ring edge falls in the time step of a clk edge, where the order of the
+  // two domains' processes would be up to the simulator.
   initial begin
-    #3.37;
+    #3.371;
     forever #5.0 ring_clk = ~ring_clk;
   end
 
@@ -125,6 +127,16 @@ module nqe_tb;
   longint cycle_limit = 400000;
   int     bench_errors = 0;
 
+  // Random sources, one for each process that draws
+  random_source run_random = new();
+  random_source doorbell_random = new();
+  random_source read_random = new();
+  random_source write_random = new();
+  random_source east_random = new();
+  random_source irq_random = new();
+  random_source ring_random = new();
+  random_source host_random = new();
+
   function automatic void bench_error(string message);
     bench_errors++;
     $error("cycle %0d: %s", cycle, message);
@@ -186,7 +198,7 @@ module nqe_tb;
   bit [63:0] doorbell_queue[$];
   longint    doorbell_accepted_at[$];
 
-  always @(posedge clk) begin
+  task automatic doorbell_edge();
     if (!rst_n) begin
       db_valid <= 0;
       doorbell_queue.delete();
@@ -206,10 +218,10 @@ module nqe_tb;
       end
       else begin
         db_valid <= 0;
-        db_data <= random64();
+        db_data <= doorbell_random.next64();
       end
     end
-  end
+  endtask
 
   function automatic void raw_doorbell(bit [31:0] offset, bit [31:0] value);
     doorbell_queue.push_back({offset, value});
@@ -240,7 +252,7 @@ module nqe_tb;
     return -1;
   endfunction
 
-  always @(posedge clk) begin
+  task automatic read_edge();
     if (!rst_n) begin
       m_axi_arready <= 0;
       m_axi_rvalid <= 0;
@@ -286,23 +298,23 @@ module nqe_tb;
       end
       else begin
         m_axi_rvalid <= 0;
-        m_axi_rdata <= {4{random64()}};
-        m_axi_rresp <= 2'(random64());
-        m_axi_rlast <= 1'(random64());
+        m_axi_rdata <= {4{read_random.next64()}};
+        m_axi_rresp <= 2'(read_random.next64());
+        m_axi_rlast <= 1'(read_random.next64());
       end
 
       if (arready_stretches) begin
         if (arready_stretch == 0) begin
-          arready_stretch = random_range(10, 120);
+          arready_stretch = read_random.range(10, 120);
           m_axi_arready <= ~m_axi_arready;
         end
         else
           arready_stretch--;
       end
       else
-        m_axi_arready <= !random_percent(arready_stall_percent);
+        m_axi_arready <= !read_random.percent(arready_stall_percent);
     end
-  end
+  endtask
 
   // AXI write slave
   typedef struct {
@@ -337,7 +349,7 @@ module nqe_tb;
     return -1;
   endfunction
 
-  always @(posedge clk) begin
+  task automatic write_edge();
     if (!rst_n) begin
       m_axi_awready <= 0;
       m_axi_wready <= 0;
@@ -380,7 +392,7 @@ module nqe_tb;
         for (int b = 0; b < 32; b++)
           if (data_beat.strobe[b])
             host_memory[address_beat.address[63:5]][8*b +: 8] = data_beat.data[8*b +: 8];
-        response.ready_at = cycle + random_range(b_delay_low, b_delay_high);
+        response.ready_at = cycle + write_random.range(b_delay_low, b_delay_high);
         if (write_responses.size() > 0 && write_responses[$].ready_at > response.ready_at)
           response.ready_at = write_responses[$].ready_at;
         response.response = 2'b00;
@@ -405,13 +417,13 @@ module nqe_tb;
       end
       else begin
         m_axi_bvalid <= 0;
-        m_axi_bresp <= 2'(random64());
+        m_axi_bresp <= 2'(write_random.next64());
       end
 
-      m_axi_awready <= !random_percent(awready_stall_percent);
-      m_axi_wready <= !random_percent(wready_stall_percent);
+      m_axi_awready <= !write_random.percent(awready_stall_percent);
+      m_axi_wready <= !write_random.percent(wready_stall_percent);
     end
-  end
+  endtask
 
   // East dispatcher: commands in, completions out on credits
   int        east_tags[$];
@@ -425,16 +437,16 @@ module nqe_tb;
   longint    cmd_valid_since = -1;
   longint    completion_sampled_at[$];
 
-  function automatic bit [127:0] completion_data(int tag);
+  function automatic bit [127:0] completion_data(random_source source, int tag);
     bit [127:0] data;
-    data = {random64(), random64()};
+    data = {source.next64(), source.next64()};
     data[104:96] = 9'(tag);
-    if (!random_percent(east_status_percent))
+    if (!source.percent(east_status_percent))
       data[127:113] = 0;
     return data;
   endfunction
 
-  always @(posedge clk) begin
+  task automatic east_edge();
     if (!rst_n) begin
       cmd_ready <= 0;
       cpl_valid <= 0;
@@ -456,7 +468,7 @@ module nqe_tb;
         cmd_valid_since = -1;
         if (tag >= 0) begin
           east_tags.push_back(tag);
-          east_release.push_back(cycle + random_range(east_delay_low, east_delay_high));
+          east_release.push_back(cycle + east_random.range(east_delay_low, east_delay_high));
         end
       end
       else if (cmd_valid && cmd_ready && reset_acted)
@@ -483,13 +495,13 @@ module nqe_tb;
       end
 
       cpl_valid <= 0;
-      cpl_data <= {random64(), random64()};
+      cpl_data <= {east_random.next64(), east_random.next64()};
       if (credits > 0 && forced_completions.size() > 0) begin
         cpl_valid <= 1;
         cpl_data <= forced_completions.pop_front();
         credits--;
       end
-      else if (credits > 0 && !east_hold && random_percent(east_send_percent)) begin
+      else if (credits > 0 && !east_hold && east_random.percent(east_send_percent)) begin
         int pick;
         int window;
         pick = -1;
@@ -499,24 +511,24 @@ module nqe_tb;
           if (east_pinned.exists(east_tags[i]))
             continue;
           window++;
-          if (east_release[i] <= cycle && (pick < 0 || random_percent(40)))
+          if (east_release[i] <= cycle && (pick < 0 || east_random.percent(40)))
             pick = i;
         end
         if (pick >= 0) begin
           cpl_valid <= 1;
-          cpl_data <= completion_data(east_tags[pick]);
+          cpl_data <= completion_data(east_random, east_tags[pick]);
           east_tags.delete(pick);
           east_release.delete(pick);
           credits--;
         end
       end
 
-      cmd_ready <= !random_percent(cmd_ready_stall_percent);
+      cmd_ready <= !east_random.percent(cmd_ready_stall_percent);
     end
-  end
+  endtask
 
   // Interrupt receiver
-  always @(posedge clk) begin
+  task automatic interrupt_edge();
     if (!rst_n)
       irq_ready <= 0;
     else begin
@@ -525,9 +537,9 @@ module nqe_tb;
         model.interrupt(int'(irq_vector));
       else if (irq_valid && irq_ready && reset_acted)
         bench_error("interrupt accepted before the core was ready");
-      irq_ready <= !irq_ready_hold_low && !random_percent(irq_ready_stall_percent);
+      irq_ready <= !irq_ready_hold_low && !irq_random.percent(irq_ready_stall_percent);
     end
-  end
+  endtask
 
   // Port rules: quiet in reset and start-up, handshakes held, readies together
   bit           previous_arvalid;
@@ -651,7 +663,7 @@ module nqe_tb;
     ring_slot_t next_slot;
     if (!ring_rst_n) begin
       ring_in_valid <= 0;
-      ring_in_data <= random64();
+      ring_in_data <= ring_random.next64();
       // The master is on the ring reset, so what it had sent is lost
       if (ring_outstanding)
         ring_finish(ring_current.id, RING_LOST, 0);
@@ -753,7 +765,7 @@ module nqe_tb;
       // Next slot
       next_slot.valid = 0;
       next_slot.request = 0;
-      next_slot.flit = random64();
+      next_slot.flit = ring_random.next64();
       next_slot.id = 0;
       if (ring_reset_acted && ring_cycle - ring_release_at >= 5) begin
         if (ring_requests.size() > ring_in_slot
@@ -769,16 +781,16 @@ module nqe_tb;
           if (request.kind == KIND_WRITE)
             model.register_write_started(request.address, request.data);
         end
-        else if (random_percent(ring_foreign_percent)) begin
+        else if (ring_random.percent(ring_foreign_percent)) begin
           bit [2:0] kind;
           bit [4:0] node;
-          kind = 3'(random64());
-          node = 5'(random64());
+          kind = 3'(ring_random.next64());
+          node = 5'(ring_random.next64());
           // Requests for the engine would be taken, so foreign requests name another node
           if (kind <= 1 && node == ENGINE_NODE)
             node = 5'd2;
           next_slot.valid = 1;
-          next_slot.flit = random64();
+          next_slot.flit = ring_random.next64();
           next_slot.flit[63:56] = {kind, node};
         end
       end
@@ -985,8 +997,8 @@ module nqe_tb;
   function automatic entry_kind_t host_entry_kind(int q);
     if (host_next_kind[q].size() > 0)
       return host_next_kind[q].pop_front();
-    if (random_percent(host_error_percent[q]))
-      return entry_kind_t'(random_range(int'(ENTRY_BAD_OPCODE), int'(ENTRY_FLUSH_ALL)));
+    if (host_random.percent(host_error_percent[q]))
+      return entry_kind_t'(host_random.range(int'(ENTRY_BAD_OPCODE), int'(ENTRY_FLUSH_ALL)));
     return ENTRY_VALID;
   endfunction
 
@@ -997,7 +1009,7 @@ module nqe_tb;
     host_memory[address[63:5] + 1] = entry[511:256];
   endfunction
 
-  always @(posedge clk) begin
+  task automatic host_submit_edge();
     if (rst_n && core_ready && doorbell_queue.size() < host_doorbell_limit) begin
       for (int i = 0; i < model.queue_pairs; i++) begin
         int q;
@@ -1021,7 +1033,7 @@ module nqe_tb;
         for (int e = 0; e < count; e++) begin
           entry_kind_t kind;
           kind = host_entry_kind(q);
-          host_write_entry(q, host_tail[q], make_entry(q == 0, 16'(host_cid[q]), model.namespaces, kind));
+          host_write_entry(q, host_tail[q], make_entry(host_random, q == 0, 16'(host_cid[q]), model.namespaces, kind));
           host_cid[q]++;
           host_tail[q] = (host_tail[q] + 1) % size;
         end
@@ -1031,9 +1043,9 @@ module nqe_tb;
         break;
       end
     end
-  end
+  endtask
 
-  always @(posedge clk) begin
+  task automatic host_consume_edge();
     if (rst_n && core_ready && doorbell_queue.size() < host_doorbell_limit) begin
       for (int i = 0; i < model.queue_pairs; i++) begin
         int q;
@@ -1053,6 +1065,19 @@ module nqe_tb;
         break;
       end
     end
+  endtask
+
+  // Neighbours and host
+  // One process runs them in a fixed order. They share the model and the doorbell queue, and
+  // separate processes on the same edge would run in an order that the simulator picks per build.
+  always @(posedge clk) begin
+    doorbell_edge();
+    read_edge();
+    write_edge();
+    east_edge();
+    interrupt_edge();
+    host_submit_edge();
+    host_consume_edge();
   end
 
   // Resets
@@ -1244,6 +1269,53 @@ module nqe_tb;
 
   `include "nqe_tb_tests.svh"
 
+  // Handshake trace
+  // +trace prints every handshake with its cycle, so that two builds of the same run can be compared
+  // line by line. Wide payloads are folded to 32 bits.
+  bit trace = 0;
+
+  function automatic bit [31:0] fold(bit [511:0] value);
+    bit [31:0] result;
+    result = 0;
+    for (int word = 0; word < 16; word++)
+      result ^= value[32*word +: 32];
+    return result;
+  endfunction
+
+  always @(posedge clk) begin
+    string line;
+    if (trace && rst_n) begin
+      line = "";
+      if (db_valid && db_ready)
+        line = {line, $sformatf(" db %016h", db_data)};
+      if (m_axi_arvalid && m_axi_arready)
+        line = {line, $sformatf(" ar %016h %0d", m_axi_araddr, m_axi_arlen)};
+      if (m_axi_rvalid && m_axi_rready)
+        line = {line, $sformatf(" r %08h %0d%0d", fold(512'(m_axi_rdata)), m_axi_rresp, m_axi_rlast)};
+      if (m_axi_awvalid && m_axi_awready)
+        line = {line, $sformatf(" aw %016h", m_axi_awaddr)};
+      if (m_axi_wvalid && m_axi_wready)
+        line = {line, $sformatf(" w %08h %08h", fold(512'(m_axi_wdata)), m_axi_wstrb)};
+      if (m_axi_bvalid && m_axi_bready)
+        line = {line, $sformatf(" b %0d", m_axi_bresp)};
+      if (cmd_valid && cmd_ready)
+        line = {line, $sformatf(" cmd %08h", fold(cmd_data))};
+      if (cpl_valid)
+        line = {line, $sformatf(" cpl %08h", fold(512'(cpl_data)))};
+      if (cpl_credit)
+        line = {line, " credit"};
+      if (irq_valid && irq_ready)
+        line = {line, $sformatf(" irq %0d", irq_vector)};
+      if (line != "")
+        $display("TRACE %0d%s", cycle, line);
+    end
+  end
+
+  always @(posedge ring_clk)
+    if (trace && ring_rst_n && (ring_in_valid || ring_out_valid))
+      $display("TRACE ring %0d in %0d %016h out %0d %016h", ring_cycle, ring_in_valid, ring_in_data,
+               ring_out_valid, ring_out_data);
+
   // Watchdog
   initial begin
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
@@ -1258,9 +1330,17 @@ module nqe_tb;
     string name;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     if ($value$plusargs("inject=%s", name))
       inject_name = name;
-    seed_random(seed);
+    run_random.reseed(seed, STREAM_RUN);
+    doorbell_random.reseed(seed, STREAM_DOORBELLS);
+    read_random.reseed(seed, STREAM_READS);
+    write_random.reseed(seed, STREAM_WRITES);
+    east_random.reseed(seed, STREAM_EAST);
+    irq_random.reseed(seed, STREAM_IRQ);
+    ring_random.reseed(seed, STREAM_RING);
+    host_random.reseed(seed, STREAM_HOST);
     host_reset();
     run_test(test_name);
     if (inject_name != "" && !inject_used)

@@ -1,4 +1,4 @@
-// Testbench constants, random source and command helpers
+// Testbench constants, random sources and command helpers
 package nqe_tb_pkg;
 
   // Register word addresses
@@ -116,44 +116,62 @@ package nqe_tb_pkg;
     return {1'b1, 1'b0, 2'b00, 3'b000, code};
   endfunction
 
-  // Random source
-  // An own xorshift generator keeps the runs repeatable whatever the simulator does with $urandom.
-  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+  // Random sources
+  // Each neighbour, the ring master, the host and the test thread draw from a source of their own,
+  // seeded from the run's seed and a fixed stream number. A shared source hands out its values in
+  // the order in which the simulator runs the processes of a time step, and that order changes
+  // from the RTL to a netlist. Never use $urandom, which the gate simulation reseeds.
+  localparam int STREAM_RUN       = 1;
+  localparam int STREAM_DOORBELLS = 2;
+  localparam int STREAM_READS     = 3;
+  localparam int STREAM_WRITES    = 4;
+  localparam int STREAM_EAST      = 5;
+  localparam int STREAM_IRQ       = 6;
+  localparam int STREAM_RING      = 7;
+  localparam int STREAM_HOST      = 8;
 
-  function automatic void seed_random(int seed);
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
-    if (random_state == 0)
-      random_state = 1;
-    repeat (4) void'(random64());
-  endfunction
+  class random_source;
+    longint unsigned state = 1;
 
-  function automatic bit [63:0] random64();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state;
-  endfunction
+    function void reseed(int seed, int stream);
+      longint unsigned mixed;
+      mixed = (64'(seed) << 8 | 64'(stream)) * 64'h9E37_79B9_7F4A_7C15;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+      state = mixed ^ (mixed >> 31);
+      if (state == 0)
+        state = 1;
+      repeat (4) void'(next64());
+    endfunction
 
-  function automatic int random_below(int limit);
-    if (limit <= 1)
-      return 0;
-    return int'(random64() % 64'(limit));
-  endfunction
+    function bit [63:0] next64();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state;
+    endfunction
 
-  function automatic int random_range(int low, int high);
-    return low + random_below(high - low + 1);
-  endfunction
+    function int below(int limit);
+      if (limit <= 1)
+        return 0;
+      return int'(next64() % 64'(limit));
+    endfunction
 
-  function automatic bit random_percent(int percent);
-    return random_below(100) < percent;
-  endfunction
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
 
-  function automatic bit [511:0] random512();
-    bit [511:0] value;
-    for (int i = 0; i < 8; i++)
-      value[64*i +: 64] = random64();
-    return value;
-  endfunction
+    function bit percent(int chance);
+      return below(100) < chance;
+    endfunction
+
+    function bit [511:0] next512();
+      bit [511:0] value;
+      for (int i = 0; i < 8; i++)
+        value[64*i +: 64] = next64();
+      return value;
+    endfunction
+  endclass
 
   // Entry kinds that the host writes
   typedef enum int {
@@ -168,35 +186,36 @@ package nqe_tb_pkg;
     ENTRY_FLUSH_ALL
   } entry_kind_t;
 
-  function automatic bit [7:0] random_opcode(bit admin, bit valid);
+  function automatic bit [7:0] random_opcode(random_source source, bit admin, bit valid);
     bit [7:0] opcode;
     forever begin
-      opcode = 8'(random64());
+      opcode = 8'(source.next64());
       if ((admin ? admin_opcode(opcode) : nvm_opcode(opcode)) == valid)
         return opcode;
     end
   endfunction
 
-  function automatic bit [511:0] make_entry(bit admin, bit [15:0] cid, bit [31:0] namespaces, entry_kind_t kind);
+  function automatic bit [511:0] make_entry(random_source source, bit admin, bit [15:0] cid, bit [31:0] namespaces,
+                                            entry_kind_t kind);
     bit [511:0] entry;
-    entry = random512();
-    entry[7:0] = random_opcode(admin, 1'b1);
+    entry = source.next512();
+    entry[7:0] = random_opcode(source, admin, 1'b1);
     entry[9:8] = 2'b00;
     entry[15:14] = 2'b00;
     entry[31:16] = cid;
     entry[193:192] = 2'b00;
     entry[257:256] = 2'b00;
     if (!admin)
-      entry[63:32] = 32'(random_range(1, namespaces < 1 ? 1 : int'(namespaces > 1000 ? 1000 : namespaces)));
+      entry[63:32] = 32'(source.range(1, namespaces < 1 ? 1 : int'(namespaces > 1000 ? 1000 : namespaces)));
     case (kind)
-      ENTRY_BAD_OPCODE:    entry[7:0] = random_opcode(admin, 1'b0);
-      ENTRY_BAD_FUSE:      entry[9:8] = 2'(random_range(1, 3));
-      ENTRY_BAD_PSDT:      entry[15:14] = 2'(random_range(1, 3));
-      ENTRY_BAD_PRP1:      entry[193:192] = 2'(random_range(1, 3));
-      ENTRY_BAD_PRP2:      entry[257:256] = 2'(random_range(1, 3));
+      ENTRY_BAD_OPCODE:    entry[7:0] = random_opcode(source, admin, 1'b0);
+      ENTRY_BAD_FUSE:      entry[9:8] = 2'(source.range(1, 3));
+      ENTRY_BAD_PSDT:      entry[15:14] = 2'(source.range(1, 3));
+      ENTRY_BAD_PRP1:      entry[193:192] = 2'(source.range(1, 3));
+      ENTRY_BAD_PRP2:      entry[257:256] = 2'(source.range(1, 3));
       ENTRY_BAD_NSID_ZERO: entry[63:32] = 0;
       ENTRY_BAD_NSID_HIGH: begin
-        entry[63:32] = namespaces + 32'(random_range(1, 5));
+        entry[63:32] = namespaces + 32'(source.range(1, 5));
         if (entry[7:0] == 8'h00)
           entry[7:0] = 8'h01;
       end

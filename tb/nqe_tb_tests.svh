@@ -32,7 +32,7 @@
 
   function automatic void busy_neighbours();
     quiet_neighbours();
-    read_latency = random_range(20, 120);
+    read_latency = run_random.range(20, 120);
     arready_stall_percent = 30;
     awready_stall_percent = 30;
     wready_stall_percent = 30;
@@ -165,7 +165,7 @@
     model.completion_latency_worst = 0;
     /*verilator unroll_disable*/
     for (int i = 0; i < 48; i++) begin
-      submit(random_below(5), 1, 1, 1);
+      submit(run_random.below(5), 1, 1, 1);
       wait_quiet(5000);
     end
     $display("FIGURE cmd_latency_cycles %0d", model.command_latency_worst);
@@ -209,7 +209,7 @@
   task automatic traffic(int first, int last, int entries, int batch);
     /*verilator unroll_disable*/
     for (int q = first; q <= last; q++)
-      submit(q, entries, random_range(1, batch));
+      submit(q, entries, run_random.range(1, batch));
   endtask
 
   task automatic test_reset();
@@ -285,7 +285,7 @@
     ring_requests.push_back('{id, KIND_WRITE, REG_NN, 32'd77, 1'b0});
     while (!ring_outstanding)
       @(posedge ring_clk);
-    repeat (random_range(0, 3)) @(posedge ring_clk);
+    repeat (run_random.range(0, 3)) @(posedge ring_clk);
     ring_reset(16);
     if (ring_result_kind.exists(id) && ring_result_kind[id] != RING_LOST && ring_result_kind[id] != KIND_WRITE_RESPONSE)
       bench_error($sformatf("ring write across a ring reset ended with kind %0d", ring_result_kind[id]));
@@ -685,14 +685,14 @@
     wait_east_holds(2);
     wait_quiet_fetch();
     tag = east_tags[0];
-    forced_completions.push_back(completion_data(tag));
-    forced_completions.push_back(completion_data(tag));
+    forced_completions.push_back(completion_data(run_random, tag));
+    forced_completions.push_back(completion_data(run_random, tag));
     east_tags.delete(0);
     east_release.delete(0);
     /*verilator unroll_disable*/
     for (int t = 0; t < TAGS; t++)
       if (!model.tag_in_east(t) && t != tag) begin
-        forced_completions.push_back(completion_data(t));
+        forced_completions.push_back(completion_data(run_random, t));
         break;
       end
     wait_cycles(100);
@@ -711,11 +711,11 @@
     wait_east_holds(1);
     wait_quiet_fetch();
     tag = east_tags[0];
-    forced_completions.push_back(completion_data(tag));
+    forced_completions.push_back(completion_data(run_random, tag));
     east_tags.delete(0);
     east_release.delete(0);
     wait_cycles(500);
-    forced_completions.push_back(completion_data(tag));
+    forced_completions.push_back(completion_data(run_random, tag));
     wait_cycles(100);
     check_register(REG_UNKNOWN_TAGS);
     host_consume[6] = 1;
@@ -817,7 +817,7 @@
     /*verilator unroll_disable*/
     for (int offset = 0; offset <= 12; offset++) begin
       posted_before = model.cq_posted[1];
-      data = completion_data(tag);
+      data = completion_data(run_random, tag);
       submit(1, 1, 1, 1);
       started = cycle;
       while (!(m_axi_rvalid && m_axi_rready && m_axi_rlast) && cycle - started < 2000)
@@ -957,7 +957,7 @@
           bench_error($sformatf("timed request for vector %0d came %0d cycles after the entry, expected 20 ticks of 8",
                                 vector, seen));
       end
-      wait_cycles(random_range(600, 1200));
+      wait_cycles(run_random.range(600, 1200));
     end
 
     step("Time 0 asks at the next check, within 128 cycles");
@@ -1158,12 +1158,12 @@
     step("Read and write of every global RW register, unused bits read 0");
     /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) begin
-      ring_write(REG_ARB_WEIGHTS, 32'(random64()));
-      ring_write(REG_NN, 32'(random64()));
-      ring_write(REG_COALESCE, 32'(random64()));
-      ring_write(REG_TICK_CYCLES, 32'(random64()));
-      ring_write(REG_TAG_LIMIT, 32'(random64()) | 32'h200);
-      ring_write(REG_DIAG_TAG, 32'(random64()));
+      ring_write(REG_ARB_WEIGHTS, 32'(run_random.next64()));
+      ring_write(REG_NN, 32'(run_random.next64()));
+      ring_write(REG_COALESCE, 32'(run_random.next64()));
+      ring_write(REG_TICK_CYCLES, 32'(run_random.next64()));
+      ring_write(REG_TAG_LIMIT, 32'(run_random.next64()) | 32'h200);
+      ring_write(REG_DIAG_TAG, 32'(run_random.next64()));
       /*verilator unroll_disable*/
       for (address = REG_ARB_WEIGHTS; address <= REG_TAG_LIMIT; address++)
         check_register(address);
@@ -1188,7 +1188,7 @@
     for (int q = 0; q < model.queue_pairs; q += 13) begin
       /*verilator unroll_disable*/
       for (int offset = SQ_BASE_LO; offset <= CQ_CONFIG; offset++)
-        ring_write(queue_register(q, offset), 32'(random64()) & 32'h7FFF_FFFF);
+        ring_write(queue_register(q, offset), 32'(run_random.next64()) & 32'h7FFF_FFFF);
       /*verilator unroll_disable*/
       for (int offset = SQ_BASE_LO; offset <= CQ_CONFIG; offset++)
         check_register(queue_register(q, offset));
@@ -1259,9 +1259,9 @@
       int         tag;
       nqe_entry   entry;
       bit [511:0] expected;
-      tag = east_tags[random_below(east_tags.size())];
+      tag = east_tags[run_random.below(east_tags.size())];
       while (!east_pinned.exists(tag) || tag == last_tag)
-        tag = east_tags[random_below(east_tags.size())];
+        tag = east_tags[run_random.below(east_tags.size())];
       last_tag = tag;
       entry = model.east[tag];
       expected = entry.data;
@@ -1290,11 +1290,11 @@
       nqe_entry   entry;
       if (host_remaining[3] < 200)
         submit(3, 400, 64);
-      tag = east_tags[random_below(east_tags.size())];
+      tag = east_tags[run_random.below(east_tags.size())];
       while (!east_pinned.exists(tag))
-        tag = east_tags[random_below(east_tags.size())];
+        tag = east_tags[run_random.below(east_tags.size())];
       entry = model.east[tag];
-      word = 1 + random_below(15);
+      word = 1 + run_random.below(15);
       ring_write(REG_DIAG_TAG, 32'(tag));
       ring_read(REG_DIAG_DATA + 20'(word), value);
       if (inject("diag_traffic"))
@@ -1664,14 +1664,14 @@
     configured.delete();
     /*verilator unroll_disable*/
     for (int q = 0; q < model.queue_pairs; q++) begin
-      setup_pair(q, random_range(2, 16), random_range(2, 8), random_below(4), random_below(16), random_percent(50));
+      setup_pair(q, run_random.range(2, 16), run_random.range(2, 8), run_random.below(4), run_random.below(16), run_random.percent(50));
       host_error_percent[q] = 5;
-      host_cq_batch[q] = random_range(1, 4);
+      host_cq_batch[q] = run_random.range(1, 4);
     end
     configured = '{0, model.queue_pairs - 1};
     /*verilator unroll_disable*/
     for (int q = 0; q < model.queue_pairs; q++)
-      submit(q, model.sq_size(q) + model.cq_size(q) + random_range(2, 6), random_range(1, 4));
+      submit(q, model.sq_size(q) + model.cq_size(q) + run_random.range(2, 6), run_random.range(1, 4));
     end_phase_checks();
     /*verilator unroll_disable*/
     for (int q = 0; q < model.queue_pairs; q++) begin
@@ -1684,18 +1684,18 @@
     busy_neighbours();
     ring_write(REG_TICK_CYCLES, 100);
     ring_write(REG_COALESCE, {8'd2, 8'd3});
-    ring_write(REG_ARB_WEIGHTS, {8'(random64()), 8'(random64()), 8'(random64())} & 24'h070707);
+    ring_write(REG_ARB_WEIGHTS, {8'(run_random.next64()), 8'(run_random.next64()), 8'(run_random.next64())} & 24'h070707);
     configured.delete();
     /*verilator unroll_disable*/
     for (int q = 0; q < 10; q++) begin
-      setup_pair(q, 2 << random_below(8), 2 << random_below(6), random_below(4), random_below(8), random_percent(70));
+      setup_pair(q, 2 << run_random.below(8), 2 << run_random.below(6), run_random.below(4), run_random.below(8), run_random.percent(70));
       configured.push_back(q);
       host_error_percent[q] = 10;
-      host_cq_batch[q] = random_range(1, 8);
+      host_cq_batch[q] = run_random.range(1, 8);
     end
     /*verilator unroll_disable*/
     for (int q = 0; q < 10; q++)
-      submit(q, random_range(20, 80), random_range(1, 8));
+      submit(q, run_random.range(20, 80), run_random.range(1, 8));
     end_phase_checks();
   endtask
 
@@ -1802,8 +1802,8 @@
         ring_doorbell(1, 1, 2);
         wait_cycles(-offset);
       end
-      forced_completions.push_back(completion_data(tag_a));
-      forced_completions.push_back(completion_data(tag_b));
+      forced_completions.push_back(completion_data(run_random, tag_a));
+      forced_completions.push_back(completion_data(run_random, tag_b));
       if (offset >= 0) begin
         wait_cycles(offset);
         host_cq_head[1] = 2;

@@ -104,6 +104,8 @@ def main():
     options = [str(path) for path in sources]
     options += [f"+length_{chain}={lengths[chain]}" for chain in sorted(lengths)]
     options += [f"+seed={args.seed}"]
+    # The shift mode opens every macro clock gate, so the models check no clock gating here
+    options += ["+no_clock_gating_check"]
     (out / "sim.f").write_text("\n".join(options) + "\n")
 
     # Simulation
