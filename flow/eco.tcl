@@ -22,6 +22,26 @@ foreach scene [get_scenes *] {
     if {$setup < 0} { lappend misses setup_$name [format %.1f $setup] }
     if {$hold < $hold_margin} { lappend misses hold_$name [format %.1f $hold] }
 }
+
+# scan_en is held by case analysis in both modes, so no repair has seen the
+# slew at its loads since placement, and the tree and hold buffers have moved
+# them since. Sign-off read eight SE pins up to 25% over the limit in run 016.
+# The case is lifted for the design repair below and set again after it.
+proc scan_enable_case {held} {
+    foreach {mode value} {func 0 shift 1} {
+        set_mode $mode
+        if {$held} {
+            set_case_analysis $value [get_ports scan_en]
+        } else {
+            unset_case_analysis [get_ports scan_en]
+        }
+    }
+}
+
+scan_enable_case 0
+set slew_misses [sta::max_slew_violation_count]
+scan_enable_case 1
+if {$slew_misses > 0} { lappend misses slew $slew_misses }
 puts "eco: misses of 11_route: [expr {[llength $misses] ? $misses : {none}}]"
 
 # Each net's pins, with their cell and place, to find the nets that an edit touched
@@ -49,6 +69,9 @@ if {[llength $misses]} {
 
     # Repair
     global_route -start_incremental
+    scan_enable_case 0
+    repair_design -slew_margin 20
+    scan_enable_case 1
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
 
