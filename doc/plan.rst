@@ -91,10 +91,11 @@ fits in one level on this machine. The size at 48 is given below under Size.
 Size
 ----
 
-The specification estimates about 80,000 cells. At 48 queue pairs the design measures 104,648
-cells after synthesis, 113,696 after placement, 118,188 after the clock tree and 121,545 after
-hold repair, filler not counted (run 010). The estimate stays in the specification, and this plan
-carries the measured size.
+The specification estimates about 80,000 cells. At 48 queue pairs the design measures 103,801
+cells after synthesis, 110,439 after placement, 115,117 after the clock tree and 118,454 after
+hold repair, filler not counted (run 016; run 010 read 104,648 to 121,545 on the larger outline).
+The estimate stays in the specification, and this plan carries the measured size. The table
+below is from run 010.
 
 .. list-table:: Cells, registers and macros per unit after synthesis (run 010)
    :header-rows: 1
@@ -289,10 +290,11 @@ derived again from each layout's measured area. The core is sized for 62% utiliz
 clock tree. The area after the tree is the synthesized area grown by what scan, hold repair on the
 macro and shift paths and the tree added in the last measured layout, and the macros count in full.
 The core is 1.6 to 1 with the long side east-west, rounded to rows and sites, and the utilization
-measured after the tree must fall within one point of 62%. The macro positions and the offsets of
-the supply straps are derived from each other, so that the macro pin edges keep their clearance from
-the M7 to M9 straps on any outline. In run 010 a 0.3 um shift of the tag context against the straps
-left 488 router violations at its pins.
+measured after the tree must fall within one point of 62%. The macro positions and the supply
+straps are derived from each other on any outline. Each macro steps east by whole sites until no M5
+track crosses one of its signal pins, and the M7 straps open 2 um around every macro pin column.
+In run 012 an M5 track inside a 24 nm pin of the tag context left over 300 router violations at its
+via, whichever way the straps were placed (the record of run 012).
 
 Every macro has its pins on one vertical edge (M4) and blocks M1 to M4, so signals cross over
 macros on M5 to M7. Macros stand in back-to-back pairs that face a shared pin channel, and at least
