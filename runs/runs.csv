@@ -10,3 +10,6 @@ run,commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 008,2f9b327+,sign-off (ir and slack only),+81.4,0.0,+10.2,3 M6 edges,0,,118142,M8 and M9 straps every 10 um; SDC read after the SPEF; ECO hold margin 10 ps; sign-off IR 1.80/1.83% and hold +9.3 ps
 010,caf3608,sign-off (stopped after corners),+66.4,0.0,+10.9,4 M6 edges,0,,121545,review fixes (RTL b13bf0b) on the frozen outline; gate simulation of ring failed on a bench window of the CQ busy bit; derived outline first left 488 router violations
 011,83e249e,sign-off,+66.4,0.0,+10.9,4 M6 edges,0,,121545,same layout as 010 with the bench window fixed; sign-off setup +74.0 ps hold +8.8 ps IR 1.51/1.53%
+012,0c05450+,layout (012c),+59.2,0.0,+11.4,5 M6 edges,0,,120905,die 65,707 um2; core sized at 62% from the synthesized area; macros stepped off the M5 tracks; 012a and 012b left 313 and 396 router violations at the tag context pins
+015,ecbbc31+,layout (015c),+72.9,0.0,+11.7,1 edge,0,,121256,die 65,696 um2; fitted RC in every estimate; east pins split; short trunk; tag channels 12 um (015a +47.9 ps and 015b +49.1 ps before them)
+016,d975033,sign-off,+41.7,0.0,+11.4,2 edges,0,36032.5,118454,die 65,685 um2 at 61.6% after the tree; refit on 015c in every estimate; rebuilt identically from a clean checkout; layer values of two fits within 3%
