@@ -40,20 +40,19 @@ extraction, because sign-off reads hold on its own extraction a few ps apart (ru
 Record
 ------
 
-The layout is the one of run 010 (flow of commit caf3608, RTL of b13bf0b), and its sign-off is run
-011. The rows of the layout come from its stage reports, and the sign-off row from the figures that
-run 011 recorded.
+The layout is the one of run 017 (commit bab23af), and the sign-off row comes from the figures
+that sign-off run 016 recorded on the same layout without the ECO's one scan enable buffer. The
+rows of the layout come from its stage reports.
 
 .. include:: margin_table.rst
 
-Synthesis is the tightest checkpoint. The review fixes of run 010 added 1,650 cells, mostly
-comparators, and the synthesis figure fell from +15.0 ps in run 009 to +3.0 ps. Placement and the
-tree keep +24.3 and +17.8 ps beyond their margins. Sign-off reads 7.6 ps more setup than the flow's
-extraction and 2.1 ps less hold. Its worst setup path runs from ``u_post.release_last`` into itself
-through the round-robin search of the release engine.
+The tree is the tightest checkpoint, at +1.8 ps beyond its margin. The fitted wire values that
+every estimate now uses took it from +20.8 ps in run 015c, while synthesis and placement kept
++15.0 and +24.4 ps. Sign-off reads 8.0 ps more setup than the flow's extraction and 0.1 ps less
+hold.
 
-The shift mode, at 10 ns, keeps more than 4.2 ns of setup at SS at every checkpoint from the tree
-on (run 010), and is left out of the table.
+The shift mode, at 10 ns, keeps more than 4.2 ns of setup at SS at sign-off (run 016), and is
+left out of the table.
 
 Refreshing the record
 ---------------------
@@ -77,5 +76,7 @@ Not covered
 Only setup at SS is held to a margin. TT and FF are held to no setup margin, and hold to none
 before the ECO round. The synthesis figure is an estimate. The rows of the layout and the sign-off
 row come from two different extractions. The correlation between the flow's pre-route estimate and
-extraction stays open, with 72 of 54,409 endpoints differing by more than 5% of the period (run
-011), so the margin after the tree is a guide rather than a bound.
+extraction stays open, with 71 of 54,409 endpoints differing by more than 5% of the period (run
+016), so the margin after the tree is a guide rather than a bound. The sign-off row is that of run
+016, whose layout lacks the one buffer and one resize of run 017's ECO round; the release run of
+run 017 timed the final layout again (its record gives the figures).
