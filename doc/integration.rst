@@ -43,16 +43,16 @@ x = 14 + 50i um, with VDD pads at y = 25 + 50j um and VSS pads at y = 50 + 50j u
 coordinates. Each pad is about 16 um square and feeds the straps of its net under it at five points
 along each strap. The pad table above lists the pads that fall on the block.
 
-With those bumps the block's own static drop is 1.51% on VDD and 1.53% on VSS against 3% (sign-off
-run 011). The chip's grid from the supply to the pads therefore has about 1.5% left, because the
+With those bumps the block's own static drop is 1.33% on VDD and 1.28% on VSS against 3%
+(sign-off run 017). The chip's grid from the supply to the pads therefore has about 1.5% left, because the
 two drops add. A placement that puts the bumps elsewhere over the block needs the analysis again,
 since the drop grows with the distance from a cell to its nearest pad. The block's power in
-sign-off run 011 is 114.8 mW, the specification's macro power of 52.5 mW included.
+sign-off run 017 is 112.8 mW, the specification's macro power of 52.5 mW included.
 
 Clocks
 ------
 
-.. list-table:: Clocks (insertion from the clock pin to the register clock pins, run 011)
+.. list-table:: Clocks (insertion from the clock pin to the register clock pins, run 017)
    :header-rows: 1
 
    * - Clock
@@ -64,13 +64,13 @@ Clocks
      - 0.909 ns (1.1 GHz) functional, 10 ns in shift
      - The adapter's core clock. It also clocks the PCIe controller's AXI slave, doorbell source
        and interrupt input, and the dispatcher.
-     - 376.5 / 281.9 / 229.2 ps over 25,103 registers; the 31 macro clock pins 369.5 ps at SS
-     - 38.9 ps
+     - 304.5 / 227.6 / 184.1 ps over 25,103 registers; the 31 macro clock pins 293.3 ps at SS
+     - 41.6 ps
    * - ``ring_clk``
      - 10 ns (100 MHz) in both modes
      - The register ring's clock, with no phase relation to ``clk``
-     - 97.4 / 71.5 / 56.7 ps over 225 registers
-     - 2.0 ps
+     - 78.2 / 57.7 / 46.0 ps over 225 registers
+     - 5.9 ps
 
 The chip's ``clk`` tree must bring the partners' port registers to the block's mean register
 arrival, since the port budgets count from it (see below). The constraints add 25 ps of setup and
@@ -125,8 +125,8 @@ so the reference follows the tree of each new layout. Hold is checked with a min
 both sides, so an input must not change before the mean arrival and an output path outside the
 block is taken to cover the partner's hold.
 
-For example, a west input must be at its pin 365 ps after the mean arrival of ``clk`` (376.5 ps
-after the clock pin at SS in run 011). If the chip clocks the PCIe controller's launching register
+For example, a west input must be at its pin 365 ps after the mean arrival of ``clk`` (304.5 ps
+after the clock pin at SS in run 017). If the chip clocks the PCIe controller's launching register
 at that same moment, the controller has 365 ps for its clock-to-output and the wire, and the block
 keeps 909 - 365 - 25 = 519 ps, less the capture flop's setup, for the path to its first register.
 
@@ -185,9 +185,9 @@ Timing views
 
 ``make gds views`` writes the views of the signed-off layout: GDS, the abstract LEF, Liberty and
 SPEF for each corner below, the netlist with and without supply pins, and the SDC of each mode.
-How the views are made and what each holds is described in the hand-off notes.
+How the views are made and what each holds is described in *Kakariki-NQE hand-off views*.
 
-.. list-table:: Corners of the views (slack on the hand-off SPEF, functional mode, run 011)
+.. list-table:: Corners of the views (slack on the hand-off SPEF, functional mode, run 017)
    :header-rows: 1
 
    * - Corner
@@ -198,28 +198,28 @@ How the views are made and what each holds is described in the hand-off notes.
    * - SS
      - 0.63 V, 100 C
      - Setup at 1.1 GHz and the port budgets
-     - +75.5 ps
-     - +26.2 ps
+     - +51.9 ps
+     - +24.7 ps
    * - TT
      - 0.70 V, 25 C
      - Typical delays; the 3% drop is counted from its 0.7 V
-     - +180.3 ps
-     - +19.7 ps
+     - +189.1 ps
+     - +18.1 ps
    * - FF
      - 0.77 V, 0 C
      - Hold
-     - +227.3 ps
-     - +8.9 ps
+     - +243.4 ps
+     - +9.4 ps
 
 There are two modes, each with its own SDC. The functional mode holds ``scan_en`` at 0 and runs
-``clk`` at 0.909 ns. The shift mode is described below. Sign-off run 011 timed both modes, with
-+74.0 ps of setup at SS and +8.8 ps of hold at FF on its own extraction.
+``clk`` at 0.909 ns. The shift mode is described below. Sign-off run 017 timed both modes, with
++49.7 ps of setup at SS and +11.3 ps of hold at FF on its own extraction.
 
 Scan and the shift mode
 -----------------------
 
 Every flop is a scan flop. There are 17 chains: chains 0 to 15 on ``clk`` with 1,568 or 1,569
-flops each, and chain 16 on ``ring_clk`` with 225 flops (run 010). A chain holds flops of one clock
+flops each, and chain 16 on ``ring_clk`` with 225 flops (run 017). A chain holds flops of one clock
 only, the stages of a synchronizer stay next to each other, and no chain ends on a first
 synchronizer stage. The chains are stitched by location, so their order changes with the layout.
 
@@ -273,7 +273,7 @@ Estimates and open items
 
 The macros have a typical Liberty view only. Their timing is derated by 10% at every corner, and
 the specification's macro power is added to their own, so figures that rest on them are estimates.
-The design-rule deck of sign-off run 011 ran on 139 of the die's 693 windows, so the chip's own
+The design-rule deck of sign-off run 017 ran on 139 of the die's 693 windows, so the chip's own
 check of the merged layout is the first full one. The correlation between the flow's pre-route
-estimate and extraction stays open (56.6% of nets within 10% against 90%, run 011). It affects
+estimate and extraction stays open (62.3% of nets within 10% against 90%, run 016). It affects
 the flow's estimates only, since sign-off and the views use extraction.

@@ -1,5 +1,5 @@
 Run 015: the fitted wire values in every estimate, the east pins, the trunk and the tag channels
-==============================================================================================
+================================================================================================
 
 Run 013 fitted per-layer R and C for the estimate before routing, but no stage used them. From
 commit ecbbc31 on, synthesis, placement, repair, the clock tree and the global-route estimate
