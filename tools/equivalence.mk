@@ -10,7 +10,8 @@ EQUIV_DIR := $(BUILD)/equiv
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 3600
 FINAL_DB ?= $(PNR_DIR)/8_place.odb
-EQUIV_JOB = python3 tools/equivalence.py --tech $(TECH_TCL) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
+EQUIV_DESIGN ?= design.json
+EQUIV_JOB = python3 tools/equivalence.py --design $(EQUIV_DESIGN) --tech $(TECH_TCL) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
 
 # eqcheck refuses paths through the build link, so it runs in the resolved
 # folder. Only exit 0 is a pass: 2 (no answer) can hide a real fault.

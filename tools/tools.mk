@@ -16,3 +16,8 @@ LAYOUT = env TECH_TCL=$(TECH_TCL) PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC_FUNC) NETLIS
 # Simulation and equivalence
 SIMULATE = poppy sim
 EQUIVALENCE = eqcheck --config
+
+# Synthesis of the logic that a functional ECO adds, from its own module and budget
+CONE_THREADS ?= 4
+SYNTHESIZE_CONE = timeout $(STAGE_TIME_LIMIT) gatesyn --top $(CONE_TOP) $(foreach lib,$(LIBS_SS),--lib $(lib)) \
+	$(foreach cell,$(SYNTH_DONT_USE),--dont-use $(cell)) --same-polarity --threads $(CONE_THREADS) --sdc $(CONE_SDC)
