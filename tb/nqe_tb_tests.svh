@@ -1454,6 +1454,7 @@
     bit [31:0] dropped_before;
     int        fetched;
     int        beyond[5] = '{48, 49, 64, 65, 127};
+    longint    started;
     start_phase("queues");
     busy_neighbours();
     ring_foreign_percent = 0;
@@ -1587,6 +1588,47 @@
 
     step("CQ 6 disabled with 300 parked completions stays busy until they are dropped, then takes new ones");
     enable_after_flush();
+
+    // The last slot, 299, is 0x12B, so its bit 8 decides both the wrap and the head doorbell limit
+    step("CQ 14 of 300 entries to slot 280, then past its end three times");
+    setup_pair(14, 256, 300);
+    check_register(queue_register(14, CQ_CONFIG));
+    host_cq_batch[14] = 16;
+    east_delay_low = 0;
+    east_delay_high = 20;
+    submit(14, 280, 8);
+    wait_quiet(20000);
+    check_register(queue_register(14, CQ_POINTERS));
+    submit(14, 670, 8);
+    wait_quiet(20000);
+    check_register(queue_register(14, CQ_CONFIG));
+    check_register(queue_register(14, CQ_POINTERS));
+    check_register(REG_STATUS);
+
+    step("CQ 26 parks while its head stays, then releases ahead of new arrivals");
+    setup_pair(26, 64, 8);
+    host_consume[26] = 0;
+    east_delay_high = 40;
+    submit(26, 30, 2);
+    started = cycle;
+    while ((model.parked(26) < 20 || model.east.size() > 0) && cycle - started < 20000)
+      @(posedge clk);
+    wait_quiet(20000, 1);
+    if (model.parked(26) < 20)
+      bench_error($sformatf("bench: CQ 26 holds %0d completions waiting, wanted 20", model.parked(26)));
+    check_register(queue_register(26, QUEUE_STATUS));
+    east_hold = 1;
+    submit(26, 10, 2);
+    wait_submitted();
+    wait_east_holds(10);
+    east_send_percent = 60;
+    host_cq_batch[26] = 1;
+    host_consume[26] = 1;
+    wait_cycles(2);
+    east_hold = 0;
+    wait_quiet(20000);
+    east_send_percent = 100;
+    check_register(queue_register(26, QUEUE_STATUS));
   endtask
 
   task automatic enable_after_flush();
