@@ -89,6 +89,84 @@ views-check: views $(VIEWS_DIR)/wrapper.v $(VIEWS_DIR)/nqe_ss.ports $(VIEWS_DIR)
 		--corner ff $(VIEWS_DIR)/nqe_ff.ports $(VIEWS_DIR)/wrapper_ff.ports > $(VIEWS_DIR)/check.rpt; \
 		status=$$?; cat $(VIEWS_DIR)/check.rpt; exit $$status
 
+# Read-back of the GDS against the final DEF, of each corner's SPEF onto the
+# netlist and of each mode's SDC, each in a session of its own
+READBACK_MACROS := 23
+READBACK_CLOCKS := clk,ring_clk
+READBACK_SDC_CORNER := ss
+READBACK_TOOL = env TECH_TCL=$(TECH_TCL) HANDOFF_DIR=$(HANDOFF_DIR) timeout 900 openroad -no_init -threads 4 -exit
+READBACK_GDS = $(KLAYOUT_PYTHON) scripts/readback_gds.py --def $(PNR_DIR)/final.def --tech $(TECH_TCL)
+# In shift mode scan_en holds the clock gates' SE at 1, and OpenSTA then passes
+# no rising edge through a gate, so the queue-context macros behind one have no
+# clocked read data and the registers that take it show as unconstrained. The
+# sign-off command times these gates itself (its constrained and sdc checks
+# pass in shift mode), so they are listed here, each pattern required to match.
+READBACK_LISTED := shift:u_fetch.apply_base* shift:u_fetch.apply_cq* shift:u_post.stage5_base* shift:u_post.stage5_vector*
+READBACK_CHECK = python3 scripts/readback_check.py --macros $(READBACK_MACROS) --clocks $(READBACK_CLOCKS) \
+	$(foreach entry,$(READBACK_LISTED),--listed $(entry))
+READBACK_ARGUMENTS = --gds $(VIEWS_DIR)/readback_gds --spef $(foreach corner,ss tt ff,$(VIEWS_DIR)/readback_spef_$(corner)) \
+	--sdc $(foreach mode,func shift,$(VIEWS_DIR)/readback_sdc_$(mode))
+
+.PHONY: views-readback views-readback-gds-fault views-readback-spef-fault views-readback-sdc-fault
+
+$(VIEWS_DIR)/readback_gds.rpt: $(HANDOFF_DIR)/nqe.gds $(PNR_DIR)/final.def scripts/readback_gds.py $(TECH_TCL)
+	@mkdir -p $(VIEWS_DIR)
+	$(READBACK_GDS) --gds $< --report $@ > $(VIEWS_DIR)/readback_gds.log 2>&1 || { tail -20 $(VIEWS_DIR)/readback_gds.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/readback_spef_%.rpt: $(HANDOFF_DIR)/nqe.v $(HANDOFF_DIR)/nqe_%.spef scripts/readback_timing.tcl $(TECH_TCL)
+	@mkdir -p $(VIEWS_DIR)
+	env READBACK_VIEW=spef READBACK_CORNER=$* READBACK_INPUT=$(HANDOFF_DIR)/nqe_$*.spef READBACK_REPORT=$@ \
+		$(READBACK_TOOL) scripts/readback_timing.tcl > $(VIEWS_DIR)/readback_spef_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/readback_spef_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/readback_sdc_%.rpt: $(HANDOFF_DIR)/nqe.v $(HANDOFF_DIR)/nqe_%.sdc scripts/readback_timing.tcl $(TECH_TCL)
+	@mkdir -p $(VIEWS_DIR)
+	env READBACK_VIEW=sdc READBACK_CORNER=$(READBACK_SDC_CORNER) READBACK_INPUT=$(HANDOFF_DIR)/nqe_$*.sdc READBACK_REPORT=$@ \
+		$(READBACK_TOOL) scripts/readback_timing.tcl > $(VIEWS_DIR)/readback_sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/readback_sdc_$*.log; rm -f $@; exit 1; }
+
+views-readback: views $(VIEWS_DIR)/readback_gds.rpt $(foreach corner,ss tt ff,$(VIEWS_DIR)/readback_spef_$(corner).rpt) \
+	$(foreach mode,func shift,$(VIEWS_DIR)/readback_sdc_$(mode).rpt) scripts/readback_check.py
+	$(READBACK_CHECK) $(READBACK_ARGUMENTS) > $(VIEWS_DIR)/readback.rpt; status=$$?; cat $(VIEWS_DIR)/readback.rpt; exit $$status
+
+# Broken copies of the views, on which the read-back must fail with the
+# expected complaint. A session that stops on a broken copy leaves its exit
+# status in its log, which the check counts as a failure.
+READBACK_FAULT_DIR = $(VIEWS_DIR)/readback_fault
+READBACK_FAULT_MACRO := u_registers.u_queue_context.u_memory1
+READBACK_FAULT_NET := cpl_credit
+READBACK_FAULT_PORT := cmd_ready
+
+define readback_expect_failure
+$(READBACK_CHECK) $(2) > $(READBACK_FAULT_DIR)/$(1).rpt; status=$$?; cat $(READBACK_FAULT_DIR)/$(1).rpt; \
+if [ $$status -eq 1 ] && grep -q -- "$(3)" $(READBACK_FAULT_DIR)/$(1).rpt; then echo "$(1): the broken copy failed the read-back"; \
+else echo "$(1): expected exit 1 and a line with '$(3)', got exit $$status"; exit 1; fi
+endef
+
+views-readback-gds-fault: $(HANDOFF_DIR)/nqe.gds $(PNR_DIR)/final.def
+	@mkdir -p $(READBACK_FAULT_DIR)
+	$(READBACK_GDS) --gds $< --drop $(READBACK_FAULT_MACRO) --copy $(READBACK_FAULT_DIR)/nqe.gds
+	$(READBACK_GDS) --gds $(READBACK_FAULT_DIR)/nqe.gds --report $(READBACK_FAULT_DIR)/gds.rpt \
+		> $(READBACK_FAULT_DIR)/gds.log 2>&1 || echo "readback: exit status $$?" >> $(READBACK_FAULT_DIR)/gds.log
+	@$(call readback_expect_failure,gds_check,--gds $(READBACK_FAULT_DIR)/gds,FAIL gds: macro $(READBACK_FAULT_MACRO) )
+
+views-readback-spef-fault: $(HANDOFF_DIR)/nqe.v $(HANDOFF_DIR)/nqe_ss.spef
+	@mkdir -p $(READBACK_FAULT_DIR)
+	python3 scripts/readback_fault.py spef --net $(READBACK_FAULT_NET) $(HANDOFF_DIR)/nqe_ss.spef $(READBACK_FAULT_DIR)/nqe_ss.spef
+	env READBACK_VIEW=spef READBACK_CORNER=ss READBACK_INPUT=$(READBACK_FAULT_DIR)/nqe_ss.spef READBACK_REPORT=$(READBACK_FAULT_DIR)/spef_ss.rpt \
+		$(READBACK_TOOL) scripts/readback_timing.tcl > $(READBACK_FAULT_DIR)/spef_ss.log 2>&1 || echo "readback: exit status $$?" >> $(READBACK_FAULT_DIR)/spef_ss.log
+	@$(call readback_expect_failure,spef_check,--spef $(READBACK_FAULT_DIR)/spef_ss,drives net $(READBACK_FAULT_NET) with)
+
+views-readback-sdc-fault: $(HANDOFF_DIR)/nqe.v $(HANDOFF_DIR)/nqe_func.sdc
+	@mkdir -p $(READBACK_FAULT_DIR)
+	python3 scripts/readback_fault.py sdc --drop-clock ring_clk $(HANDOFF_DIR)/nqe_func.sdc $(READBACK_FAULT_DIR)/nqe_func_clock.sdc
+	python3 scripts/readback_fault.py sdc --misspell $(READBACK_FAULT_PORT)=$(READBACK_FAULT_PORT)x $(HANDOFF_DIR)/nqe_func.sdc $(READBACK_FAULT_DIR)/nqe_func_port.sdc
+	for fault in clock port; do \
+		env READBACK_VIEW=sdc READBACK_CORNER=$(READBACK_SDC_CORNER) READBACK_INPUT=$(READBACK_FAULT_DIR)/nqe_func_$$fault.sdc \
+			READBACK_REPORT=$(READBACK_FAULT_DIR)/sdc_func_$$fault.rpt $(READBACK_TOOL) scripts/readback_timing.tcl \
+			> $(READBACK_FAULT_DIR)/sdc_func_$$fault.log 2>&1 || echo "readback: exit status $$?" >> $(READBACK_FAULT_DIR)/sdc_func_$$fault.log; \
+	done
+	@$(call readback_expect_failure,sdc_clock_check,--sdc $(READBACK_FAULT_DIR)/sdc_func_clock,expected clk ring_clk)
+	@$(call readback_expect_failure,sdc_port_check,--sdc $(READBACK_FAULT_DIR)/sdc_func_port,$(READBACK_FAULT_PORT)x)
+
 # Pictures of the placed and the routed layout, the placement density and the congestion map of the global route
 pictures: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png $(PNR_DIR)/congestion.png $(PNR_DIR)/density.png
 

@@ -4,7 +4,17 @@ set -u
 cd "$(dirname "$0")/../.."
 
 out=${1:-build/wrappers}
-kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+
+# Kit of the flow
+if [ -z "${FLOW_HOME:-}" ]; then
+  echo "wrappers: FLOW_HOME is not set; set it to the flow folder that holds platforms/asap7" >&2
+  exit 2
+fi
+if [ ! -d "$FLOW_HOME" ]; then
+  echo "wrappers: FLOW_HOME=$FLOW_HOME is not a folder; set it to the flow folder that holds platforms/asap7" >&2
+  exit 2
+fi
+kit=$FLOW_HOME/platforms/asap7
 cell_lib=$kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
 macros="fakeram_256x128 fakeregfile_128x64 fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64"
 wrappers="tag_table tag_context fetch_buffer queue_context coalescing staging"
