@@ -69,6 +69,12 @@ $(eval $(call stage,8_place,place,$(PNR_DIR)/7_scan_stitch.odb))
 # Clock trees, routing, fill, GDS, views and pictures
 include flow/back_end.mk
 
+# Release 1.1, the functional ECO on the 1.0 layout, unless a make of the ECO's
+# own checks reads this file with the ECO's folders
+ifneq ($(ECO_CHECK),1)
+include eco/eco.mk
+endif
+
 # Checks on the placed design
 check-floorplan: $(PNR_DIR)/9_cts.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/8_place.def --chains $(PNR_DIR)/scan_chains.rpt \
@@ -153,11 +159,13 @@ power-sources: $(PNR_DIR)/final.def
 	python3 scripts/power_sources.py $< --out $(BUILD)/nqe.power.toml
 	cmp $(BUILD)/nqe.power.toml signoff/nqe.power.toml || { echo "power-sources: run scripts/power_sources.py again"; exit 1; }
 
-# SIGNOFF_FLAGS takes the command's own options, such as --release --record
+# SIGNOFF_FLAGS takes the command's own options, such as --release or --record.
+# SIGNOFF_LEVELS names the configurations: the 1.0 base and the 1.1 ECO on it.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS ?= nqe nqe_eco
 
-signoff: gds power-sources
-	signoff run signoff/nqe.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nqe
-	$(MAKE) clocks margins check-floorplan xcheck
-	$(MAKE) equiv-final scan-shift FINAL_DB=$(PNR_DIR)/final.odb SCAN_DB=$(PNR_DIR)/final.odb
-	$(MAKE) correlation
+signoff: gds power-sources eco-gds eco-power-sources
+	for level in $(SIGNOFF_LEVELS); do \
+		signoff run signoff/$$level.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || exit 1; \
+	done
+	$(MAKE) eco-checks
