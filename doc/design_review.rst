@@ -15,6 +15,10 @@ faults of the RTL and were fixed before the freeze (cases 20 to 22), two stay op
 this design (23 and 24), and the others were handled in the RTL but not stated in the documents,
 which now state them (25 to 35).
 
+The change of release 1.1 (row 24) was worked through in the same way, case by case, against the
+specification, the interface and the RTL change, by reading and by directed simulation of the
+write unit and the queue pointers together. Rows 36 to 41 are what it showed.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 30 18
@@ -194,9 +198,12 @@ which now state them (25 to 35).
      - A CQ counts as busy while a write to any CQ awaits its B response, so under steady traffic
        on one CQ no other CQ can be enabled.
      - medium
-     - None in this design: per-CQ write counts in the AXI write unit would fix it. The rule is
-       stated in the interface (Queue set-up).
-     - Open
+     - Fixed in release 1.1, as an ECO: the AXI write unit compares the configured and the status
+       CQ with the CQ of its input, of each queued entry and of each response record in use, and
+       the flush queue is compared per CQ too. This is smaller than per-CQ write counts (128
+       counters of five bits). The rule is stated in the interface (Queue set-up).
+     - ``cq_busy``; ``tests/write_busy`` (every CQ queried in every cycle, with the write queue and
+       the response records full); equivalence of the ECO layout with the patched RTL
    * - 25
      - A head doorbell applied while its CQ's first park was still on its way to the list could be
        lost, and releases of one list could pass each other.
@@ -274,3 +281,49 @@ which now state them (25 to 35).
      - The interface now gives the windows (4 ``ring_clk`` cycles after ``rst_n`` falls, 3 after
        the core is ready) and 5 or 6 cycles for the fall.
      - ``reset``, ``ring``
+   * - 36
+     - The text "a write counts until the cycle after its B response is taken" read as if an enable
+       in the cycle after the handshake were taken. That enable would let the old write's error
+       fault the new CQ. The RTL refuses it, and takes the enable two cycles after the handshake,
+       when the error finds the CQ still disabled. Nothing else keeps the new queue safe there.
+     - medium
+     - The interface now states both cycles and the outcome of an error of the old write, and
+       Requests on one resource has the two meetings.
+     - ``tests/cq_enable`` (every offset from three cycles before the handshake to four after,
+       OKAY and error responses); ``cq_busy`` (the boundary found through the ports)
+   * - 37
+     - An SQ may be enabled again once its CQ is not busy, but on a CQ shared with other active SQs
+       the busy bit clears only between their writes, so the wait has no bound. "Not busy" alone
+       is also not enough: a model run that enabled the SQ once its writes had their responses,
+       before the host read the entries, reported an SQ head past the tail.
+     - medium
+     - The interface now asks for both, and states the wait. Per-SQ write counts and a third query
+       would let the hardware refuse such an enable; not in this release.
+     - ``protocol`` (stale SQ head case); the model run was made during the review and is not
+       committed
+   * - 38
+     - A completion that reaches posting after its disabled CQ was enabled again posts into the
+       new queue with its old CID.
+     - low
+     - Not new in 1.1: it needs an SQ that still holds tags when its CQ is disabled, which the
+       deletion order of the interface rules out.
+     - ``queues``
+   * - 39
+     - The interrupt count of an old write is taken at its B response, which can come after the
+       CQ was enabled again with the same vector.
+     - none
+     - As stated: the vector and enable are those at posting.
+     - ``interrupts``
+   * - 40
+     - The protocol model's CQ enable rule is per CQ, so 1.1 now matches it (the 1.0 RTL was
+       stricter). It holds one write and no error response, so it does not reach row 36.
+     - low
+     - None.
+     - ``make model``
+   * - 41
+     - The CQ busy term is now logic through 25 compares to the 128 CQ enables, where 1.0 had a
+       register.
+     - medium
+     - Closed in the ECO layout by its own repair round; the path from
+       ``u_registers.config_queue`` is the block's worst.
+     - Sign-off timing of the ECO layout

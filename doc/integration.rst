@@ -250,12 +250,11 @@ host avoids the case by reading its CQs before they fill.
 CQ busy flag (design review row 24)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A CQ counts as busy while a completion write to any CQ awaits its B response, and every CQ counts
-as busy for the two cycles in which a disable or a write error of any CQ reaches posting. Under
-steady completion traffic on one CQ, an enable of another CQ can therefore be refused, and the
-CQ busy bit of ``QUEUE_STATUS`` reads set while writes of other queues are in flight. Firmware
-must check the enable refused bit of ``STATUS`` after enabling a CQ and repeat the enable until it
-is taken, or enable its CQs before the traffic starts.
+From release 1.1 a CQ counts as busy only for its own writes, parks and flushes, as the interface
+states in Queue set-up. An enable of a CQ during steady traffic on other CQs is taken at once, and
+the CQ busy bit of ``QUEUE_STATUS`` reads clear for a queue with nothing in flight. Release 1.0
+refused such an enable while a write of any CQ awaited its B response, so firmware written for 1.0
+that checks the enable refused bit and repeats the enable still works unchanged.
 
 Several SQs on one stopped CQ (design review row 16)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

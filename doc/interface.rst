@@ -580,17 +580,28 @@ Enabling is refused while the queue is busy:
 
 - an SQ is busy while any tag is held by one of its commands (fetched, in the engine, in the east,
   or parked);
-- a CQ is busy while it has parked completions, while the parked completions that it had when it
-  was disabled or faulted are still being dropped, or while any completion write awaits its B
-  response. For the two cycles in which a disable or a write error of any CQ waits to reach
-  posting, every CQ counts as busy.
+- a CQ is busy while it has parked completions, while a disable or a write error of that CQ
+  waits to reach posting or its parked completions are still being dropped, or while one of its
+  own completion writes is held by the AXI write unit: on its input, in its write queue, or
+  awaiting its B response. Writes, parks, disables and errors of other CQs never make a CQ busy.
+
+A write counts until two cycles after its B handshake on the port: an enable in the cycle of the
+handshake or in the next one is refused, and an enable two cycles after it is taken. The write's
+response reaches the queue in that same cycle, while the CQ is still disabled, so a write error of
+the old queue only sets the write error bit of ``STATUS`` and never faults the new one.
+
+The CQ busy bit of ``QUEUE_STATUS`` reports the same state for that queue alone. Release 1.0
+counted a CQ as busy while a completion write of any CQ awaited its B response, and every CQ as
+busy for the two cycles in which a disable or a write error of any CQ waited to reach posting.
 
 A refused enable leaves the queue disabled and sets the enable refused status bit. Firmware
 disables the SQs that map to a CQ, and waits for them to go idle, before it disables the CQ, as
 NVMe asks of a host. An SQ is idle once its last completion is posted, which can be before that
 completion's write has its B response. Firmware therefore enables an SQ again only once the CQ
-that took its completions is no longer busy, so that the host never reads an old SQ head as the
-head of the new queue. A tail doorbell that was sent before the disable and arrives after the
+that took its completions is no longer busy and the host has read those completions, so that the
+host never reads an old SQ head as the head of the new queue. Note that on a CQ shared with other
+active SQs the busy bit clears only between their writes, and under steady traffic it can stay
+set for as long as that traffic lasts. A tail doorbell that was sent before the disable and arrives after the
 enable is taken as a doorbell of the new queue; the host sends no doorbell to a queue that it is
 deleting.
 
@@ -613,6 +624,11 @@ Requests on one resource
        base can be written, so the read never sees a half-written base.
    * - A parked completion released by a doorbell against a new completion to the same CQ
      - The parked one posts first.
+   * - An enable of a disabled CQ against the B response of one of that CQ's old writes
+     - Refused in the cycle of the handshake and the next one, taken two cycles after it. An error
+       response then sets only the write error bit.
+   * - An enable of CQ m against a write, disable or write error of another CQ
+     - The enable is taken: only CQ m's own state counts.
    * - A tag released and reallocated
      - The release takes effect before any later allocation can hand the tag out. A completion
        for a tag that has been released and not yet reallocated is an unknown tag.

@@ -95,9 +95,12 @@ Queue and fetch to tags and posting
    * - ``cq_write_error_valid``, ``cq_write_error_cq[6:0]``
      - AXI write
      - A write to this CQ got an error response. The queue pointers fault the CQ and flush it.
-   * - ``writes_outstanding``
+   * - ``cq_write_busy[1:0]``
      - AXI write
-     - Some completion write awaits its B response.
+     - A completion write of the configured CQ ([0]) or of the status CQ ([1]) is on the unit's
+       input, in its write queue or awaiting its B response. The unit compares the two CQ numbers
+       with the CQ of its input, of each queued entry and of each response record in use. Release
+       1.0 had one registered bit, ``writes_outstanding``, set while any write was held.
 
 The queue pointers answer a request in cycle 4 with these rules, using the CQ's tail, phase and
 head as updated by the previous cycle and by a checked head doorbell of this cycle:
