@@ -10,7 +10,7 @@ ECO_SYNTH := $(ECO)/synth
 ECO_RUNS := +test=cq_busy +seed=12
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: eco-design eco-synth eco-patch eco eco-gds eco-power-sources eco-views eco-checks eco-bench-both
+.PHONY: eco-design eco-synth eco-patch eco eco-gds eco-power-sources eco-views eco-checks eco-equiv eco-bench-both
 
 # Patched copies and their design description
 $(ECO)/copy.sha: FORCE
@@ -117,6 +117,10 @@ $(ECO)/xcheck.f: tests/xcheck/nqe_xcheck.f $(ECO)/design.json
 
 eco-views: eco-gds
 	$(ECO_MAKE) views views-check
+
+# Equivalence of the ECO's netlist with the patched RTL, also in CI
+eco-equiv: eco-gds $(ECO_SYNTH)/nqe.v
+	$(ECO_MAKE) equiv-final FINAL_DB=$(ECO_PNR)/final.odb
 
 eco-checks: eco-gds $(ECO)/xcheck.f $(ECO_SYNTH)/nqe.v eco-bench-both
 	$(ECO_MAKE) views views-check views-readback

@@ -32,6 +32,8 @@ check check-floorplan make check-floorplan
 check early make early
 check equivalence make equiv-final FINAL_DB=build/pnr/final.odb
 check scan-shift make scan-shift SCAN_DB=build/pnr/final.odb
+check eco-layout make eco-gds
+check eco-equivalence make eco-equiv
 
 echo
 if [ $failed -ne 0 ]; then
