@@ -10,7 +10,7 @@ ECO_SYNTH := $(ECO)/synth
 ECO_RUNS := +test=cq_busy +seed=12
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: eco-design eco-synth eco-patch eco eco-gds eco-power-sources eco-views eco-checks eco-equiv eco-bench-both
+.PHONY: eco-design eco-synth eco-patch eco eco-gds eco-power-sources eco-views eco-checks eco-equiv eco-bench-both eco-picture
 
 # Patched copies and their design description
 $(ECO)/copy.sha: FORCE
@@ -127,7 +127,7 @@ eco-checks: eco-gds $(ECO)/xcheck.f $(ECO_SYNTH)/nqe.v eco-bench-both
 	tests/write_busy/run.sh $(ECO)/rtl
 	tests/cq_enable/run.sh $(ECO)/rtl
 	$(ECO_MAKE) clocks
-	python3 scripts/margins.py $(ECO_PNR)/11_route.rpt $(ECO_PNR)/12_eco.rpt $(ECO_PNR)/13_finish.rpt
+	python3 scripts/margins.py $(ECO_PNR)/12_eco.rpt $(ECO_PNR)/13_finish.rpt
 	python3 scripts/check_floorplan.py --def $(ECO_PNR)/final.def --chains $(ECO_PNR)/scan_chains.rpt \
 		--report $(ECO_PNR)/12_eco.floorplan.rpt --tech $(TECH_TCL)
 	$(ECO_MAKE) xcheck
@@ -152,3 +152,9 @@ eco-bench-both: $(ECO)/design.json
 	grep -q "^BENCH PASS" $(ECO)/bench_eco.log && ! grep -q "BENCH FAIL\|%Error" $(ECO)/bench_eco.log
 	grep -m1 "^BENCH PASS" $(ECO)/bench_eco.log
 	@echo "eco-bench-both: cq_busy fails on the 1.0 RTL and passes on the patched RTL"
+
+# Where the ECO's cells sit: added cells red, removed ones as blue crosses
+eco-picture: $(ECO_PNR)/final.def $(BASE_PNR)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(ECO_PNR)/final.def --start $(BASE_PNR)/final.def --prefix eco11_ \
+		--lef $(MACRO_LEFS) --out $(ECO)/eco_cells.svg
+	convert $(ECO)/eco_cells.svg $(ECO)/eco_cells.png

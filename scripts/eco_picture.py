@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Picture of an ECO: where its added cells sit on the die, among the macros, as SVG"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def read_def(path):
+    """Die box, units and placed components (name, master, x, y) of a DEF."""
+    units = die = None
+    components = []
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif die is None and line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = numbers[:4]
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("- "):
+                match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    components.append((match[1], match[2], int(match[3]), int(match[4])))
+    if units is None or die is None:
+        sys.exit(f"eco_picture: {path} has no UNITS or DIEAREA")
+    return units, die, components
+
+
+def macro_sizes(lef_files):
+    sizes = {}
+    for lef in lef_files:
+        text = Path(lef).read_text()
+        for name, width, height in re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the ECO")
+    parser.add_argument("--start", required=True, help="final DEF of the layout the ECO started from")
+    parser.add_argument("--prefix", required=True, help="name prefix of the added cells")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
+    parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    units, die, components = read_def(arguments.def_file)
+    _, _, start_components = read_def(arguments.start)
+    sizes = macro_sizes(arguments.lef)
+    scale = arguments.width / (die[2] - die[0])
+    height = round((die[3] - die[1]) * scale)
+
+    def point(x, y):
+        return (x - die[0]) * scale, height - (y - die[1]) * scale
+
+    shapes = [f'<rect x="0" y="0" width="{arguments.width}" height="{height}" fill="white" stroke="black"/>']
+    for name, master, x, y in components:
+        if master in sizes:
+            width, tall = (value * units * scale for value in sizes[master])
+            left, top = point(x, y)
+            shapes.append(f'<rect x="{left:.1f}" y="{top - tall:.1f}" width="{width:.1f}" height="{tall:.1f}" '
+                          f'fill="#c8c8c8" stroke="#808080"/>')
+    added = [(x, y) for name, master, x, y in components if name.startswith(arguments.prefix)]
+    for x, y in added:
+        left, top = point(x, y)
+        shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="1.6" fill="#d01010"/>')
+    kept = {name for name, _, _, _ in components}
+    removed = [(x, y) for name, master, x, y in start_components
+               if name not in kept and not master.startswith("FILLER")]
+    for x, y in removed:
+        left, top = point(x, y)
+        shapes.append(f'<path d="M{left - 5:.1f},{top - 5:.1f} L{left + 5:.1f},{top + 5:.1f} '
+                      f'M{left - 5:.1f},{top + 5:.1f} L{left + 5:.1f},{top - 5:.1f}" stroke="#1030d0" stroke-width="2"/>')
+    svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="{arguments.width}" height="{height}">'
+           + "".join(shapes) + "</svg>\n")
+    Path(arguments.out).write_text(svg)
+    print(f"eco_picture: {len(added)} added cells (red), {len(removed)} removed cells (blue), "
+          f"{sum(1 for c in components if c[1] in sizes)} macros, written to {arguments.out}")
+
+
+if __name__ == "__main__":
+    main()
