@@ -13,6 +13,9 @@ SYNTHESIZE = timeout $(STAGE_TIME_LIMIT) gatesyn --run-record $(SYNTH_DIR)/run.j
 LAYOUT = env TECH_TCL=$(TECH_TCL) PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC_FUNC) NETLIST=$(SYNTH_DIR)/nqe.v PNR_HOOK=tools/pnr_hook.tcl \
 	timeout $(STAGE_TIME_LIMIT) laypnr -threads $(PNR_THREADS) -exit
 
+# Settings of the ECO's repair round on the routed database
+ECO_HOOK := tools/eco_hook.tcl
+
 # Simulation and equivalence
 SIMULATE = poppy sim
 EQUIVALENCE = eqcheck --config
