@@ -29,7 +29,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Macro clock gating
  ------------------
  
-@@ -209,6 +217,19 @@
+@@ -218,6 +226,19 @@
         random queue pairs with validation errors and stalls on every port.
       - 73,526
       - 6.5

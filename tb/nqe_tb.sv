@@ -836,8 +836,23 @@ module nqe_tb;
     return ring_operations_posted;
   endfunction
 
+  // The simulator inlines ring_wait at each of its hundreds of call sites, and a wait on the task's
+  // own argument would give every site a trigger of its own, all evaluated on every pass of the
+  // scheduler. The awaited operation is therefore kept in one bench variable, which allows a single
+  // waiting process, so a second one is an error.
+  // Keep the wait on an expression. Verilator re-checks such a wait on every pass, so the test
+  // thread goes on in the same pass as the ring server's count and ahead of the clk processes. An
+  // event control on the count resumes it a pass later, which moved every run by cycles.
+  int ring_operation_awaited = 0;
+  bit ring_wait_busy = 0;
+
   task automatic ring_wait(int operation);
-    wait (ring_operations_done >= operation);
+    if (ring_wait_busy)
+      bench_error($sformatf("two processes wait for ring operations at once (operation %0d)", operation));
+    ring_wait_busy = 1;
+    ring_operation_awaited = operation;
+    wait (ring_operations_done >= ring_operation_awaited);
+    ring_wait_busy = 0;
   endtask
 
   function automatic void ring_compare(bit [19:0] address, bit [31:0] value);
