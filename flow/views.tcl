@@ -37,10 +37,11 @@ if {$role eq "layout"} {
 }
 
 # The block at one corner
-# Only that corner's libraries are loaded, because with several loaded the
-# fast model took the slow corner's clock-to-output. The SDC is read after the
-# SPEF, as in the flow, since the port budgets take their reference register
-# from the parasitics present.
+# Each corner's views come from a session of their own that loads only that
+# corner's libraries. With several corners loaded, the fast view would get the
+# slow corner's delays and hide hold misses at the top. The SDC is read after
+# the SPEF, as in the flow, since the port budgets take their reference
+# register from the parasitics present.
 set corner $::env(VIEW_CORNER)
 foreach lib [concat $tech(libs_$corner) $tech(macro_libs)] {
     read_liberty $lib
