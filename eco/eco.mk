@@ -10,7 +10,7 @@ ECO_SYNTH := $(ECO)/synth
 ECO_RUNS := +test=cq_busy +seed=12
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: eco-design eco-synth eco-patch eco eco-gds eco-power-sources eco-views eco-checks eco-equiv eco-bench-both eco-picture
+.PHONY: eco-design eco-synth eco-patch eco eco-gds eco-power-sources eco-views eco-checks eco-equiv eco-bench-both eco-picture eco-diagnosis
 
 # Patched copies and their design description
 $(ECO)/copy.sha: FORCE
@@ -45,6 +45,19 @@ $(ECO)/cone/cone.v: eco/cone.sv eco/cone.sdc $(TECH_TCL)
 	@mkdir -p $(ECO)/cone
 	$(SYNTHESIZE_CONE) -o $@ eco/cone.sv > $(ECO)/cone/cone.log 2>&1 || { tail -20 $(ECO)/cone/cone.log; exit 1; }
 
+# Placement and routing settings of the ECO
+# Cone cells with less than ECO_SPREAD_SLACK ps at the placement estimate stay
+# where their pins put them. The rest go into bins of 5.4 um only up to
+# ECO_AREA_LIMIT of a bin's row area and ECO_PIN_LIMIT pins per um2 (a limit of
+# 0 places every cell by its pins). ECO_HOLD names the routing stages in which
+# the wires of untouched nets are held: route, repair, both or neither (0).
+# Run 019 compares the settings.
+ECO_AREA_LIMIT ?= 0.60
+ECO_PIN_LIMIT ?= 18
+ECO_SPREAD_SLACK ?= 100
+ECO_HOLD ?= repair
+ECO_ROUTE = $(if $(filter route,$(ECO_HOLD)),eco/route.tcl,flow/route.tcl)
+
 # Patch of the routed 1.0 database, then the 1.0 routing, ECO round and
 # finish scripts, unchanged, on the patched database
 # The stages below set PNR_DIR to the ECO's folder, and make hands that on to
@@ -56,11 +69,13 @@ $(ECO_PNR)/patch.sha $(ECO_PNR)/e1_patch.odb: PNR_THREADS = 4
 $(ECO_PNR)/patch.sha: $(BASE_PNR)/13_finish.odb $(ECO)/cone/cone.v FORCE
 	@mkdir -p $(ECO_PNR)
 	@$(STAMP) $@ eco/patch.tcl flow/setup.tcl tools/pnr_hook.tcl $(SDC_FUNC) $(SDC_SHIFT) $(TECH_TCL) tech/rc_fitted.tcl \
-		$(BASE_PNR)/13_finish.odb $(BASE_PNR)/13_finish.spef $(BASE_PNR)/scan_chains.rpt $(BASE_SYNTH)/registers.tsv $(ECO)/cone/cone.v
+		$(BASE_PNR)/13_finish.odb $(BASE_PNR)/13_finish.spef $(BASE_PNR)/scan_chains.rpt $(BASE_SYNTH)/registers.tsv $(ECO)/cone/cone.v \
+		--value "$(ECO_AREA_LIMIT) $(ECO_PIN_LIMIT) $(ECO_SPREAD_SLACK)"
 
 $(ECO_PNR)/e1_patch.odb: $(ECO_PNR)/patch.sha
 	/usr/bin/time -o $(ECO_PNR)/e1_patch.time -f "eco patch: %e s, %M kB" \
 		env ECO_DIR=$(ECO_PNR) CONE_NETLIST=$(ECO)/cone/cone.v REGISTER_RECORD=$(BASE_SYNTH)/registers.tsv \
+		ECO_AREA_LIMIT=$(ECO_AREA_LIMIT) ECO_PIN_LIMIT=$(ECO_PIN_LIMIT) ECO_SPREAD_SLACK=$(ECO_SPREAD_SLACK) \
 		$(LAYOUT) eco/patch.tcl > $(ECO_PNR)/e1_patch.log 2>&1 || { tail -20 $(ECO_PNR)/e1_patch.log; exit 1; }
 	grep "^eco: [0-9]* cells added" $(ECO_PNR)/e1_patch.log
 
@@ -74,16 +89,16 @@ $(ECO_PNR)/$(1).odb: PNR_DIR = $(ECO_PNR)
 $(ECO_PNR)/$(1).odb: SYNTH_DIR = $(ECO_SYNTH)
 $(ECO_PNR)/$(1).odb: PNR_THREADS = $(ROUTE_THREADS)
 $(ECO_PNR)/$(1).sha: $(ECO_PNR)/$(2).odb FORCE
-	@$(STAMP) $$@ $(3) flow/setup.tcl tools/pnr_hook.tcl $(SDC_FUNC) $(SDC_SHIFT) $(TECH_TCL) tech/rc_fitted.tcl $(ECO_PNR)/$(2).odb
+	@$(STAMP) $$@ $(3) $(4) flow/setup.tcl tools/pnr_hook.tcl $(ECO_HOOK) $(SDC_FUNC) $(SDC_SHIFT) $(TECH_TCL) tech/rc_fitted.tcl $(ECO_PNR)/$(2).odb --value "$(ECO_HOLD)"
 
 $(ECO_PNR)/$(1).odb: $(ECO_PNR)/$(1).sha
-	/usr/bin/time -o $(ECO_PNR)/$(1).time -f "eco $(1): %e s, %M kB" $$(LAYOUT) $(3) > $(ECO_PNR)/$(1).log 2>&1 || { tail -20 $(ECO_PNR)/$(1).log; exit 1; }
+	/usr/bin/time -o $(ECO_PNR)/$(1).time -f "eco $(1): %e s, %M kB" env ECO_HOLD="$(ECO_HOLD)" ECO_HOOK=$(ECO_HOOK) $$(LAYOUT) $(3) > $(ECO_PNR)/$(1).log 2>&1 || { tail -20 $(ECO_PNR)/$(1).log; exit 1; }
 endef
 
 # The repair round is the ECO's own: it holds the paths through the cone to a
 # setup margin and leaves the rest of the 1.0 layout alone
-$(eval $(call eco_stage,11_route,10_global_route,flow/route.tcl))
-$(eval $(call eco_stage,12_eco,11_route,eco/repair.tcl))
+$(eval $(call eco_stage,11_route,10_global_route,$(ECO_ROUTE),eco/hold.tcl))
+$(eval $(call eco_stage,12_eco,11_route,eco/repair.tcl,eco/hold.tcl))
 $(eval $(call eco_stage,13_finish,12_eco,flow/finish.tcl))
 
 eco: $(ECO_PNR)/13_finish.odb
@@ -158,3 +173,27 @@ eco-picture: $(ECO_PNR)/final.def $(BASE_PNR)/final.def scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $(ECO_PNR)/final.def --start $(BASE_PNR)/final.def --prefix eco11_ \
 		--lef $(MACRO_LEFS) --out $(ECO)/eco_cells.svg
 	convert $(ECO)/eco_cells.svg $(ECO)/eco_cells.png
+
+# Why the router rerouted what it did: the first pass on the patched database
+# with its markers, the nets that changed against the 1.0 layout, the density
+# where the cone went, and a picture of the markers over the cone
+ECO_DIAGNOSIS := $(ECO)/diagnosis
+ECO_WINDOW := 35 115 145 165
+
+$(ECO_DIAGNOSIS)/first_pass.drc.rpt: PNR_DIR = $(ECO_PNR)
+$(ECO_DIAGNOSIS)/first_pass.drc.rpt: SYNTH_DIR = $(ECO_SYNTH)
+$(ECO_DIAGNOSIS)/first_pass.drc.rpt: PNR_THREADS = $(ROUTE_THREADS)
+$(ECO_DIAGNOSIS)/first_pass.drc.rpt: $(ECO_PNR)/10_global_route.odb eco/first_pass.tcl
+	@mkdir -p $(ECO_DIAGNOSIS)
+	env FIRST_PASS_DRC=$@ $(LAYOUT) eco/first_pass.tcl > $(ECO_DIAGNOSIS)/first_pass.log 2>&1 || { tail -20 $(ECO_DIAGNOSIS)/first_pass.log; exit 1; }
+	grep -m1 "Number of violations" $(ECO_DIAGNOSIS)/first_pass.log
+
+eco-diagnosis: $(ECO_DIAGNOSIS)/first_pass.drc.rpt $(ECO_PNR)/final.def scripts/eco_reroute.py scripts/eco_density.py scripts/eco_picture.py
+	python3 scripts/eco_reroute.py --start $(BASE_PNR)/final.def --route $(ECO_PNR)/11_route.def --final $(ECO_PNR)/final.def \
+		--patch-log $(ECO_PNR)/e1_patch.log --nets-out $(ECO_DIAGNOSIS)/untouched.tsv | tee $(ECO_DIAGNOSIS)/reroute.rpt
+	python3 scripts/eco_density.py --start $(BASE_PNR)/final.def --eco $(ECO_PNR)/11_route.def \
+		--markers $(ECO_DIAGNOSIS)/first_pass.drc.rpt --lef $(CELL_LEFS) $(MACRO_LEFS) | tee $(ECO_DIAGNOSIS)/density.rpt
+	python3 scripts/eco_picture.py --def $(ECO_PNR)/11_route.def --start $(BASE_PNR)/final.def --prefix eco11_ \
+		--lef $(CELL_LEFS) $(MACRO_LEFS) --markers $(ECO_DIAGNOSIS)/first_pass.drc.rpt --window $(ECO_WINDOW) \
+		--out $(ECO_DIAGNOSIS)/markers.svg
+	convert $(ECO_DIAGNOSIS)/markers.svg $(ECO_DIAGNOSIS)/markers.png

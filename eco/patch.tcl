@@ -429,8 +429,116 @@ foreach inst $added {
     if {[$inst getPlacementStatus] eq "NONE"} { fail "[$inst getName] has no placed neighbour" }
 }
 
-# Fillers make room where the cone goes; the rest stay
+# Density limit
+# Left at the mean of their pins, the cone's cells pile into the write unit's
+# register rows, which were already the fullest and most wired part of the die,
+# and the router then reroutes the wires around them. With a limit, each bin of
+# the grid below takes added cells only up to a share of its row area and a
+# count of pins per square micron; a cell that finds its bin full goes to the
+# nearest bin with room. A limit of 0 keeps the cells where their pins put them.
 set units [$block getDbUnitsPerMicron]
+set area_limit $::env(ECO_AREA_LIMIT)
+set pin_limit $::env(ECO_PIN_LIMIT)
+set spread_slack $::env(ECO_SPREAD_SLACK)
+set bin [expr {round(5.4 * $units)}]
+proc bin_of {x y} {
+    global bin
+    return "[expr {$x / $bin}] [expr {$y / $bin}]"
+}
+proc signal_pins {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { incr count }
+    }
+    return $count
+}
+proc inst_area {inst} {
+    set master [$inst getMaster]
+    return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
+set row_area {}
+set used_area {}
+set used_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $placed [$inst getName]]} continue
+    set key [bin_of {*}[inst_centre $inst]]
+    set area [inst_area $inst]
+    dict set row_area $key [expr {([dict exists $row_area $key] ? [dict get $row_area $key] : 0.0) + $area}]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set used_area $key [expr {([dict exists $used_area $key] ? [dict get $used_area $key] : 0.0) + $area}]
+    dict incr used_pins $key [signal_pins $inst]
+}
+
+# The cells on the slowest paths choose their bins first, so the spread
+# lengthens only wires that have slack to spare
+proc output_slack {inst} {
+    set slack 1e9
+    foreach iterm [output_iterms $inst] {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set pin_slack [get_property $pin slack_max]
+        if {$pin_slack ne "" && $pin_slack < $slack} { set slack $pin_slack }
+    }
+    return $slack
+}
+
+set rings 0
+if {$area_limit > 0} {
+    estimate_parasitics -placement
+    set order [lsort -real -index 1 [lmap inst $added {list $inst [output_slack $inst]}]]
+    puts "eco: cone cells by slack at placement, [format %.1f [lindex $order 0 1]] ps first"
+    set exempt 0
+    foreach entry $order {
+        lassign $entry inst slack
+        lassign [inst_centre $inst] x y
+        lassign [bin_of $x $y] column row
+        set area [inst_area $inst]
+        set pins [signal_pins $inst]
+
+        # Cells on paths without slack to spare stay where their pins put them
+        if {$slack < $spread_slack} {
+            set key "$column $row"
+            dict set used_area $key [expr {([dict exists $used_area $key] ? [dict get $used_area $key] : 0.0) + $area}]
+            dict incr used_pins $key $pins
+            incr exempt
+            continue
+        }
+        set found {}
+        for {set ring 0} {$ring < 40 && ![llength $found]} {incr ring} {
+            set best {}
+            for {set dx -$ring} {$dx <= $ring} {incr dx} {
+                for {set dy -$ring} {$dy <= $ring} {incr dy} {
+                    if {max(abs($dx), abs($dy)) != $ring} continue
+                    set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+                    if {![dict exists $row_area $key]} continue
+                    set capacity [dict get $row_area $key]
+                    set area_used [expr {[dict exists $used_area $key] ? [dict get $used_area $key] : 0.0}]
+                    set pins_used [expr {[dict exists $used_pins $key] ? [dict get $used_pins $key] : 0}]
+                    if {$area_used + $area > $area_limit * $capacity} continue
+                    if {($pins_used + $pins) * $units * $units > $pin_limit * $capacity} continue
+                    set distance [expr {hypot($dx, $dy)}]
+                    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $key] }
+                }
+            }
+            if {[llength $best]} { set found [lindex $best 1] }
+        }
+        if {![llength $found]} { fail "no bin within 40 of [$inst getName] has room" }
+        set rings [expr {max($rings, $ring - 1)}]
+        dict set used_area $found [expr {([dict exists $used_area $found] ? [dict get $used_area $found] : 0.0) + $area}]
+        dict incr used_pins $found $pins
+        lassign $found column_found row_found
+        if {$found ne "$column $row"} {
+            set x [expr {min(max($x, $column_found * $bin + $bin / 10), ($column_found + 1) * $bin - $bin / 10)}]
+            set y [expr {min(max($y, $row_found * $bin + $bin / 10), ($row_found + 1) * $bin - $bin / 10)}]
+            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        }
+    }
+    puts "eco: $exempt cells with less than $spread_slack ps of slack at placement kept in place"
+    puts "eco: cone placed under a limit of [expr {round($area_limit * 100)}]% of the row area and $pin_limit pins per um2 in bins of [expr {double($bin) / $units}] um, up to $rings bins from its pins"
+}
+
+# Fillers make room where the cone goes; the rest stay
 set reach [expr {3 * $units}]
 set filler_removed 0
 foreach inst [$block getInsts] {

@@ -4,6 +4,7 @@
 # gives them the margin that the 1.0 layout had over sign-off's own extraction.
 
 source [file dirname [info script]]/../flow/setup.tcl
+source [file dirname [info script]]/hold.tcl
 
 foreach lib $tech(libs_ff) {
     read_liberty $lib
@@ -14,6 +15,13 @@ set block [ord::get_db_block]
 
 set setup_margin 25
 set hold_margin 10
+
+# Options of the timing repair that keep every cell where it stands, from the
+# tool settings
+set ::repair_in_place {}
+if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
+    source $::env(ECO_HOOK)
+}
 
 proc net_shapes {} {
     global block
@@ -170,7 +178,7 @@ if {[llength $misses]} {
         unset_dont_touch [get_cells *]
     }
     if {[lsearch -glob $misses hold_*] >= 0} {
-        repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+        repair_timing -hold -hold_margin $hold_margin {*}$::repair_in_place
         restore_places
         fit_in_place
     }
@@ -201,8 +209,60 @@ if {[llength $misses]} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         incr touched
     }
+    # Threshold swaps of 1.0 cells keep every pin's shape, but the router
+    # redoes the metal patches of each net on a swapped cell. They are taken
+    # back while the router runs and made again after it.
+    set swaps {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [string match eco11_* $name]} continue
+        set old_master [[ord::get_db] findMaster [dict get $masters $name]]
+        set new_master [$inst getMaster]
+        if {$new_master eq $old_master || [$new_master getWidth] != [$old_master getWidth]} continue
+        dict set swaps $name $new_master
+        $inst swapMaster $old_master
+    }
+    puts "eco repair: [dict size $swaps] threshold swaps of 1.0 cells held back while routing"
     global_route -end_incremental
-    detailed_route -output_drc $pnr_dir/12_eco.drc.rpt -verbose 1
+
+    # The held wires make way only around cells that the repair added or resized
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            lappend changed $inst
+        } elseif {[[[ord::get_db] findMaster [dict get $masters $name]] getWidth] != [[$inst getMaster] getWidth]} {
+            lappend changed $inst
+        }
+    }
+    if {"repair" in $::env(ECO_HOLD)} {
+        route_holding $changed $pnr_dir/12_eco.drc.rpt 6
+    } else {
+        detailed_route -output_drc $pnr_dir/12_eco.drc.rpt -verbose 1
+    }
+    dict for {name master} $swaps {
+        [$block findInst $name] swapMaster $master
+    }
+
+    # Threshold swaps on the routed wires, which need no routing, make up
+    # for what the route cost against the margin
+    extract_parasitics -ext_model_file $tech(rcx_rules)
+    write_spef $pnr_dir/12_eco.routed.spef
+    read_spef $pnr_dir/12_eco.routed.spef
+    puts "eco repair: setup [format %.1f [worst_slack -max]] ps on the routed wires"
+    if {[worst_slack -max] < $setup_margin} {
+        set routed_places {}
+        foreach inst [$block getInsts] {
+            dict set routed_places [$inst getName] [$inst getLocation]
+        }
+        repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp {*}$::repair_in_place
+        foreach inst [$block getInsts] {
+            if {[dict get $routed_places [$inst getName]] ne [$inst getLocation]} {
+                error "eco repair: [$inst getName] moved after routing"
+            }
+        }
+        puts "eco repair: setup [format %.1f [worst_slack -max]] ps after threshold swaps on the routed wires"
+    }
     puts "eco repair: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $touched nets routed again"
 } else {
     file copy -force $pnr_dir/11_route.drc.rpt $pnr_dir/12_eco.drc.rpt

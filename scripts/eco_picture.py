@@ -47,12 +47,17 @@ def main():
     parser.add_argument("--start", required=True, help="final DEF of the layout the ECO started from")
     parser.add_argument("--prefix", required=True, help="name prefix of the added cells")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
+    parser.add_argument("--markers", help="router report whose markers are drawn over the cells")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="part of the die to draw, in um")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     units, die, components = read_def(arguments.def_file)
     _, _, start_components = read_def(arguments.start)
+    if arguments.window:
+        die = [round(value * units) for value in arguments.window]
     sizes = macro_sizes(arguments.lef)
     scale = arguments.width / (die[2] - die[0])
     height = round((die[3] - die[1]) * scale)
@@ -62,11 +67,12 @@ def main():
 
     shapes = [f'<rect x="0" y="0" width="{arguments.width}" height="{height}" fill="white" stroke="black"/>']
     for name, master, x, y in components:
-        if master in sizes:
+        if master in sizes and not master.startswith(("FILLER", "TAPCELL")):
             width, tall = (value * units * scale for value in sizes[master])
             left, top = point(x, y)
+            macro = sizes[master][0] > 5
             shapes.append(f'<rect x="{left:.1f}" y="{top - tall:.1f}" width="{width:.1f}" height="{tall:.1f}" '
-                          f'fill="#c8c8c8" stroke="#808080"/>')
+                          + ('fill="#c8c8c8" stroke="#808080"/>' if macro else 'fill="#e4e4e4"/>'))
     added = [(x, y) for name, master, x, y in components if name.startswith(arguments.prefix)]
     for x, y in added:
         left, top = point(x, y)
@@ -78,11 +84,21 @@ def main():
         left, top = point(x, y)
         shapes.append(f'<path d="M{left - 5:.1f},{top - 5:.1f} L{left + 5:.1f},{top + 5:.1f} '
                       f'M{left - 5:.1f},{top + 5:.1f} L{left + 5:.1f},{top - 5:.1f}" stroke="#1030d0" stroke-width="2"/>')
+    markers = []
+    if arguments.markers:
+        text = Path(arguments.markers).read_text()
+        markers = re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text)
+        if not markers and "violation type" in text:
+            sys.exit(f"eco_picture: {arguments.markers} has markers without boxes")
+    for x0, y0, x1, y1 in markers:
+        left, top = point((float(x0) + float(x1)) / 2 * units, (float(y0) + float(y1)) / 2 * units)
+        shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="2.5" fill="#10a010" fill-opacity="0.6"/>')
     svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="{arguments.width}" height="{height}">'
            + "".join(shapes) + "</svg>\n")
     Path(arguments.out).write_text(svg)
     print(f"eco_picture: {len(added)} added cells (red), {len(removed)} removed cells (blue), "
-          f"{sum(1 for c in components if c[1] in sizes)} macros, written to {arguments.out}")
+          f"{len(markers)} router markers (green), "
+          f"{sum(1 for c in components if c[1] in sizes and sizes[c[1]][0] > 5)} macros, written to {arguments.out}")
 
 
 if __name__ == "__main__":
