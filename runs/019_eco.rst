@@ -236,5 +236,30 @@ Sign-off of this layout, ``signoff run signoff/nqe_eco.toml --only frozen,goals`
    cells_added 944 (at most 1100), cells_removed 5 (at most 10), cells_moved 0 (at most 0),
    nets_rerouted 1592 (at most 1800)
 
-Not run in this record: the whole sign-off of this layout and the project's own checks, which
-the release record of 1.1 gives. The 18 markers of try AB were not analysed further.
+The layout checks of sign-off on the tree at commit b5391f5 (``signoff run signoff/nqe_eco.toml
+--only placement,routing,power,slack,record``, 36 minutes) passed, and their figures lie within
+the record of run 018:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 81 s
+   PASS  slack        36 of 36 items passed, 1090 s
+   PASS  power        4 of 4 items passed, 1206 s
+   PASS  routing      6 of 6 items passed, 1433 s
+   PASS  record       9 of 9 items passed, 0 s
+   figures: die_area_um2=65685 core_area_um2=63430 cell_area_um2=18567 wire_length_um=1.1553e+06 power_mw=112.83 period_ns=0.909 setup_slack_ns=0.028676 hold_slack_ns=0.010346
+
+Setup at sign-off is +28.7 ps against +41.6 ps on run 018, and hold +10.3 ps against +11.3 ps.
+The project's own checks (``make eco-checks``) on this layout passed every step but the
+correlation, which stays listed as on run 018 (62.3% of 14,636 nets, 66 endpoints):
+
+.. code-block:: text
+
+   views-check: 12576 figures compared at a tolerance of 2.0 ps, worst 0.91 ps, 8 listed, 0 failures
+   views-readback: 6 read-backs, 0 failures
+   PASS write_busy, PASS cq_enable, XCHECK PASS, scan 17 chains passed
+   eqcheck: Verdict: EQUIVALENT (exit 0)   (ECO netlist against the patched RTL, scan_en held at 0)
+   correlation: wire capacitance MISSED, endpoint slack MISSED
+
+The whole sign-off of both configurations from a clean checkout is in the release record of 1.1.
+The 18 markers of try AB were not analysed further.
