@@ -130,14 +130,24 @@ $(ECO)/xcheck.f: tests/xcheck/nqe_xcheck.f $(ECO)/design.json
 	sed 's|^rtl/|$(ECO)/rtl/|' $< > $@
 	test "$$(grep -c '^$(ECO)/rtl/' $@)" -eq "$$(grep -c '^rtl/' $<)"
 
-eco-views: eco-gds
+# The views rules see the ECO's layout through -o, which hides its date, so
+# the views of an earlier ECO layout would stay. They are removed whenever the
+# layout's content changes.
+$(ECO)/layout.sha: eco-gds FORCE
+	@$(STAMP) $@ $(ECO_PNR)/final.def $(ECO_PNR)/final.gds $(ECO_PNR)/13_finish.odb $(ECO_PNR)/final.odb
+
+$(ECO)/views.layout: $(ECO)/layout.sha
+	rm -rf $(ECO)/handoff $(ECO)/views
+	touch $@
+
+eco-views: $(ECO)/views.layout
 	$(ECO_MAKE) views views-check
 
 # Equivalence of the ECO's netlist with the patched RTL, also in CI
 eco-equiv: eco-gds $(ECO_SYNTH)/nqe.v
 	$(ECO_MAKE) equiv-final FINAL_DB=$(ECO_PNR)/final.odb
 
-eco-checks: eco-gds $(ECO)/xcheck.f $(ECO_SYNTH)/nqe.v eco-bench-both
+eco-checks: $(ECO)/views.layout $(ECO)/xcheck.f $(ECO_SYNTH)/nqe.v eco-bench-both
 	$(ECO_MAKE) views views-check views-readback
 	tests/write_busy/run.sh $(ECO)/rtl
 	tests/cq_enable/run.sh $(ECO)/rtl
