@@ -6,31 +6,37 @@ database of the layout by ``make views`` into ``$(BUILD)/handoff``. ``make views
 them back with the open tools and fails when a view does not load or its port timing disagrees
 with the block's own. ``make views-readback`` reads the GDS, the SPEF of each corner and the SDC
 of each mode back in sessions of their own and fails when one does not match the layout. The
-views are those of run 018, the functional ECO of release 1.1 on the routed layout of run 017.
+views are those of run 019, the functional ECO of release 1.1 on the routed layout of run 017.
 The ECO adds 944 cells and removes five, and its repair round adds none, for 119,394 cells
-against 118,455. The figures here come from three runs on the final database of run 018, which
+against 118,455. The figures here come from three runs on the final database of run 019, which
 lies in ``build/eco/pnr``:
 
-* **views-018**: ``make views views-check views-readback ECO_CHECK=1 PNR_DIR=build/eco/pnr
-  SYNTH_DIR=build/eco/synth HANDOFF_DIR=build/eco/handoff VIEWS_DIR=build/eco/views``, which is
-  what ``make eco-checks`` runs. It rebuilt no stage of the layout, wrote the views of run 018
-  into ``build/eco/handoff``, read them back and ended with exit status 0.
-* **views-018-bad-arc**: the SS wrapper session of the check (``scripts/check_views.tcl``) and
-  ``scripts/check_views.py``, run by hand and writing only outside ``build/eco``, with
-  ``CHECK_MODEL`` set to a copy of the slow model of run 018 in which the late rising arc of
+* **views-019**: ``make views views-check views-readback ECO_CHECK=1 PNR_DIR=build/eco/pnr
+  SYNTH_DIR=build/eco/synth HANDOFF_DIR=build/eco/handoff VIEWS_DIR=build/eco/views``, with
+  ``13_finish.odb``, ``12_eco.odb``, ``final.def``, ``final.odb`` and ``final.gds`` of
+  ``build/eco/pnr`` marked old (``-o``), which is what ``make eco-checks`` runs. It rebuilt no
+  stage of the layout, wrote the views of run 019 into ``build/eco/handoff`` except the GDS
+  (see the table below), read them back and passed. The correlation step that
+  ``make eco-checks`` runs afterwards misses its goals, as on run 018, and stays an open item of
+  sign-off.
+* **views-019-bad-arc**: the SS wrapper session of the check (``scripts/check_views.tcl``) and
+  ``scripts/check_views.py``, run outside make and writing only outside ``build/eco``, with
+  ``CHECK_MODEL`` set to a copy of the slow model of run 019 in which the late rising arc of
   ``cmd_valid`` (the ``cell_rise`` table of its timing group without ``sdf_cond``) was raised by
-  20 ps at every index point. The load log and the FF wrapper timing of views-018 were reused.
-* **views-018-trials**: sessions run by hand on run 018's final database and hand-off views,
+  20 ps at all 20 index points. The load log and the FF wrapper timing of views-019 were reused.
+* **views-019-trials**: sessions run outside make on run 019's final database and hand-off views,
   writing only outside ``build/eco``, with the router and OpenSTA as the views flow runs them.
   Each repeats the set-up of a model session of ``flow/views.tcl`` or of the wrapper session of
   ``scripts/check_views.tcl`` with one change, which the text names together with the result.
+  A copy of the wrapper session without any change gave port timing files identical to those of
+  views-019 at SS and FF.
 
-Every figure of views-018 is printed by ``make views`` (the ``views:`` lines of the model logs),
+Every figure of views-019 is printed by ``make views`` (the ``views:`` lines of the model logs),
 stands in the reports ``check.rpt`` and ``readback.rpt`` in ``build/eco/views``, or was read from
 the views, logs and port timing files of that run, so it can be refreshed from there. The files
-of views-018-bad-arc and views-018-trials are not kept in the build. Four statements below on how
+of views-019-bad-arc and views-019-trials are not kept in the build. Four statements below on how
 the views are written and checked were first made on the earlier layout of run 010. Each was
-tried again in views-018-trials and now gives run 018's result.
+tried again in views-019-trials and now gives run 019's result.
 
 Views
 -----
@@ -42,14 +48,17 @@ Views
      - Content
      - Corner
      - Made by
-     - Read back by, and result (views-018)
+     - Read back by, and result (views-019)
    * - ``nqe.gds``
      - the layout, cells and SRAMs merged
      - none
      - a copy of the flow's final GDS
      - ``scripts/readback_gds.py`` with KLayout against ``final.def``: top cell ``nqe`` alone,
        bounding box and outline on the die area of the DEF (322.650 by 203.580 um), all 23 SRAMs
-       placed as in the DEF, route shapes or vias on every router layer from M2 to M9
+       placed as in the DEF, route shapes or vias on every router layer from M2 to M9. In
+       views-019 make did not copy the GDS again, because ``final.gds`` was marked old, so
+       ``nqe.gds`` was still the copy of run 018, and the read-back passed on it (see Not
+       checked). Read back outside make, ``final.gds`` of run 019 gives the same result
    * - ``nqe.lef``
      - abstract: outline, 1,583 signal pins (1,414 on M4, 169 on M5), VDD and VSS as 32 M9
        straps each, obstructions on M1 to M9 and the threshold layers
@@ -64,13 +73,13 @@ Views
      - ``write_timing_model`` with the SPEF of the corner and the functional SDC without
        ``set_driving_cell``
      - fresh OpenROAD session: all three read, no warning. OpenSTA wrapper at SS and FF: within
-       0.90 ps of the flat block (table below)
+       0.91 ps of the flat block (table below)
    * - ``nqe.v``, ``nqe_power.v``
      - netlist without and with supply connections
      - none
      - ``write_verilog`` on the final database
      - ``nqe.v`` gives the wrapper its ports (1,581 data port bits, 547 inputs and 1,034
-       outputs, and two clocks) and is linked by the SPEF and SDC read-backs (733,709 instances,
+       outputs, and two clocks) and is linked by the SPEF and SDC read-backs (733,722 instances,
        123,523 nets). ``nqe_power.v`` was not read back
    * - ``nqe_ss.spef``, ``nqe_tt.spef``, ``nqe_ff.spef``
      - parasitics of 123,336 signal nets. Of the 123,523 nets of the final DEF, 187 have no
@@ -108,18 +117,18 @@ pass in shift mode, so the read-back lists the registers by four name patterns i
 on them. Each pattern must match at least one register.
 
 The ASAP7 extraction rules hold a single corner, so the three SPEF files are the same extraction.
-In views-018 the three files are identical byte for byte. Each model is written with only the
-libraries of its own corner loaded. In views-018-trials a fast model written with the libraries
+In views-019 the three files are identical byte for byte. Each model is written with only the
+libraries of its own corner loaded. In views-019-trials a fast model written with the libraries
 of all three corners loaded was wrong in every set-up we tried. With the three corners defined
 and the model written for FF, its arcs matched the hand-off fast model, but it took the slow
-corner's minimum periods (857.4 ps for ``clk`` and 572.3 ps for ``ring_clk``, against 504.4 and
-321.1 ps). Without a corner named the command stopped. With the libraries of all three corners
-read into one corner, the model took its delays from the libraries read last and its operating
-conditions from those read first, so with the slow libraries read last the fast model had every
-table of the slow one.
+corner's minimum periods (863.6 ps for ``clk`` and 572.3 ps for ``ring_clk``, against 505.7 and
+321.1 ps). Without a corner named the command stopped with an error. With the libraries of all
+three corners read into one corner, the model took its delays from the libraries read last and
+its operating conditions from those read first, so with the slow libraries read last the fast
+model had every table of the slow one.
 
 The models are written from a copy of the functional SDC without ``set_driving_cell``, so that no
-input's driving cell, the clock's included, can enter an arc. In views-018-trials a slow model
+input's driving cell, the clock's included, can enter an arc. In views-019-trials a slow model
 written with that line kept was identical to the hand-off model byte for byte, so the router
 leaves the driving cell out of the model today, and the copy only guards against a change there.
 
@@ -128,39 +137,41 @@ The SRAMs have typical views only
 
 The 23 SRAM macros have a single typical Liberty view, which the SDC derates by 10% early and late
 in place of real SS and FF views. Every figure that includes an SRAM arc is therefore an estimate
-at SS and FF. In views-018 the following figures rest on them:
+at SS and FF. In views-019 the following figures rest on them:
 
 * the FF hold slack of the block on the hand-off SPEF, +9.4 ps, whose worst path ends at the
   fetch buffer's SRAM ``u_fetch_buffer.u_memory.u_bank0_slice1`` (estimate)
-* the SS setup slack of the block on the hand-off SPEF, +51.6 ps, whose worst path ends at the
-  SRAM ``u_interrupts.u_coalescing.u_bank1_slice0`` (estimate)
-* the minimum period of ``clk`` in each model (857.4 ps at SS, 624.6 ps at TT, 504.4 ps at FF)
+* the SS setup slack of the paths into the SRAMs on the hand-off SPEF, worst +51.9 ps at the
+  SRAM ``u_interrupts.u_coalescing.u_bank1_slice0`` (views-019-trials, estimate). The block's
+  worst SS setup path, +45.4 ps from ``u_axi_write.response_read_pointer[3]`` to
+  ``u_queue_pointers.cq_tail[558]``, passes no SRAM pin
+* the minimum period of ``clk`` in each model (863.6 ps at SS, 630.8 ps at TT, 505.7 ps at FF)
   and the worst internal slacks of ``nqe_*.paths.rpt``, because internal paths end at SRAMs too
   (estimates)
-* the models' clock tree delays of ``clk`` (300 to 361 ps late at SS, over both edges and the
+* the models' clock tree delays of ``clk`` (301 to 361 ps late at SS, over both edges and the
   clock slews of the table), to the extent that they include the SRAMs' clock pins, which were
   not separated (estimates)
 
 No port path passes an SRAM. The port timing table, which marks every path that touches a macro
-pin, has none at SS or FF in views-018, so the setup, hold and clock-to-output arcs of the models
-do not rest on the typical views. The mark itself was seen set in views-018-trials, in a session
+pin, has none at SS or FF in views-019, so the setup, hold and clock-to-output arcs of the models
+do not rest on the typical views. The mark itself was seen set in views-019-trials, in a session
 at FF with the model's constraints. The block's worst hold path there (+9.4 ps, from
 ``u_fetch.beat_data[140]`` to the pin ``wd_in[140]`` of the fetch buffer's SRAM
-``u_bank0_slice1``) carried the mark, and the fifth worst, the first that touches no macro
-(+11.7 ps, inside the ring crossing), did not. The TT model is consistent with the SRAM views,
-which are typical.
+``u_bank0_slice1``) carried the mark, and the fourth worst, the first that touches no macro
+(+10.5 ps, into the scan input of a queue register of the AXI write unit), did not. The TT model
+is consistent with the SRAM views, which are typical.
 
 Warnings
 --------
 
 The fresh OpenROAD session (``openroad -no_init -threads 4``) that reads the technology LEF,
-``nqe.lef`` and the three models printed no warning and no error in views-018, only the note on
+``nqe.lef`` and the three models printed no warning and no error in views-019, only the note on
 the thread count and the two notes on the LEF files read. The check fails on any warning or error
 in that log, so a warning that appears with a later layout must be read and explained here before
 the check passes again.
 
 The OpenSTA session of the wrapper prints twenty warnings (1212, "timing group from output
-port") at each corner in views-018: ten for each of the kit's LVT and SLVT SIMPLE libraries of
+port") at each corner in views-019: ten for each of the kit's LVT and SLVT SIMPLE libraries of
 the corner, at lines 13156, 13189, 13222, 13255, 13288, 13321, 13354, 14748, 14781 and 14814.
 They come from the ASAP7 library itself, not from a hand-off view, and are the same in every
 session that reads it. The SPEF and SDC read-back sessions print the same twenty, and five
@@ -192,29 +203,29 @@ that no clock reconvergence credit enters an input's figure. The uncertainty is 
 both. Each flat input is driven by the same flop as in the wrapper and each output is loaded
 with the flop's data pin, so both see the same slews and loads. The wrapper's clocks are
 propagated, because with ideal clocks OpenSTA takes the model's clock tree delay for ideal network
-latency and leaves it out. In views-018-trials, with ideal clocks in the wrapper, the latest
-outputs came out 284 ps early on average at SS (172 ps at FF), and at SS the inputs' setup
+latency and leaves it out. In views-019-trials, with ideal clocks in the wrapper, the latest
+outputs came out 285 ps early on average at SS (173 ps at FF), and at SS the inputs' setup
 figures rose by 217 ps and their hold figures fell by 271 ps on average.
 
 The models' clock-to-output arcs carry no derate, while their setup and hold arcs do. The
 wrapper therefore applies the global 5% derates of the hand-off SDC, as the chip will to the block
-as a cell. In views-018-trials, with the wrapper timed without them, the latest outputs came out
-19.0 ps (SS) and 11.0 ps (FF) early on average and the earliest 18.3 ps and 10.7 ps late, while
-no setup or hold figure moved. A chip that times the block without the 5% cell derate is
-therefore optimistic on every output, for setup and for hold. In views-018-bad-arc the 20 ps
-added to the model's arc came out as 21 ps (20 ps with the 5% late derate) on top of the 0.52 ps
-that views-018 shows for the same figure.
+as a cell. In views-019-trials, with the wrapper timed without them, the latest outputs came out
+19.5 ps (SS) and 11.3 ps (FF) early on average and the earliest 18.6 ps and 10.8 ps late, while
+no setup or hold figure moved by more than 0.01 ps. A chip that times the block without the 5%
+cell derate is therefore optimistic on every output, for setup and for hold. In views-019-bad-arc
+the 20 ps added to the model's arc came out as 21 ps (20 ps with the 5% late derate) on top of
+the 0.52 ps that views-019 shows for the same figure.
 
 The tolerance is 2 ps. The model's tables are linear between their index points, while the flat
 timing interpolates each cell's own tables, so a small residual is expected. In the models of
-views-018 each clock-to-output table has its own load axis of three to seven points, from the
+views-019 each clock-to-output table has its own load axis of three to seven points, from the
 output pin's own capacitance (0.16 to 13.6 fF) to 92.16 fF, and an axis of five to seven clock
-slews from 0 to 320 ps. The largest difference, 0.90 ps, is on an output, ``scan_out[12]``,
+slews from 0 to 320 ps. The largest difference, 0.91 ps, is on an output, ``scan_out[12]``,
 whose load of about 0.8 fF (0.25 fF of the model's pin and 0.55 fF of the flop's data pin) falls
 in the first segment of its late falling arc's load axis, 0.25 to 2.88 fF. Two picoseconds is a
 quarter of the hold uncertainty, and a wrong arc shows far above it.
 
-.. list-table:: Model in the wrapper against the flat block (views-018)
+.. list-table:: Model in the wrapper against the flat block (views-019)
    :header-rows: 1
 
    * - Corner
@@ -235,13 +246,13 @@ quarter of the hold uncertainty, and a wrong arc shows far above it.
    * - SS
      - latest output
      - 2,058
-     - +0.90 ps
+     - +0.91 ps
      - ``scan_out[12]`` fall
    * - SS
      - earliest output
      - 2,058
      - -0.47 ps
-     - ``cmd_data[422]`` fall
+     - ``cmd_data[500]`` fall
    * - FF
      - setup
      - 1,086
@@ -263,16 +274,16 @@ quarter of the hold uncertainty, and a wrong arc shows far above it.
      - -0.26 ps
      - ``cpl_credit`` fall
 
-The worst difference of the 12,576 figures compared is 0.90 ps, with no failure. Five outputs
+The worst difference of the 12,576 figures compared is 0.91 ps, with no failure. Five outputs
 (``m_axi_arlen[0]`` and ``[7:4]``) are constant and have no arc in either view, and
 ``m_axi_rlast`` and ``scan_en`` have none either, since the first is unused and the second is held
 at 0 in this mode. The check fails where a port is timed in one view only.
 
-With the bad arc of views-018-bad-arc the check failed as it should (``scripts/check_views.py``
+With the bad arc of views-019-bad-arc the check failed as it should (``scripts/check_views.py``
 exited with status 1, which stops ``make``)::
 
     ss     late      2058    +21.52  cmd_valid rise
-    FAIL ss: cmd_valid rise late differs by +21.52 ps (flat 448.83, model 470.35)
+    FAIL ss: cmd_valid rise late differs by +21.52 ps (flat 449.01, model 470.53)
     views-check: 12576 figures compared at a tolerance of 2.0 ps, worst 21.52 ps, 8 listed, 1 failures
 
 Resets
@@ -284,7 +295,7 @@ Liberty arc cannot express. The model turns the bound into an ordinary setup arc
 pin, which includes the clock tree delay to the synchronizer and so is looser than the block's
 bound by that delay. Neither view times hold on a reset, since the block does not check it.
 
-.. list-table:: Reset inputs, setup for a rising edge (views-018)
+.. list-table:: Reset inputs, setup for a rising edge (views-019)
    :header-rows: 1
 
    * - Port
@@ -294,11 +305,11 @@ bound by that delay. Neither view times hold on a reset, since the block does no
    * - ``rst_n``
      - SS
      - 68.7 ps
-     - -186.7 ps
+     - -186.9 ps
    * - ``rst_n``
      - FF
      - 34.1 ps
-     - -125.6 ps
+     - -125.8 ps
    * - ``ring_rst_n``
      - SS
      - 45.0 ps
@@ -316,11 +327,12 @@ clock arrival at the port registers (``at_mean_arrival``). ``write_sdc`` resolve
 ``set_input_delay`` and ``set_output_delay`` lines with ``-reference_pin`` on one register's clock
 pin, so the written SDC sources nothing and needs no file outside the hand-off. The budget values
 (365, 455, 5,000 and 3,000 ps, 0 for hold) stay as they were. What is frozen is the choice of the
-reference register, made at SS on the hand-off SPEF, and the mean itself is lost. In views-018
+reference register, made at SS on the hand-off SPEF, and the mean itself is lost. In views-019
 both hand-off SDC files name the same two reference registers as the model logs below. The ECO
-changed the one of ``clk``, which was ``u_arbiter.search_request[101]$_DFFE_PP_`` in run 017.
+changed the one of ``clk``, which was ``u_arbiter.search_request[101]$_DFFE_PP_`` in run 017 and
+``u_tags.tag_in_use[333]$_DFFE_PP_`` in run 018.
 
-.. list-table:: Reference registers against the mean port register arrival (views-018)
+.. list-table:: Reference registers against the mean port register arrival (views-019)
    :header-rows: 1
 
    * - Clock
@@ -329,17 +341,17 @@ changed the one of ``clk``, which was ``u_arbiter.search_request[101]$_DFFE_PP_`
      - TT
      - FF
    * - ``clk``
-     - ``u_tags.tag_in_use[333]$_DFFE_PP_``
-     - 271.6 ps, mean 271.6 ps
-     - 203.0 ps, mean 204.1 ps
-     - 164.2 ps, mean 165.9 ps
+     - ``u_fetch.descriptor_cq[183]$_DFFE_PP_``
+     - 271.8 ps, mean 271.8 ps
+     - 203.5 ps, mean 204.3 ps
+     - 165.1 ps, mean 166.1 ps
    * - ``ring_clk``
      - ``u_ring_node.ring_out_data[35]$_DFF_P_``
      - 55.2 ps, mean 55.2 ps
      - 41.9 ps, mean 41.8 ps
      - 34.6 ps, mean 34.4 ps
 
-The frozen reference is therefore at most 1.7 ps early against the mean (``clk`` at FF) and at
+The frozen reference is therefore at most 1.0 ps early against the mean (``clk`` at FF) and at
 most 0.2 ps late (``ring_clk`` at FF). The reference pins are inner pins of the flat netlist, so
 the hand-off SDC serves only where the block is timed flat with ``nqe.v`` and the SPEF. With the
 Liberty models the pins do not exist, and the chip's SDC must not take the block's port lines
@@ -358,6 +370,9 @@ Not checked
 
 ``nqe_power.v`` was not read back by a separate session. The GDS read-back compares the top cell,
 the outline, the SRAM placements and the presence of routes on each layer with the DEF, not every
-shape, and the SPEF read-back checks which drivers are annotated, not the values. The shift mode
-has no model, since the models are of the functional mode and ``scan_en`` is constant there, so
-scan shift across the block must be timed flat with the netlist, the SPEF and ``nqe_shift.sdc``.
+shape. It therefore cannot tell apart two layouts of the ECO, which share outline and SRAMs, and
+so it passed on the GDS of run 018 in views-019. Before the views are handed off, ``nqe.gds``
+must be copied again from ``build/eco/pnr/final.gds`` and read back. The SPEF read-back checks
+which drivers are annotated, not the values. The shift mode has no model, since the models are
+of the functional mode and ``scan_en`` is constant there, so scan shift across the block must be
+timed flat with the netlist, the SPEF and ``nqe_shift.sdc``.

@@ -52,7 +52,7 @@ sign-off run 017 is 112.8 mW, the specification's macro power of 52.5 mW include
 Clocks
 ------
 
-.. list-table:: Clocks (insertion from the clock pin to the register clock pins, run 018)
+.. list-table:: Clocks (insertion from the clock pin to the register clock pins, run 019)
    :header-rows: 1
 
    * - Clock
@@ -64,8 +64,8 @@ Clocks
      - 0.909 ns (1.1 GHz) functional, 10 ns in shift
      - The adapter's core clock. It also clocks the PCIe controller's AXI slave, doorbell source
        and interrupt input, and the dispatcher.
-     - 305.7 / 228.4 / 184.8 ps over 25,102 registers; the 31 macro clock pins 294.1 ps at SS
-     - 43.2 ps
+     - 306.0 / 228.7 / 185.0 ps over 25,102 registers; the 31 macro clock pins 294.3 ps at SS
+     - 43.3 ps
    * - ``ring_clk``
      - 10 ns (100 MHz) in both modes
      - The register ring's clock, with no phase relation to ``clk``
@@ -125,8 +125,8 @@ so the reference follows the tree of each new layout. Hold is checked with a min
 both sides, so an input must not change before the mean arrival and an output path outside the
 block is taken to cover the partner's hold.
 
-For example, a west input must be at its pin 365 ps after the mean arrival of ``clk`` (305.7 ps
-after the clock pin at SS in run 018). If the chip clocks the PCIe controller's launching register
+For example, a west input must be at its pin 365 ps after the mean arrival of ``clk`` (306.0 ps
+after the clock pin at SS in run 019). If the chip clocks the PCIe controller's launching register
 at that same moment, the controller has 365 ps for its clock-to-output and the wire, and the block
 keeps 909 - 365 - 25 = 519 ps, less the capture flop's setup, for the path to its first register.
 
@@ -187,7 +187,7 @@ Timing views
 SPEF for each corner below, the netlist with and without supply pins, and the SDC of each mode.
 How the views are made and what each holds is described in *Kakariki-NQE hand-off views*.
 
-.. list-table:: Corners of the views (slack on the hand-off SPEF, functional mode, run 018)
+.. list-table:: Corners of the views (slack on the hand-off SPEF, functional mode, run 019)
    :header-rows: 1
 
    * - Corner
@@ -198,17 +198,17 @@ How the views are made and what each holds is described in *Kakariki-NQE hand-of
    * - SS
      - 0.63 V, 100 C
      - Setup at 1.1 GHz and the port budgets
-     - +51.6 ps
-     - +23.7 ps
+     - +45.4 ps
+     - +23.0 ps
    * - TT
      - 0.70 V, 25 C
      - Typical delays; the 3% drop is counted from its 0.7 V
-     - +188.4 ps
-     - +17.6 ps
+     - +187.4 ps
+     - +16.5 ps
    * - FF
      - 0.77 V, 0 C
      - Hold
-     - +242.9 ps
+     - +242.6 ps
      - +9.4 ps
 
 There are two modes, each with its own SDC. The functional mode holds ``scan_en`` at 0 and runs
@@ -219,7 +219,7 @@ Scan and the shift mode
 -----------------------
 
 Every flop is a scan flop. There are 17 chains: chains 0 to 15 on ``clk`` with 1,568 or 1,569
-flops each, and chain 16 on ``ring_clk`` with 225 flops (run 018, where chain 4 lost the removed
+flops each, and chain 16 on ``ring_clk`` with 225 flops (run 019, where chain 4 lost the removed
 ``writes_outstanding`` flop). A chain holds flops of one clock
 only, the stages of a synchronizer stay next to each other, and no chain ends on a first
 synchronizer stage. The chains are stitched by location, so their order changes with the layout.
