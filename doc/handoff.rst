@@ -18,7 +18,10 @@ lies in ``build/eco/pnr``:
   stage of the layout, wrote the views of run 019 into ``build/eco/handoff`` except the GDS
   (see the table below), read them back and passed. The correlation step that
   ``make eco-checks`` runs afterwards misses its goals, as on run 018, and stays an open item of
-  sign-off.
+  sign-off. Since commit 9bee1d6 the ECO's view rules remove the views whenever the ECO layout
+  changes. The same ``make`` run again after that removed and wrote every view, the GDS
+  included, and its read-back passed (6 read-backs, 0 failures), so the hand-off folder now holds
+  run 019's views alone.
 * **views-019-bad-arc**: the SS wrapper session of the check (``scripts/check_views.tcl``) and
   ``scripts/check_views.py``, run outside make and writing only outside ``build/eco``, with
   ``CHECK_MODEL`` set to a copy of the slow model of run 019 in which the late rising arc of
@@ -58,7 +61,8 @@ Views
        placed as in the DEF, route shapes or vias on every router layer from M2 to M9. In
        views-019 make did not copy the GDS again, because ``final.gds`` was marked old, so
        ``nqe.gds`` was still the copy of run 018, and the read-back passed on it (see Not
-       checked). Read back outside make, ``final.gds`` of run 019 gives the same result
+       checked). The second pass after commit 9bee1d6 copied run 019's GDS and passed the same
+       read-back
    * - ``nqe.lef``
      - abstract: outline, 1,583 signal pins (1,414 on M4, 169 on M5), VDD and VSS as 32 M9
        straps each, obstructions on M1 to M9 and the threshold layers
@@ -371,8 +375,8 @@ Not checked
 ``nqe_power.v`` was not read back by a separate session. The GDS read-back compares the top cell,
 the outline, the SRAM placements and the presence of routes on each layer with the DEF, not every
 shape. It therefore cannot tell apart two layouts of the ECO, which share outline and SRAMs, and
-so it passed on the GDS of run 018 in views-019. Before the views are handed off, ``nqe.gds``
-must be copied again from ``build/eco/pnr/final.gds`` and read back. The SPEF read-back checks
+so it passed on the GDS of run 018 in views-019. The views are now removed whenever the ECO's
+layout changes, and the second pass wrote and read back run 019's GDS. The SPEF read-back checks
 which drivers are annotated, not the values. The shift mode has no model, since the models are
 of the functional mode and ``scan_en`` is constant there, so scan shift across the block must be
 timed flat with the netlist, the SPEF and ``nqe_shift.sdc``.
