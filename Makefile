@@ -164,7 +164,8 @@ power-sources: $(PNR_DIR)/final.def
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS ?= nqe nqe_eco
 
-signoff: gds power-sources eco-gds eco-power-sources
+# The ECO's configuration also reads the patched copies and their synthesis.
+signoff: gds power-sources eco-gds eco-power-sources eco-design eco-synth
 	for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || exit 1; \
 	done
