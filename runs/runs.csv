@@ -16,3 +16,4 @@ run,commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 017,bab23af,sign-off (release),+41.7,0.0,+11.4,2 edges,0,36032.5,118455,SIGNOFF PASS with --release from a clean checkout of 4b3a141; sign-off setup +49.7 ps hold +11.3 ps IR 1.33/1.28%; ECO repairs the slew of scan_en's loads (one buffer and one resize); electrical 13 of 13; views from this layout
 018,6734014,sign-off (goal missed),+30.2,0.0,+11.4,56 edges (incremental),0,,119394,release 1.1 ECO on run 017: 944 cells added 5 removed none moved; sign-off setup +41.6 ps hold +11.3 ps; frozen 10 of 10; nets_rerouted 2271 over the goal of 1800 (listed)
 019,c43daff,ECO through fill (frozen and goals),+24.5,0.0,+10.6,8 edges (incremental),0,,119394,release 1.1 ECO with the cone under a density limit and swaps held back while the repair routes: 944 cells added 5 removed none moved; nets_rerouted 1592 within the goal of 1800 (signoff --only frozen,goals); first pass 822 markers against 1838
+020,e8e70aa,sign-off (release),+24.5,0.0,+10.6,8 edges (incremental),0,,119394,SIGNOFF PASS with --release for nqe_eco from a clean checkout of e8e70aa (setup +28.7 ps hold +10.3 ps 112.83 mW; frozen 10 of 10; nets_rerouted 1592 of at most 1800) and for nqe from a clean checkout of 79c8db2 (figures of run 017); DEFs equal to runs 017 and 019
