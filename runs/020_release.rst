@@ -126,3 +126,9 @@ with exit status 2 there:
    correlation: wire capacitance MISSED, endpoint slack MISSED
 
 The first clean run stopped at ``nqe_eco``, before ``make eco-checks``.
+
+After the release runs, ``signoff run signoff/nqe_eco.toml --record --only placement,routing,power,slack``
+on run 019's layout in our tree (its DEF equals the clean runs') renewed the figures of
+``nqe_eco`` in ``runs/signoff.csv``: setup 0.041571 to 0.028676 ns, hold 0.01131 to 0.010346 ns,
+wire length 1.1544e+06 to 1.1553e+06 um. The release runs had compared against the figures of run
+018, within 2%.
