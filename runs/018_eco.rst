@@ -136,7 +136,7 @@ The project's own checks on the ECO layout
    check_floorplan: utilization 0.622, 23 macros, 1585 pins, 16 chains on clk (1568 to 1569 flops), 1 chains on ring_clk (225 to 225 flops)
    check_floorplan: all targets met
    XCHECK PASS
-   eqcheck: 26.49 s   Verdict: EQUIVALENT (exit 0)   (ECO netlist against the patched RTL, scan_en held at 0)
+   equivalence: 26.49 s   Verdict: EQUIVALENT (exit 0)   (ECO netlist against the patched RTL, scan_en held at 0)
    scan: 17 passed, 0 failed
    wire capacitance: 14607 nets over 20 um, 62.0% within 10% of extracted (needs 90%)
    endpoint setup slack: 54407 endpoints, limit 45.45 ps, 64 beyond it, largest -56.6 ps at u_registers.diag_data[323]$_DFFE_PP_/D

@@ -258,7 +258,7 @@ correlation, which stays listed as on run 018 (62.3% of 14,636 nets, 66 endpoint
    views-check: 12576 figures compared at a tolerance of 2.0 ps, worst 0.91 ps, 8 listed, 0 failures
    views-readback: 6 read-backs, 0 failures
    PASS write_busy, PASS cq_enable, XCHECK PASS, scan 17 chains passed
-   eqcheck: Verdict: EQUIVALENT (exit 0)   (ECO netlist against the patched RTL, scan_en held at 0)
+   equivalence: Verdict: EQUIVALENT (exit 0)   (ECO netlist against the patched RTL, scan_en held at 0)
    correlation: wire capacitance MISSED, endpoint slack MISSED
 
 The whole sign-off of both configurations from a clean checkout is in the release record of 1.1.

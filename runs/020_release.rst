@@ -119,7 +119,7 @@ with exit status 2 there:
    views-check: 12576 figures compared at a tolerance of 2.0 ps, worst 0.91 ps, 8 listed, 0 failures
    views-readback: 6 read-backs, 0 failures
    PASS write_busy, PASS cq_enable, check_floorplan: all targets met, XCHECK PASS
-   eqcheck: Verdict: EQUIVALENT (exit 0)   (ECO netlist against the patched RTL, scan_en held at 0)
+   equivalence: Verdict: EQUIVALENT (exit 0)   (ECO netlist against the patched RTL, scan_en held at 0)
    scan: 17 chains passed
    wire capacitance: 14636 nets over 20 um, 62.3% within 10% of extracted (needs 90%)
    endpoint setup slack: 54407 endpoints, limit 45.45 ps, 66 beyond it
