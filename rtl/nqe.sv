@@ -89,7 +89,7 @@ module nqe #(
   logic [6:0]                   cq_flush_cq;
   logic                         cq_write_error_valid;
   logic [6:0]                   cq_write_error_cq;
-  logic                         writes_outstanding;
+  logic [1:0]                   cq_write_busy;
 
   // Configuration and status
   logic                         config_valid;
@@ -241,7 +241,7 @@ module nqe #(
     .cq_flush_cq           (cq_flush_cq),
     .cq_write_error_valid  (cq_write_error_valid),
     .cq_write_error_cq     (cq_write_error_cq),
-    .writes_outstanding    (writes_outstanding),
+    .cq_write_busy         (cq_write_busy),
     .cq_flushing           (cq_flushing),
     .sq_enabled            (sq_enabled),
     .cq_enabled            (cq_enabled),
@@ -585,7 +585,8 @@ module nqe #(
     .count_completion     (count_completion),
     .cq_write_error_valid (cq_write_error_valid),
     .cq_write_error_cq    (cq_write_error_cq),
-    .writes_outstanding   (writes_outstanding)
+    .busy_query_cq        ({status_queue, config_queue}),
+    .busy_query_held      (cq_write_busy)
   );
 
   // Control group

@@ -3,7 +3,8 @@
 // independent handshakes. When the output is taken from a queue holding slots 2j and 2j+1 of one
 // CQ, both go in one beat. A skid register behind the output catches the write that was built while
 // AW or W stalled, so the ready inputs reach only the output registers. Each built write leaves its
-// CQ, vector and entry count in a FIFO that the in-order B responses pop.
+// CQ, vector and entry count in a FIFO that the in-order B responses pop. Two queries ask whether a
+// CQ has a write on the input, in the queue or awaiting its B response.
 module nqe_axi_write #(
   parameter int WRITE_QUEUE_DEPTH = 8,
   parameter int RESPONSE_DEPTH = 16
@@ -38,7 +39,8 @@ module nqe_axi_write #(
   output logic [1:0]   count_completion,
   output logic         cq_write_error_valid,
   output logic [6:0]   cq_write_error_cq,
-  output logic         writes_outstanding
+  input  logic [1:0][6:0] busy_query_cq,
+  output logic [1:0]   busy_query_held
 );
 
   localparam int QUEUE_BITS = $clog2(WRITE_QUEUE_DEPTH);
@@ -295,13 +297,11 @@ module nqe_axi_write #(
       irq_count_valid      <= 1'b0;
       count_completion     <= 2'd0;
       cq_write_error_valid <= 1'b0;
-      writes_outstanding   <= 1'b0;
     end
     else begin
       irq_count_valid      <= b_valid & (b_resp == 2'd0) & b_head.irq_enable;
       count_completion     <= (b_valid & (b_resp == 2'd0)) ? b_head.entries : 2'd0;
       cq_write_error_valid <= b_valid & (b_resp != 2'd0);
-      writes_outstanding   <= write_valid | (queue_count != '0) | (response_count != '0) | b_valid;
     end
   end
 
@@ -309,6 +309,37 @@ module nqe_axi_write #(
     irq_count_vector  <= b_head.vector;
     irq_count_entries <= b_head.entries;
     cq_write_error_cq <= b_head.cq;
+  end
+
+  // Writes held for a CQ
+  // A response record stays until the cycle after its B response, so a write counts as held
+  // in the cycle in which its response arrives.
+  logic [WRITE_QUEUE_DEPTH-1:0] queue_held;
+  logic [RESPONSE_DEPTH-1:0]    response_held;
+
+  always_comb begin
+    for (int index = 0; index < WRITE_QUEUE_DEPTH; index++) begin
+      queue_held[index] = (QUEUE_BITS + 1)'(QUEUE_BITS'(QUEUE_BITS'(index) - queue_read_pointer))
+                          < queue_count;
+    end
+    for (int index = 0; index < RESPONSE_DEPTH; index++) begin
+      response_held[index] = (RESPONSE_BITS + 1)'(RESPONSE_BITS'(RESPONSE_BITS'(index)
+                                                     - response_read_pointer)) < response_count;
+    end
+  end
+
+  always_comb begin
+    for (int query = 0; query < 2; query++) begin
+      busy_query_held[query] = write_valid & (write_cq == busy_query_cq[query]);
+      for (int index = 0; index < WRITE_QUEUE_DEPTH; index++) begin
+        if (queue_held[index] && queue[index].cq == busy_query_cq[query])
+          busy_query_held[query] = 1'b1;
+      end
+      for (int index = 0; index < RESPONSE_DEPTH; index++) begin
+        if (response_held[index] && responses[index].cq == busy_query_cq[query])
+          busy_query_held[query] = 1'b1;
+      end
+    end
   end
 
   // Rules

@@ -50,7 +50,7 @@ module nqe_queue_pointers #(
   output logic [6:0]                   cq_flush_cq,
   input  logic                         cq_write_error_valid,
   input  logic [6:0]                   cq_write_error_cq,
-  input  logic                         writes_outstanding,
+  input  logic [1:0]                   cq_write_busy,
   input  logic [QUEUE_PAIRS-1:0]       cq_flushing,
 
   output logic [QUEUE_PAIRS-1:0]       sq_enabled,
@@ -113,7 +113,8 @@ module nqe_queue_pointers #(
   logic [127:0]       cq_active_all;
   logic [127:0]       cq_has_parked_all;
   logic [127:0]       cq_flushing_all;
-  logic               flush_in_flight;
+  logic               config_flush_held;
+  logic               status_flush_held;
   logic [127:0][11:0] cq_tail_all;
   logic [127:0][11:0] cq_head_all;
   logic [127:0]       cq_phase_all;
@@ -164,17 +165,17 @@ module nqe_queue_pointers #(
   assign sq_config_refuse  = sq_config_fields & config_enable_bit & sq_busy_all[config_queue];
   assign sq_config_disable = sq_config_hit & ~config_enable_bit;
 
-  // A CQ counts as busy while any completion write awaits its B response, because the AXI
-  // write unit reports only that some write is outstanding. It also stays busy while posting
-  // still empties its old park list, and while any flush waits here to reach posting, so that
-  // no completion to the enabled queue meets the flush and is dropped.
+  // A CQ counts as busy while one of its completion writes awaits its B response, while posting
+  // still empties its old park list, and while a flush of it waits here to reach posting, so
+  // that no completion to the enabled queue meets the flush and is dropped. The write unit
+  // answers for the configured queue on cq_write_busy[0] and for the status queue on [1].
   assign cq_config_fields  = cq_config_hit & ~cq_enabled_all[config_queue];
   assign cq_config_enable  = cq_config_fields & config_enable_bit
-                             & ~cq_has_parked_all[config_queue] & ~writes_outstanding
-                             & ~cq_flushing_all[config_queue] & ~flush_in_flight;
+                             & ~cq_has_parked_all[config_queue] & ~cq_write_busy[0]
+                             & ~cq_flushing_all[config_queue] & ~config_flush_held;
   assign cq_config_refuse  = cq_config_fields & config_enable_bit
-                             & (cq_has_parked_all[config_queue] | writes_outstanding
-                                | cq_flushing_all[config_queue] | flush_in_flight);
+                             & (cq_has_parked_all[config_queue] | cq_write_busy[0]
+                                | cq_flushing_all[config_queue] | config_flush_held);
   assign cq_config_disable = cq_config_hit & ~config_enable_bit;
   assign cq_config_flush   = cq_config_disable & cq_enabled_all[config_queue];
 
@@ -498,7 +499,6 @@ module nqe_queue_pointers #(
   logic            flush_pop;
 
   assign flush_pop = flush_count != 3'd0;
-  assign flush_in_flight = (flush_count != 3'd0) | cq_flush_valid;
 
   always_comb begin
     flush_count_next = flush_count - 3'(flush_pop) + 3'(cq_config_flush) + 3'(cq_fault_hit);
@@ -536,6 +536,18 @@ module nqe_queue_pointers #(
     end
   end
 
+  // Flushes of the configured and of the status queue still waiting here
+  always_comb begin
+    config_flush_held = cq_flush_valid & (cq_flush_cq == config_queue);
+    status_flush_held = cq_flush_valid & (cq_flush_cq == status_queue);
+    for (int index = 0; index < 4; index++) begin
+      if (3'(index) < flush_count && flush_queue[index] == config_queue)
+        config_flush_held = 1'b1;
+      if (3'(index) < flush_count && flush_queue[index] == status_queue)
+        status_flush_held = 1'b1;
+    end
+  end
+
   // Status of the selected queue
   always_comb begin
     status_sq_config   = {sq_enabled_all[status_queue], 17'd0, sq_class_all[status_queue],
@@ -543,8 +555,8 @@ module nqe_queue_pointers #(
     status_cq_config   = {cq_enabled_all[status_queue], 19'd0, cq_last_slot_all[status_queue]};
     status_flags       = {cq_has_parked_all[status_queue], cq_faulted_all[status_queue],
                           sq_faulted_all[status_queue],
-                          cq_has_parked_all[status_queue] | writes_outstanding
-                          | cq_flushing_all[status_queue] | flush_in_flight,
+                          cq_has_parked_all[status_queue] | cq_write_busy[1]
+                          | cq_flushing_all[status_queue] | status_flush_held,
                           sq_busy_all[status_queue]};
     status_sq_pointers = {4'd0, sq_head_all[status_queue], 4'd0, sq_tail_all[status_queue]};
     status_cq_pointers = {cq_phase_all[status_queue], 3'd0, cq_head_all[status_queue], 4'd0,

@@ -112,6 +112,11 @@ package nqe_reference_model_pkg;
     nqe_completion cq_engine[MAX_QUEUES][$];
     bit     cq_flush_open[MAX_QUEUES];
     int     cq_flush_drops[MAX_QUEUES];
+    nqe_completion cq_late[MAX_QUEUES][$];
+    longint cq_config_sent_at[MAX_QUEUES];
+    longint cq_writes_since[MAX_QUEUES];
+    longint cq_quiet_from[MAX_QUEUES];
+    bit     cq_enable_open[MAX_QUEUES];
 
     // Traffic in flight
     nqe_burst bursts[$];
@@ -120,11 +125,15 @@ package nqe_reference_model_pkg;
     nqe_write writes[$];
     int       tags_low;
 
+    // Busy windows
     // A register read samples QUEUE_STATUS in the core some ring cycles before its response
-    // arrives, and the CQ busy bit follows every write in flight, so the bit is not compared for
-    // this many cycles after the last write was outstanding.
-    localparam longint WRITE_BUSY_WINDOW = 400;
-    longint   writes_seen_until;
+    // arrives, so the CQ busy bit must hold for this many cycles before the response to be
+    // compared. An enable is judged from the cycle its flit left the master to its response.
+    localparam longint READ_WINDOW = 400;
+    localparam longint POST_CYCLES = 16;
+    localparam longint RESPONSE_CYCLES = 2;
+    localparam longint FLUSH_CYCLES = 16;
+    longint   last_write_at;
 
     // Completions of tags not in use while entries were on their way east
     bit [127:0] stray_data[int];
@@ -211,6 +220,11 @@ package nqe_reference_model_pkg;
         cq_engine[q].delete();
         cq_flush_open[q] = 0;
         cq_flush_drops[q] = 0;
+        cq_late[q].delete();
+        cq_config_sent_at[q] = -1000000;
+        cq_writes_since[q] = 0;
+        cq_quiet_from[q] = -1000000;
+        cq_enable_open[q] = 0;
         irq_counted[q] = 0;
         irq_requests[q] = 0;
         irq_last_count_at[q] = 0;
@@ -220,7 +234,7 @@ package nqe_reference_model_pkg;
       expected_commands.delete();
       east.delete();
       writes.delete();
-      writes_seen_until = 0;
+      last_write_at = -1000000;
       irq_log_vector.delete();
       irq_log_cycle.delete();
       tags_low = 0;
@@ -285,10 +299,15 @@ package nqe_reference_model_pkg;
       foreach (expected_commands[i])
         if (expected_commands[i].sq == q && expected_commands[i].maybe)
           maybe_held++;
-      for (int c = 0; c < MAX_QUEUES; c++)
+      for (int c = 0; c < MAX_QUEUES; c++) begin
         foreach (cq_engine[c][i])
           if (cq_engine[c][i].command.sq == q && cq_engine[c][i].maybe)
             maybe_held++;
+        // Its tag came back at posting if it was posted
+        foreach (cq_late[c][i])
+          if (cq_late[c][i].command.sq == q)
+            maybe_held++;
+      end
       if (sq_held[q] == 0)
         return 0;
       if (sq_held[q] > maybe_held)
@@ -296,25 +315,58 @@ package nqe_reference_model_pkg;
       return 2;
     endfunction
 
-    function int cq_busy(int q);
-      int certain;
-      int maybe_count;
+    // Completions of a CQ not yet written, and the arrival of the oldest certain one
+    function void waiting(int q, output int certain, output int maybe_count, output longint oldest);
       certain = 0;
       maybe_count = 0;
+      oldest = now;
       foreach (cq_east[q][i])
         if (cq_east[q][i].maybe)
           maybe_count++;
-        else
+        else begin
           certain++;
+          if (cq_east[q][i].arrival < oldest)
+            oldest = cq_east[q][i].arrival;
+        end
       foreach (cq_engine[q][i])
         if (cq_engine[q][i].maybe)
           maybe_count++;
-        else
+        else begin
           certain++;
-      if (certain > 0 || cq_unacknowledged[q] > 0)
+          if (cq_engine[q][i].arrival < oldest)
+            oldest = cq_engine[q][i].arrival;
+        end
+    endfunction
+
+    function int cq_writes_open(int q);
+      int count_open;
+      count_open = 0;
+      foreach (writes[i])
+        if (writes[i].cq == q)
+          count_open++;
+      return count_open;
+    endfunction
+
+    // Own traffic of a CQ just seen may hold it busy for this many cycles more
+    function void cq_touch(int q, longint cycles);
+      if (now + cycles > cq_quiet_from[q])
+        cq_quiet_from[q] = now + cycles;
+    endfunction
+
+    // A CQ is busy from cycle 'from' to now on its own writes, parks and flushes alone. A write
+    // counts from its AW and W until its B response, which is inside what the engine holds.
+    function int cq_busy(int q, longint from);
+      int     certain;
+      int     maybe_count;
+      longint oldest;
+      waiting(q, certain, maybe_count, oldest);
+      if (cq_writes_open(q) > 0 && cq_writes_since[q] <= from)
         return 1;
-      // Any completion write awaiting B may count, of this CQ or of any other
-      if (maybe_count > 0 || writes.size() > 0 || cq_flush_open[q])
+      // With no write anywhere since before the window, what waits has been parked
+      if (certain > 0 && maybe_count == 0 && oldest <= from - POST_CYCLES && last_write_at < from)
+        return 1;
+      if (certain > 0 || maybe_count > 0 || cq_writes_open(q) > 0 || cq_late[q].size() > 0
+          || cq_flush_open[q] || cq_enable_open[q] || cq_quiet_from[q] > from)
         return 2;
       return 0;
     endfunction
@@ -330,6 +382,10 @@ package nqe_reference_model_pkg;
         REG_TICK_CYCLES: tick_cycles = data & 32'h000F_FFFF;
         REG_TAG_LIMIT:   tag_limit = data & 32'h0000_03FF;
         REG_STATUS: begin
+          if (data[STATUS_ENABLE_REFUSED])
+            foreach (cq_enable_open[c])
+              if (cq_enable_open[c])
+                fail($sformatf("bench: STATUS cleared before the enable of CQ %0d was read back", c));
           status &= ~data[4:0];
           status_maybe &= ~data[4:0];
         end
@@ -363,6 +419,8 @@ package nqe_reference_model_pkg;
         sq_closing[q] = 1;
       if (offset == CQ_CONFIG && cq_enabled[q] && !data[31])
         cq_closing[q] = 1;
+      if (offset == CQ_CONFIG)
+        cq_config_sent_at[q] = now;
     endfunction
 
     function void write_sq_config(int q, bit [31:0] data);
@@ -405,13 +463,15 @@ package nqe_reference_model_pkg;
     function void write_cq_config(int q, bit [31:0] data);
       int busy;
       data &= 32'h80FF_0FFF;
+      if (cq_enable_open[q])
+        fail($sformatf("bench: CQ %0d written before its last enable was read back", q));
       if (cq_enabled[q]) begin
         if (!data[31]) begin
           cq_enabled[q] = 0;
           cq_config[q][31] = 0;
           cq_closed_at[q] = now;
           cq_closing[q] = 0;
-          flush_cq(q);
+          flush_cq(q, 0);
         end
         return;
       end
@@ -426,13 +486,37 @@ package nqe_reference_model_pkg;
         set_status(STATUS_ENABLE_REFUSED);
         return;
       end
-      busy = cq_busy(q);
+      busy = cq_busy(q, cq_config_sent_at[q]);
       if (busy == 1) begin
         set_status(STATUS_ENABLE_REFUSED);
         return;
       end
-      if (busy == 2)
-        fail($sformatf("bench: CQ %0d enabled while its park list is not known", q));
+      // The CQ's own traffic ended while the write was on its way, so the test must read
+      // CQ_CONFIG back and report it with cq_enable_read before the CQ is used again.
+      if (busy == 2) begin
+        cq_enable_open[q] = 1;
+        set_status(STATUS_ENABLE_REFUSED, 0);
+        return;
+      end
+      enable_cq(q);
+    endfunction
+
+    // CQ_CONFIG read back after an enable that the model left open
+    function void cq_enable_read(int q, bit enabled);
+      if (!cq_enable_open[q])
+        return;
+      cq_enable_open[q] = 0;
+      if (enabled)
+        enable_cq(q);
+      else
+        set_status(STATUS_ENABLE_REFUSED);
+      foreach (cq_enable_open[c])
+        if (cq_enable_open[c])
+          return;
+      status_maybe[STATUS_ENABLE_REFUSED] = 0;
+    endfunction
+
+    function void enable_cq(int q);
       cq_config[q][31] = 1;
       cq_enabled[q] = 1;
       cq_faulted[q] = 0;
@@ -458,28 +542,72 @@ package nqe_reference_model_pkg;
     endfunction
 
     // Disabling or faulting a CQ drops what waits for it. The engine walks the park list for a
-    // while, so the drops only enter the low count once the CQ has been seen idle.
-    function void flush_cq(int q);
+    // while, so the drops only enter the low count once the CQ has been seen idle. As many as the
+    // CQ had free slots may already be in the AXI write unit, and those are still written.
+    function void flush_cq(int q, bit fault);
       nqe_completion completion;
       nqe_completion dropped[$];
-      while (cq_east[q].size() > 0)
-        dropped.push_back(cq_east[q].pop_front());
-      while (cq_engine[q].size() > 0)
-        dropped.push_back(cq_engine[q].pop_front());
+      int            room;
+      int            east_room;
+      int            engine_room;
+      int            late;
+      room = (cq_head[q] - cq_tail[q] - 1 + cq_size(q)) % cq_size(q);
+      east_room = room;
+      engine_room = room;
+      late = 0;
+      while (cq_east[q].size() > 0) begin
+        completion = cq_east[q].pop_front();
+        if (east_room > 0) begin
+          east_room--;
+          late++;
+          cq_late[q].push_back(completion);
+        end
+        else
+          dropped.push_back(completion);
+      end
+      while (cq_engine[q].size() > 0) begin
+        completion = cq_engine[q].pop_front();
+        if (engine_room > 0) begin
+          engine_room--;
+          late++;
+          cq_late[q].push_back(completion);
+        end
+        else
+          dropped.push_back(completion);
+      end
+      count(COUNT_DROPPED_COMPLETIONS, late, 0);
       foreach (dropped[i]) begin
         completion = dropped[i];
         if (!completion.maybe && completion.arrival < now - 32)
           cq_flush_drops[q]++;
         drop_completion(completion, 0);
       end
-      if (dropped.size() > 0)
+      if (dropped.size() > 0 || late > 0)
         cq_flush_open[q] = 1;
+      // An empty flush still waits in posting behind the flush of another CQ
+      foreach (cq_flush_open[c])
+        if (cq_flush_open[c])
+          cq_flush_open[q] = 1;
+      // The core took a disable at least a ring cycle before its response, longer than an empty
+      // flush lasts, but a write error is seen here in the cycle the engine takes it.
+      if (fault)
+        cq_touch(q, FLUSH_CYCLES);
+    endfunction
+
+    // Not written after its CQ closed, so it was dropped
+    function void late_dropped(nqe_completion completion);
+      if (!completion.maybe)
+        count_low[COUNT_DROPPED_COMPLETIONS]++;
+      sq_held[completion.command.sq]--;
     endfunction
 
     // QUEUE_STATUS of a CQ read with its busy bit clear
     function void cq_seen_idle(int q);
-      if (!cq_flush_open[q])
+      if (!cq_flush_open[q] && cq_late[q].size() == 0)
         return;
+      while (cq_late[q].size() > 0)
+        late_dropped(cq_late[q].pop_front());
+      cq_touch(q, 0);
       count_low[COUNT_DROPPED_COMPLETIONS] += cq_flush_drops[q];
       cq_flush_open[q] = 0;
       cq_flush_drops[q] = 0;
@@ -863,7 +991,7 @@ package nqe_reference_model_pkg;
         fail($sformatf("WSTRB 0x%08h is not one or two whole entries", strobe));
       for (int i = 0; i < queue_pairs; i++) begin
         if (address >= cq_base(i) && address < cq_base(i) + 64'(16 * cq_size(i))
-            && (cq_enabled[i] || cq_closing[i] || now - cq_closed_at[i] < 64)) begin
+            && (cq_enabled[i] || cq_closing[i] || now - cq_closed_at[i] < 64 || cq_late[i].size() > 0)) begin
           q = i;
           break;
         end
@@ -876,13 +1004,15 @@ package nqe_reference_model_pkg;
       slots = strobe == 32'hFFFF_FFFF ? 2 : 1;
       if ((slots == 2 && first_slot + 1 >= cq_size(q)) || inject("write_pair_end"))
         fail($sformatf("write beat to CQ %0d pairs slot %0d with a slot past the end", q, first_slot));
+      if (cq_writes_open(q) == 0)
+        cq_writes_since[q] = now;
+      last_write_at = now;
       write_record = new();
       write_record.cq = q;
       write_record.cq_epoch = cq_epoch[q];
       for (int s = 0; s < slots; s++)
         post_entry(q, first_slot + s, data[128 * ((first_slot + s) % 2) +: 128], valid_at, write_record);
       writes.push_back(write_record);
-      writes_seen_until = now + WRITE_BUSY_WINDOW;
     endfunction
 
     function void post_entry(int q, int slot, bit [127:0] value, longint valid_at, nqe_write write_record);
@@ -910,6 +1040,8 @@ package nqe_reference_model_pkg;
         completion = cq_east[q].pop_front();
       else if (cq_engine[q].size() > 0 && entry_matches(cq_engine[q][0], value, phase))
         completion = cq_engine[q].pop_front();
+      if (completion == null)
+        completion = late_entry(q, value, phase);
       if (completion == null) begin
         string expected_text;
         expected_text = "";
@@ -938,6 +1070,30 @@ package nqe_reference_model_pkg;
         posted_cycles.push_back(now);
     endfunction
 
+    // Oldest late completion from the east or from the engine that the entry matches
+    function nqe_completion late_entry(int q, bit [127:0] value, bit phase);
+      bit seen_east;
+      bit seen_engine;
+      nqe_completion completion;
+      seen_east = 0;
+      seen_engine = 0;
+      foreach (cq_late[q][i]) begin
+        completion = cq_late[q][i];
+        if (completion.engine ? seen_engine : seen_east)
+          continue;
+        if (completion.engine)
+          seen_engine = 1;
+        else
+          seen_east = 1;
+        if (entry_matches(completion, value, phase)) begin
+          cq_late[q].delete(i);
+          count_high[COUNT_DROPPED_COMPLETIONS]--;
+          return completion;
+        end
+      end
+      return null;
+    endfunction
+
     function void advance_cq(int q);
       cq_tail[q]++;
       if (cq_tail[q] == cq_size(q)) begin
@@ -956,15 +1112,16 @@ package nqe_reference_model_pkg;
         return;
       end
       write_record = writes.pop_front();
-      writes_seen_until = now + WRITE_BUSY_WINDOW;
+      last_write_at = now;
       q = write_record.cq;
+      cq_touch(q, RESPONSE_CYCLES);
       cq_unacknowledged[q] -= write_record.entries.size();
       if (response != 0) begin
         count(COUNT_COMPLETIONS, write_record.entries.size(), 0);
         set_status(STATUS_WRITE_ERROR);
         if (cq_enabled[q] && write_record.cq_epoch == cq_epoch[q] && !cq_faulted[q]) begin
           cq_faulted[q] = 1;
-          flush_cq(q);
+          flush_cq(q, 1);
         end
         return;
       end
@@ -1026,6 +1183,8 @@ package nqe_reference_model_pkg;
       end
       q = int'(address - REG_QUEUE_BASE) / 16;
       offset = int'(address - REG_QUEUE_BASE) % 16;
+      if (cq_enable_open[q] && (offset == CQ_CONFIG || offset == QUEUE_STATUS || offset == CQ_POINTERS))
+        fail($sformatf("bench: register %05h of CQ %0d compared before its enable was read back", address, q));
       case (offset)
         SQ_BASE_LO: return sq_base_lo[q];
         SQ_BASE_HI: return sq_base_hi[q];
@@ -1038,21 +1197,22 @@ package nqe_reference_model_pkg;
         end
         CQ_CONFIG: return cq_config[q];
         QUEUE_STATUS: begin
-          int sq_state;
-          int cq_state;
+          int     sq_state;
+          int     cq_state;
+          int     certain;
+          int     maybe_count;
+          longint oldest;
           sq_state = sq_busy(q);
-          cq_state = cq_busy(q);
+          cq_state = cq_busy(q, now - READ_WINDOW);
+          waiting(q, certain, maybe_count, oldest);
           mask = 32'hFFFF_FFFF;
           if (sq_state == 2)
             mask[0] = 0;
-          if (cq_state == 2) begin
-            mask[1] = 0;
-            mask[4] = 0;
-          end
-          if (now < writes_seen_until)
+          if (cq_state == 2)
             mask[1] = 0;
           // Parked and not yet posted cannot be told apart from outside, so bit 4 is read only at rest
-          if (cq_unacknowledged[q] > 0)
+          if (cq_unacknowledged[q] > 0
+              || (certain == 0 && (maybe_count > 0 || writes.size() > 0 || cq_flush_open[q])))
             mask[4] = 0;
           return {27'b0, parked(q) > 0, cq_faulted[q], sq_faulted[q], cq_state == 1, sq_state == 1};
         end
@@ -1101,6 +1261,12 @@ package nqe_reference_model_pkg;
     // At rest, what could go either way has gone the quiet way
     function void settle();
       nqe_entry entry;
+      for (int q = 0; q < MAX_QUEUES; q++) begin
+        if (cq_enable_open[q])
+          fail($sformatf("bench: the enable of CQ %0d was never read back", q));
+        while (cq_late[q].size() > 0)
+          late_dropped(cq_late[q].pop_front());
+      end
       count_low[COUNT_UNKNOWN_TAGS] += stray_data.size();
       stray_data.delete();
       stray_at.delete();

@@ -1754,6 +1754,7 @@
       "queues":      test_queues();
       "random":      test_random();
       "protocol":    test_protocol();
+      "cq_busy":     test_cq_busy();
       default:       bench_error($sformatf("no test named %s", name));
     endcase
   endtask
@@ -1870,5 +1871,316 @@
       host_consume[1] = 1;
       wait_quiet(5000);
     end
+    end_phase_checks();
+  endtask
+
+  // Per-CQ busy state
+  function automatic bit [31:0] cq_enable_word(int size);
+    return {1'b1, 19'b0, 12'(size - 1)};
+  endfunction
+
+  task automatic enable_cq_again(int q, int size);
+    ring_write(queue_register(q, CQ_CONFIG), cq_enable_word(size));
+    host_cq_head[q] = 0;
+  endtask
+
+  // CQ_CONFIG read back after an enable, checked if an outcome is expected, and given to the model
+  task automatic read_cq_enable(int q, output bit taken, input int expected = -1, input string reason = "");
+    bit [31:0] value;
+    ring_read(queue_register(q, CQ_CONFIG), value);
+    taken = value[31];
+    if (expected >= 0 && taken != 1'(expected)) begin
+      if (taken)
+        bench_error($sformatf("enable of CQ %0d taken %s", q, reason));
+      else
+        bench_error($sformatf("enable of CQ %0d refused %s", q, reason));
+    end
+    model.cq_enable_read(q, taken);
+    ring_compare(queue_register(q, CQ_CONFIG), value);
+    if (taken)
+      host_cq_head[q] = 0;
+  endtask
+
+  task automatic expect_cq_enable(int q, bit taken, string reason);
+    bit outcome;
+    read_cq_enable(q, outcome, int'(taken), reason);
+  endtask
+
+  task automatic expect_cq_busy(int q, bit busy, string reason);
+    bit [31:0] value;
+    ring_read(queue_register(q, QUEUE_STATUS), value);
+    if (value[1] != busy)
+      bench_error($sformatf("QUEUE_STATUS of CQ %0d reads CQ busy %0b %s", q, value[1], reason));
+    ring_compare(queue_register(q, QUEUE_STATUS), value);
+  endtask
+
+  task automatic wait_write_open(int q);
+    longint started;
+    started = cycle;
+    while (model.cq_writes_open(q) == 0 && cycle - started < 5000)
+      @(posedge clk);
+    if (model.cq_writes_open(q) == 0)
+      bench_error($sformatf("bench: no write of CQ %0d awaits B", q));
+  endtask
+
+  // Cycle in which the last CQ_CONFIG write of a queue left the ring master
+  task automatic wait_config_sent(int q, longint previous, output longint sent);
+    longint started;
+    started = cycle;
+    while (model.cq_config_sent_at[q] == previous && cycle - started < 5000)
+      @(negedge clk);
+    sent = model.cq_config_sent_at[q];
+    if (sent == previous)
+      bench_error($sformatf("bench: the CQ_CONFIG write of CQ %0d never left the ring master", q));
+  endtask
+
+  // Let one held B response through so that it is accepted in cycle 'at'. The knob changes at a
+  // falling edge, so the write slave reads it at the next rising edge whatever the process order.
+  task automatic release_b_response(longint at);
+    int open;
+    open = model.writes.size();
+    while (cycle < at - 1)
+      @(negedge clk);
+    if (cycle != at - 1)
+      bench_error($sformatf("bench: B response planned for cycle %0d, but cycle %0d has begun", at, cycle));
+    b_hold = 0;
+    @(negedge clk);
+    b_hold = 1;
+    @(negedge clk);
+    if (model.writes.size() != open - 1)
+      bench_error($sformatf("bench: the held B response was not accepted in cycle %0d", at));
+  endtask
+
+  // Put the completion of one command of an SQ that the east holds next in line
+  function automatic void force_completion(int q);
+    foreach (east_tags[i])
+      if (model.east[east_tags[i]].sq == q) begin
+        forced_completions.push_back(completion_data(run_random, east_tags[i]));
+        east_tags.delete(i);
+        east_release.delete(i);
+        return;
+      end
+    bench_error($sformatf("bench: the east holds no command of SQ %0d", q));
+  endfunction
+
+  // CQ 3 disabled with its one write held, then enabled with the B response accepted 'offset'
+  // cycles after the enable left the ring master
+  task automatic own_write_probe(int offset, output bit refused, output longint response_at);
+    int     operation;
+    longint sent;
+    bit     taken;
+    b_hold = 1;
+    submit(3, 1, 1);
+    wait_write_open(3);
+    disable_cq(3);
+    sent = model.cq_config_sent_at[3];
+    operation = ring_post(KIND_WRITE, queue_register(3, CQ_CONFIG), model.cq_config[3] | 32'h8000_0000,
+                          CHECK_WRITE);
+    wait_config_sent(3, sent, sent);
+    response_at = -1;
+    if (offset < 0) begin
+      ring_wait(operation);
+      response_at = cycle - sent;
+      @(negedge clk);
+      release_b_response(cycle + 1);
+    end
+    else begin
+      release_b_response(sent + offset);
+      ring_wait(operation);
+    end
+    read_cq_enable(3, taken);
+    refused = !taken;
+    if (refused)
+      enable_cq_again(3, 32);
+  endtask
+
+  // Busy state of each CQ on its own writes, parks and flushes
+  task automatic test_cq_busy();
+    int        order[24] = '{3, 1, 2, 1, 2, 1, 2, 1, 2, 1, 2, 1, 2, 1, 2, 4, 5, 1, 2, 1, 2, 1, 2, 6};
+    int        operation;
+    longint    started;
+    longint    sent;
+    longint    posted_before;
+    longint    response_delay;
+    int        low;
+    int        high;
+    int        take_offset;
+    bit        refused;
+    start_phase("cq_busy");
+    quiet_neighbours();
+    /*verilator unroll_disable*/
+    for (int q = 1; q <= 6; q++)
+      setup_pair(q, 32, 32);
+    configured = '{5};
+
+    step("Write queue full and 16 writes awaiting B: every CQ with a write in the AXI write unit refuses its enable");
+    east_hold = 1;
+    b_hold = 1;
+    submit(1, 10, 8);
+    submit(2, 10, 8);
+    /*verilator unroll_disable*/
+    for (int q = 3; q <= 6; q++)
+      submit(q, 1, 1);
+    wait_submitted();
+    wait_east_holds(24);
+    // The first 16 become the writes awaiting B: CQ 3 alone first, CQs 1 and 2 in turn, CQ 4
+    // alone last. The other 8 fill the write queue with CQ 5 alone at its head and CQ 6 alone at
+    // its tail. Taking CQs in turn keeps two entries of one CQ from sharing a write.
+    foreach (order[i])
+      force_completion(order[i]);
+    started = cycle;
+    while ((forced_completions.size() > 0 || model.writes.size() < 16) && cycle - started < 2000)
+      @(posedge clk);
+    wait_cycles(40);
+    if (model.writes.size() != 16)
+      bench_error($sformatf("bench: %0d writes await B, expected 16", model.writes.size()));
+    else
+      foreach (model.writes[i])
+        if (model.writes[i].cq != order[i] || model.writes[i].entries.size() != 1)
+          bench_error($sformatf("bench: write %0d awaiting B is for CQ %0d with %0d entries, expected CQ %0d alone",
+                                i, model.writes[i].cq, model.writes[i].entries.size(), order[i]));
+    disable_cq(1);
+    disable_cq(3);
+    disable_cq(4);
+    disable_cq(5);
+    disable_cq(6);
+    foreach (order[i])
+      if (i == 0 || i == 15 || i == 16 || i == 23)
+        void'(ring_post(KIND_WRITE, queue_register(order[i], CQ_CONFIG), cq_enable_word(32), CHECK_WRITE));
+    void'(ring_post(KIND_WRITE, queue_register(1, CQ_CONFIG), cq_enable_word(32), CHECK_WRITE));
+    ring_write(queue_register(7, CQ_CONFIG), cq_enable_word(16));
+    expect_cq_enable(3, 0, "while its only write was the oldest of the 16 awaiting B");
+    expect_cq_enable(4, 0, "while its only write was the newest of the 16 awaiting B");
+    expect_cq_enable(5, 0, "while its only write was at the head of the full write queue");
+    expect_cq_enable(6, 0, "while its only write was at the tail of the full write queue");
+    expect_cq_enable(1, 0, "while it had writes both queued and awaiting B");
+    expect_cq_enable(7, 1, "with no write of its own in the AXI write unit");
+    expect_cq_busy(6, 1, "with its only write at the tail of the full write queue");
+    expect_cq_busy(7, 0, "with no write of its own in the AXI write unit");
+    check_register(REG_STATUS);
+    ring_write(REG_STATUS, 32'h2);
+    b_hold = 0;
+    east_hold = 0;
+    wait_quiet(20000);
+    /*verilator unroll_disable*/
+    foreach (order[i])
+      if (i == 0 || i == 15 || i == 23)
+        enable_cq_again(order[i], 32);
+    enable_cq_again(1, 32);
+
+    step("Steady completions on CQ 2: enables of other CQs are taken and their busy bit reads clear");
+    submit(2, 600, 4);
+    posted_before = model.cq_posted[2];
+    started = cycle;
+    while (model.cq_posted[2] < posted_before + 20 && cycle - started < 5000)
+      @(posedge clk);
+    ring_write(queue_register(8, CQ_CONFIG), cq_enable_word(16));
+    expect_cq_enable(8, 1, "during completion traffic on CQ 2 alone");
+    expect_cq_busy(8, 0, "with completion traffic on CQ 2 alone");
+    b_hold = 1;
+    wait_cycles(300);
+    expect_cq_busy(2, 1, "with its writes awaiting B");
+    expect_cq_busy(8, 0, "with writes of CQ 2 alone awaiting B");
+    ring_write(queue_register(9, CQ_CONFIG), cq_enable_word(16));
+    expect_cq_enable(9, 1, "with writes of CQ 2 alone awaiting B");
+    host_remaining[2] = 0;
+    b_hold = 0;
+    wait_quiet(20000);
+
+    step("Own write awaiting B: the enable is refused until the B response, then taken");
+    b_hold = 1;
+    submit(3, 1, 1);
+    wait_write_open(3);
+    disable_cq(3);
+    ring_write(queue_register(3, CQ_CONFIG), model.cq_config[3] | 32'h8000_0000);
+    expect_cq_enable(3, 0, "while its own write awaited B");
+    expect_cq_busy(3, 1, "while its own write awaited B");
+    check_register(REG_STATUS);
+    b_hold = 0;
+    wait_quiet(5000);
+    ring_write(queue_register(3, CQ_CONFIG), model.cq_config[3] | 32'h8000_0000);
+    expect_cq_enable(3, 1, "after the B response of its write");
+
+    step("Own write: the earliest B response that still refuses the enable");
+    own_write_probe(-1, refused, response_delay);
+    if (!refused)
+      bench_error("enable of CQ 3 taken while its own write awaited B");
+    own_write_probe(3, refused, sent);
+    if (refused)
+      bench_error("bench: enable of CQ 3 refused with the B response accepted 3 cycles after it left the master");
+    low = 3;
+    high = int'(response_delay) + 1;
+    /*verilator unroll_disable*/
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      own_write_probe(middle, refused, sent);
+      if (refused)
+        high = middle;
+      else
+        low = middle;
+    end
+    take_offset = high;
+    $display("CQ 3 enable refused with its B response from %0d cycles after the enable left the master (response after %0d)",
+             take_offset, response_delay);
+    b_hold = 0;
+    wait_quiet(5000);
+
+    step("Write error of CQ 4 around the enable of another CQ: every enable is taken");
+    // The enable is taken in the cycle of the earliest B response that refused the own-write enable.
+    // The error follows its B response by a cycle, so shifts 1 and 2 put it in the cycle of the
+    // take and in the cycle before, where a flush of any CQ once refused every enable.
+    /*verilator unroll_disable*/
+    for (int shift = 0; shift <= 4; shift++) begin
+      int target;
+      target = 10 + shift;
+      write_error_writes[4] = 1;
+      b_hold = 1;
+      submit(4, 1, 1);
+      wait_write_open(4);
+      sent = model.cq_config_sent_at[target];
+      operation = ring_post(KIND_WRITE, queue_register(target, CQ_CONFIG), cq_enable_word(16), CHECK_WRITE);
+      wait_config_sent(target, sent, sent);
+      release_b_response(sent + take_offset - shift);
+      ring_wait(operation);
+      expect_cq_enable(target, 1, $sformatf("with the B response of a write error of CQ 4 accepted %0d cycles before its take",
+                                            shift));
+      disable_cq(4);
+      enable_cq_again(4, 32);
+    end
+    write_error_writes[4] = 0;
+    b_hold = 0;
+    check_register(REG_STATUS);
+    wait_quiet(5000);
+
+    step("Disable and enable of the same CQ is refused until its flush has ended, other CQs enable");
+    // Parked completions keep their tags, so SQ 5 needs more than the reset limit of 128. The
+    // flush drops a parked completion every few cycles, so 199 of them keep CQ 5 flushing through
+    // the four ring writes after its disable.
+    ring_write(REG_TAG_LIMIT, 300);
+    enable_cq_again(5, 2);
+    ring_write(queue_register(15, CQ_CONFIG), cq_enable_word(16));
+    host_consume[5] = 0;
+    submit(5, 200, 8);
+    started = cycle;
+    while ((model.parked(5) < 199 || model.east.size() > 0) && cycle - started < 20000)
+      @(posedge clk);
+    if (model.parked(5) < 199)
+      bench_error($sformatf("bench: CQ 5 holds %0d completions waiting, expected 199", model.parked(5)));
+    disable_cq(5);
+    disable_cq(15);
+    void'(ring_post(KIND_WRITE, queue_register(5, CQ_CONFIG), model.cq_config[5] | 32'h8000_0000, CHECK_WRITE));
+    void'(ring_post(KIND_WRITE, queue_register(15, CQ_CONFIG), cq_enable_word(16), CHECK_WRITE));
+    ring_write(queue_register(16, CQ_CONFIG), cq_enable_word(16));
+    expect_cq_enable(5, 0, "while its 199 parked completions were being dropped");
+    expect_cq_enable(15, 0, "while its flush waited behind the flush of CQ 5");
+    expect_cq_enable(16, 1, "while the flushes of CQs 5 and 15 were running");
+    wait_flushes();
+    ring_write(REG_STATUS, 32'h2);
+    ring_write(queue_register(5, CQ_CONFIG), model.cq_config[5] | 32'h8000_0000);
+    ring_write(queue_register(15, CQ_CONFIG), cq_enable_word(16));
+    expect_cq_enable(5, 1, "once a QUEUE_STATUS read showed its flush ended");
+    expect_cq_enable(15, 1, "once a QUEUE_STATUS read showed its flush ended");
+    host_consume[5] = 1;
     end_phase_checks();
   endtask
