@@ -19,6 +19,10 @@ The change of release 1.1 (row 24) was worked through in the same way, case by c
 specification, the interface and the RTL change, by reading and by directed simulation of the
 write unit and the queue pointers together. Rows 36 to 41 are what it showed.
 
+The changes of release 2.0 (tag allocation and register clock gates) were worked through in the
+same way, case by case, against the specification and the changed plan, by one reader who had no
+part in them, by reading. Rows 42 to 51 are what it showed.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 30 18
@@ -327,3 +331,118 @@ write unit and the queue pointers together. Rows 36 to 41 are what it showed.
      - Closed in the ECO layout by its own repair round; the path from
        ``u_registers.config_queue`` is the block's worst.
      - Sign-off timing of the ECO layout
+   * - 42
+     - The search takes the first group with a clear bit, counting from the start group. With the
+       pointer at 8, tags 0 to 2 and 100 free and tags 3 to 15 held, group 0 is chosen and the
+       search inside it from bit 8 finds nothing. The pointer never moves, so the heads stay empty
+       while four tags are free and allocation stops for good.
+     - high
+     - The start group enters the group search with its bits below the pointer masked off, and
+       those bits come back as a 33rd group after the wrap. No result then means that all 512 tags
+       are held.
+     - New directed test ``tag_search_wrap``: all 512 tags taken after reset, tags 3 and 7 returned
+       (pointer at 8), then 0, 1, 2 and 100, and the next four commands must take 3, 7, 100 and 0
+   * - 43
+     - The search path has no delay figure. It chooses among 32 groups from the pointer, selects
+       16 bits, runs a second find-first and an encoder, and then decodes the tag to set its held
+       bit and move the pointer. Its load also waits for ``allocate``, which waits for
+       ``command_valid`` and the bank checks against park, release and link writes. The 512-to-1
+       read of row 12, a path of about the same depth, took 872 to 957 ps.
+     - medium
+     - Refill from the head count before the pop, so ``allocate`` leaves the search path and a
+       refill still follows every pop one cycle later. If the first synthesis misses the search,
+       register the chosen group and finish in a second cycle, one search every two cycles, which
+       two heads and one command every two cycles allow.
+     - Timing of the allocation path at synthesis and after placement; ``workload``
+       (``cmd_cycles_per_command`` at most 2.0) and ``latency``
+   * - 44
+     - The free list's assertions go with it, and row 7 relies on them. If a repeated completion
+       passed intake, posting would return its tag twice. A tag loaded into a head again before
+       the second return loses its held bit, and the next search loads it into the other head as
+       well, so two commands carry one tag and nothing in the unit reports it. A return and a load
+       of the same bit can also meet in one cycle, and the plan does not say which wins.
+     - medium
+     - The plan lists the unit's own rules in their place: a return only of a held tag that is in
+       neither head, a load only of a clear bit, never one tag in both heads, and an allocated tag
+       never in use.
+     - ``errors`` (repeated tags) and ``cqfull`` (flush returns) with these assertions in the tag
+       unit; a double return planted in a copy of the RTL must fail them
+   * - 45
+     - The plan says nothing outside the unit depends on the order, but the distance to reuse
+       changes. The FIFO handed a returned tag out again only after every tag returned before it.
+       The search can hand it out two cycles after the return when it lies just after the pointer.
+       A repeated completion that comes later is then taken as the new command's own and posts the
+       old result under the new CID, where the interface says that a repeat is dropped.
+     - low
+     - No RTL change, since the east must not repeat a completion. The interface says that a
+       repeat is dropped only until its tag is handed out again. The stray phase of ``errors``
+       relies on tags 0 to 12 leaving in order after reset, which the search keeps.
+     - New directed test ``tag_reuse_repeat``: a tag returned just after the pointer, taken by the
+       next command, then a repeat of its old completion with the outcome the interface gives
+   * - 46
+     - The specification places clock gates behind wrappers in hand-written RTL, and the plan has
+       synthesis infer them. The inferred gates are in no RTL file, so the RTL bench runs and the
+       four-state check never exercise them, and the technology set-up bars ICG cells from
+       synthesis because gates are to come only from the RTL.
+     - high
+     - Instantiate ``nqe_clock_gate`` in the RTL for each register group chosen for a gate, with
+       its test enable on ``scan_en`` as the macro gates have it, and let synthesis infer none.
+       Rows 49 and 51 then close too.
+     - Review of the 2.0 RTL; every bench run on the RTL and the netlists; the four-state check
+   * - 47
+     - One ``ICGx1`` cannot drive a wide set of registers. In the slow Liberty its output reaches
+       50 ps of transition at 5.76 fF and 96 ps at 11.52 fF, and a scan flop's clock pin takes
+       0.46 fF, so about ten flops fit the tree's 60 ps slew. ``output_data`` of the tag unit puts
+       512 flops (236 fF of clock pins) behind one gate on ``output_load``, so the tree must buffer
+       behind the gate and the enable loses those buffers as well as the gate. That enable comes
+       from ``cmd_ready``, an east input with 429 ps left, and the write unit's output copy is
+       enabled from ``m_axi_awready`` and ``m_axi_wready``.
+     - medium
+     - The plan limits each gate to the flops that it drives within the slew, with gates cloned
+       by location, and budgets an enable as the gate's setup (40 to 60 ps at the slow corner)
+       plus the insertion delay behind it. Enables taken from input ports in the same cycle keep
+       the multiplexer. The reset term puts the ``core_reset`` copies on gate enables, and they get
+       the same budget.
+     - Sign-off clock slew and setup at the slow corner, on the paths from ``cmd_ready``,
+       ``m_axi_awready`` and ``m_axi_wready`` in particular; CI flow slack after the clock tree
+   * - 48
+     - The layout flow treats every ICG cell as a macro gate. The clock tree stage moves each gate
+       next to its macro pin and stops on a gate that drives no macro, so it stops on the first
+       register gate. The plan does not change it.
+     - medium
+     - The tree stage moves only the gates that drive a macro pin, and leaves register gates among
+       their flops for the tree builder.
+     - CI flow at full size through the clock tree and routing
+   * - 49
+     - Equivalence pairs registers by name and compares their next state. In the netlist a gated
+       register's next state is its data input alone, where the RTL lets the enable choose between
+       the data and the old value, so every gated register differs unless the checker knows the
+       gate. The plan does not mention equivalence.
+     - medium
+     - With the gates in the RTL (row 46) both sides hold the same gate, and the check stays as it
+       is, with ``scan_en`` at 0. Inferred gates would need synthesis's record of them passed to
+       the checker.
+     - CI equivalence of the first 2.0 netlist; a copy with one gate enable inverted must fail it
+   * - 50
+     - The plan counts the inverter on each flop's output as a cost of the enable (some 40,000
+       cells for 20,000 bits). The inverter comes from the kit's inverted-output flop and the kept
+       register polarity, and it stays on a gated register that drives logic. Only the
+       multiplexer goes. A gate on one bit costs more than it saves (``ICGx1`` 0.262 um2 against
+       0.117 um2 for ``AO32x1``), and ``tag_held`` and ``tag_in_use`` hold 1,024 bits with an
+       enable each.
+     - medium
+     - The plan expects about half the saving, less the gates, and gates only sets of three bits
+       or more, where one gate costs less than the multiplexers it replaces.
+     - Cell and area count per unit at the first 2.0 synthesis, against run 010
+   * - 51
+     - The four-state check runs on the RTL, where ``if (enable)`` with an unknown enable keeps
+       the old value. In the netlist an unknown enable makes the gated clock and its flops
+       unknown. After ``rst_n`` falls, ``core_reset`` stays unknown until the reset has passed the
+       two synchronizer and two tree stages, and every gate with the reset term in its enable
+       clocks unknowns meanwhile. The 128-cycle reset clears these, but the RTL check cannot show
+       a case that it would not clear.
+     - low
+     - With the gates in the RTL (row 46) the check sees them through the cell model that it
+       already loads. Inferred gates would need the check run on the synthesized netlist as well.
+     - Four-state check on the RTL with the gates and on the synthesized netlist (``+no_reset``
+       must still fail)

@@ -345,7 +345,10 @@ There are 512 tags. Each fetched entry owns one from its fetch until its complet
 dropped. The tag is reserved when the burst is issued, so a fetched entry never waits for one, and
 its number is chosen when validation takes the entry. A completion whose tag is not in use that
 arrives while the command given that tag is on its way east may be taken as either that command's
-completion or an unknown tag, and the command's own completion then counts as the other. Tags and
+completion or an unknown tag, and the command's own completion then counts as the other. After
+a reset tags are given out in the order 0, 1, 2 and on. Later the next tag is the lowest free one
+at or after the tag last given out, wrapping at 511, so a returned tag can be given out again as
+soon as the cycle after its return, and a repeated completion of it is then the new command's. Tags and
 buffer space are reserved when the burst is queued for AR, two cycles after its grant, and the next
 grant is sized with that reservation counted. A grant whose SQ has been disabled or faulted by then
 is dropped without a reservation.

@@ -72,7 +72,8 @@ fits in one level on this machine. The size at 48 is given below under Size.
    * - ``nqe_validate``
      - Opcode, fused and PSDT, PRP offset and namespace checks.
    * - ``nqe_tags``
-     - Free list of 512 tags, in-use vector, tag table and tag context writes, dispatch east.
+     - Tag allocation from a 512-bit held vector, in-use vector, tag table and tag context writes,
+       dispatch east.
    * - ``nqe_completion_in``
      - Credit link, staging, the in-use check of the returned tag.
    * - ``nqe_post``
@@ -187,7 +188,8 @@ each register's polarity. The netlist of run 010 holds 25,328 registers, and 18,
 directly on a register's output, so these alone make up 43,948 cells, 42% of the design. The
 largest stores are:
 
-- the free list of 512 nine-bit tags, 4,608 registers, and the tag in-use vector, 512 more;
+- the free list of 512 nine-bit tags, 4,608 registers, and the tag in-use vector, 512 more (from
+  2.0 a 512-bit held vector replaces the free list, see Tag allocation);
 - the queue-pointer file, 5,572 registers, 111 of them for each queue pair (seven 12-bit pointers
   and last-slot values, the tag and park counts, the class and five flags);
 - the 128 burst descriptors of the fetch unit, 2,176 registers;
@@ -255,6 +257,49 @@ Throughput comes from the tag table's single port serving one write and one read
 the fetch buffer's two banks, and the one-cycle update loop. The 128-entry buffer holds 256 beats,
 so the command rate holds for host read latencies up to about 240 cycles.
 
+Tag allocation
+~~~~~~~~~~~~~~
+
+Release 1.0 kept the free tags in a FIFO of 512 nine-bit entries, 4,608 flops with a 512-way read
+mux, although the 512-bit in-use vector already said which tags were taken. From 2.0 the free
+list is a vector instead. ``tag_held`` has one bit a tag. A bit is set when its tag is moved into
+a head register and cleared when posting returns the tag (``free_valid``), so a held tag is either
+waiting in a head, carried by a command on its way east or to its error completion, or still in
+use by posting after its completion arrived.
+
+We cannot search ``tag_in_use`` itself. It is set only for commands that pass validation, so a
+failed command's tag would look free, and it is cleared at completion intake, several cycles
+before posting has read the tag's context and released its table row. It stays as the intake
+check of returned tags, exactly as in 1.0.
+
+Two head registers hold the next tags, as the FIFO's head did, so allocation in cycle 4 reads a
+register and back-to-back allocations never wait for the search. A head is refilled in every
+cycle in which fewer than two heads were full before the pop, so ``allocate`` stays off the search
+path, and a refill still follows each pop a cycle later. The search finds the first clear bit of
+``tag_held`` at or after a start pointer, wrapping at 511, loads that tag into the head and sets
+its bit, and moves the pointer to the tag after it. It works in two levels: 32 groups of 16 bits,
+with a find-first on the groups and one inside the chosen group. The start group takes part with
+its bits below the pointer masked off, and when no group at or after the pointer has a clear bit
+the search starts again from group 0 with nothing masked. No result means all 512 tags are held,
+and allocation then waits, as with an empty FIFO. The per-SQ tag limits of the arbiter keep that
+from happening in normal operation.
+
+A tag freed in a cycle is seen by the search in the next one. After reset every bit is clear and
+the pointer is 0, so tags leave in the order 0, 1, 2 and on, as they did from the FIFO. Once tags
+have come back the order differs. The FIFO handed a returned tag out again only after every tag
+returned before it, while the search can hand it out in the cycle after its return when it lies
+just after the pointer. A repeated completion is therefore dropped as unknown only until its tag
+is taken again, which the interface states.
+
+The unit checks its own rules by assertion: a return only of a held tag that waits in neither
+head, a load only of a clear bit, never one tag in both heads, and an allocated tag never in use.
+
+Cost and timing: 512 flops replace 4,608, and a 512-bit find-first replaces the 512-way read mux
+and the write decoder. The search runs from ``tag_held`` and the pointer to a head register and
+the held vector, with no macro or port on it. It is judged at synthesis. If it misses there, the
+chosen group is registered and the search takes two cycles, which two heads and one command every
+two cycles allow.
+
 Clocks and resets
 -----------------
 
@@ -272,6 +317,26 @@ Both resets are asynchronous at the pins, synchronized in their own domain and u
 resets through two registered tree stages. The minimum lengths are 128 ``clk`` cycles and 16
 ``ring_clk`` cycles, and the interface specification (Clocks and resets, One reset alone) states
 what each reset alone does.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+The kit's scan flop has no enable and only an inverted output. A register that holds its value
+therefore costs a flop and a multiplexer (mostly ``AO32x1``) that feeds the old value back, and
+often an inverter on the flop's output. From 2.0 the large register groups that share a write
+enable are clocked through ``nqe_clock_gate`` instead, written in the RTL like the macro gates,
+with the test enable on ``scan_en``. Synthesis infers no gates of its own. A gate is used only for
+three bits or more, where it costs less than the multiplexers it replaces, and it drives at most
+about 32 flops, so wider groups get several gates with the same enable. Enables that come from an
+input port in the same cycle keep the multiplexer. Where a register has a synchronous reset, the
+reset opens its gate as well.
+
+The gate's enable must arrive a setup time before the gate's clock, which comes earlier than the
+flops' clock by the gate's own delay and the wire behind it, so an enable is budgeted for the
+gate's setup (40 to 60 ps at SS) plus that insertion. The tree stage moves only the gates that
+drive a macro pin and leaves register gates among their flops for the tree builder, which
+balances the gated flops with the others. Only the multiplexer is sure to go. An inverter on the
+output stays wherever the logic behind the register needs the true value.
 
 Scan
 ----
