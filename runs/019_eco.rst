@@ -75,7 +75,7 @@ centre.
 
 .. image:: images/019_markers.png
    :width: 700
-   :alt: First-pass router markers (green) over the cone's cells (red) in the window x 35 to 145 um, y 115 to 165 um; top run 018, bottom run 019
+   :alt: First-pass router markers (green) over the cone's added cells (red), the other standard cells (grey) and the five removed cells (blue crosses) in the window x 35 to 145 um, y 115 to 165 um, with run 018 in the top half and run 019 in the bottom half, each half labelled with its run and a colour key
 
 The repair round's 316 came mostly from its threshold swaps. The round swaps 1.0 cells between LVT
 and SLVT, which keeps every outline and pin, but the router then redoes the nets on each swapped

@@ -5,6 +5,9 @@ import argparse
 import re
 import sys
 from pathlib import Path
+from xml.sax.saxutils import escape
+
+KEY_HEIGHT = 32
 
 
 def read_def(path):
@@ -41,6 +44,44 @@ def macro_sizes(lef_files):
     return sizes
 
 
+def cross(x, y, reach=5.0, arm=1.4):
+    """A cross centred on x, y as a filled outline. ImageMagick's own SVG renderer
+    draws the stroke of a path or line in black whatever its colour, so the
+    cross is not drawn as two strokes."""
+    side = arm / 2 ** 0.5
+    corners = [(-reach, -reach + side), (-reach + side, -reach), (0, -side), (reach - side, -reach),
+               (reach, -reach + side), (side, 0), (reach, reach - side), (reach - side, reach),
+               (0, side), (-reach + side, reach), (-reach, reach - side), (-side, 0)]
+    points = " ".join(f"{x + dx:.1f},{y + dy:.1f}" for dx, dy in corners)
+    return f'<polygon points="{points}" fill="#1030d0"/>'
+
+
+def key(label, kinds, width):
+    """Band across the top with the run's name and a swatch for each kind of mark drawn."""
+    swatches = {
+        "cell": (lambda x: f'<rect x="{x}" y="9" width="14" height="14" fill="#e4e4e4"/>', "standard cell"),
+        "macro": (lambda x: f'<rect x="{x}" y="9" width="14" height="14" fill="#c8c8c8" stroke="#808080"/>', "macro"),
+        "added": (lambda x: f'<circle cx="{x + 7}" cy="16" r="4" fill="#d01010"/>', "added cell"),
+        "removed": (lambda x: cross(x + 7, 16), "removed cell"),
+        "marker": (lambda x: f'<circle cx="{x + 7}" cy="16" r="5" fill="#10a010" fill-opacity="0.6"/>',
+                   "first-pass router marker"),
+    }
+    shapes = [f'<rect x="0" y="0" width="{width}" height="{KEY_HEIGHT}" fill="white" stroke="black"/>']
+    if label:
+        shapes.append(f'<text x="10" y="22" font-family="DejaVu Sans" font-size="17" font-weight="bold">'
+                      f'{escape(label)}</text>')
+
+    # Entries run leftwards from the right edge, at a rough width per character
+    x = width - 10
+    for kind in reversed([kind for kind in swatches if kind in kinds]):
+        swatch, text = swatches[kind]
+        x -= 22 + round(len(text) * 8.6)
+        shapes.append(swatch(x))
+        shapes.append(f'<text x="{x + 20}" y="21" font-family="DejaVu Sans" font-size="14">{text}</text>')
+        x -= 14
+    return shapes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the ECO")
@@ -50,6 +91,7 @@ def main():
     parser.add_argument("--markers", help="router report whose markers are drawn over the cells")
     parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         help="part of the die to draw, in um")
+    parser.add_argument("--label", help="name of the run, written at the top left")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -63,27 +105,43 @@ def main():
     height = round((die[3] - die[1]) * scale)
 
     def point(x, y):
-        return (x - die[0]) * scale, height - (y - die[1]) * scale
+        return (x - die[0]) * scale, KEY_HEIGHT + height - (y - die[1]) * scale
 
-    shapes = [f'<rect x="0" y="0" width="{arguments.width}" height="{height}" fill="white" stroke="black"/>']
+    def inside(x, y, width=0, tall=0):
+        return x + width >= die[0] and x <= die[2] and y + tall >= die[1] and y <= die[3]
+
+    # Cells and macros
+    # Only what reaches into the picture is drawn, and the key band goes on last,
+    # over any cell that sticks out at the top.
+    kinds = set()
+    shapes = [f'<rect x="0" y="{KEY_HEIGHT}" width="{arguments.width}" height="{height}" fill="white" stroke="black"/>']
     for name, master, x, y in components:
         if master in sizes and not master.startswith(("FILLER", "TAPCELL")):
-            width, tall = (value * units * scale for value in sizes[master])
+            width, tall = (value * units for value in sizes[master])
+            if not inside(x, y, width, tall):
+                continue
             left, top = point(x, y)
             macro = sizes[master][0] > 5
-            shapes.append(f'<rect x="{left:.1f}" y="{top - tall:.1f}" width="{width:.1f}" height="{tall:.1f}" '
+            kinds.add("macro" if macro else "cell")
+            shapes.append(f'<rect x="{left:.1f}" y="{top - tall * scale:.1f}" width="{width * scale:.1f}" '
+                          f'height="{tall * scale:.1f}" '
                           + ('fill="#c8c8c8" stroke="#808080"/>' if macro else 'fill="#e4e4e4"/>'))
     added = [(x, y) for name, master, x, y in components if name.startswith(arguments.prefix)]
     for x, y in added:
-        left, top = point(x, y)
-        shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="1.6" fill="#d01010"/>')
+        if inside(x, y):
+            kinds.add("added")
+            left, top = point(x, y)
+            shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="1.6" fill="#d01010"/>')
     kept = {name for name, _, _, _ in components}
     removed = [(x, y) for name, master, x, y in start_components
                if name not in kept and not master.startswith("FILLER")]
     for x, y in removed:
-        left, top = point(x, y)
-        shapes.append(f'<path d="M{left - 5:.1f},{top - 5:.1f} L{left + 5:.1f},{top + 5:.1f} '
-                      f'M{left - 5:.1f},{top + 5:.1f} L{left + 5:.1f},{top - 5:.1f}" stroke="#1030d0" stroke-width="2"/>')
+        if inside(x, y):
+            kinds.add("removed")
+            left, top = point(x, y)
+            shapes.append(cross(left, top))
+
+    # Router markers
     markers = []
     if arguments.markers:
         text = Path(arguments.markers).read_text()
@@ -91,8 +149,14 @@ def main():
         if not markers and "violation type" in text:
             sys.exit(f"eco_picture: {arguments.markers} has markers without boxes")
     for x0, y0, x1, y1 in markers:
-        left, top = point((float(x0) + float(x1)) / 2 * units, (float(y0) + float(y1)) / 2 * units)
-        shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="2.5" fill="#10a010" fill-opacity="0.6"/>')
+        x, y = (float(x0) + float(x1)) / 2 * units, (float(y0) + float(y1)) / 2 * units
+        if inside(x, y):
+            kinds.add("marker")
+            left, top = point(x, y)
+            shapes.append(f'<circle cx="{left:.1f}" cy="{top:.1f}" r="2.5" fill="#10a010" fill-opacity="0.6"/>')
+
+    shapes += key(arguments.label, kinds, arguments.width)
+    height += KEY_HEIGHT
     svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="{arguments.width}" height="{height}">'
            + "".join(shapes) + "</svg>\n")
     Path(arguments.out).write_text(svg)
