@@ -62,7 +62,8 @@ Views
        views-019 make did not copy the GDS again, because ``final.gds`` was marked old, so
        ``nqe.gds`` was still the copy of run 018, and the read-back passed on it (see Not
        checked). The second pass after commit 9bee1d6 copied run 019's GDS and passed the same
-       read-back
+       read-back. The read-back now also compares the standard cells and the routes with the
+       DEF, as Not checked describes
    * - ``nqe.lef``
      - abstract: outline, 1,583 signal pins (1,414 on M4, 169 on M5), VDD and VSS as 32 M9
        straps each, obstructions on M1 to M9 and the threshold layers
@@ -327,16 +328,21 @@ Constraints
 -----------
 
 The project's SDC sources the sign-off SDC procedures and takes each port budget from the mean
-clock arrival at the port registers (``at_mean_arrival``). ``write_sdc`` resolves that into plain
-``set_input_delay`` and ``set_output_delay`` lines with ``-reference_pin`` on one register's clock
-pin, so the written SDC sources nothing and needs no file outside the hand-off. The budget values
-(365, 455, 5,000 and 3,000 ps, 0 for hold) stay as they were. What is frozen is the choice of the
-reference register, made at SS on the hand-off SPEF, and the mean itself is lost. In views-019
-both hand-off SDC files name the same two reference registers as the model logs below. The ECO
+clock arrival of all registers of the clock (``at_mean_arrival``), not of the port registers. Each
+register's arrival is taken midway between its early and late arrival, macros and clock gates are
+left out, and the register nearest the mean becomes the reference. For ``clk`` at SS in run 019 the
+mean is 284.0 ps, on the hand-off SPEF and with the SDC as written. ``write_sdc`` resolves that
+into plain ``set_input_delay`` and ``set_output_delay`` lines with ``-reference_pin`` on one
+register's clock pin, so the written SDC sources nothing and needs no file outside the hand-off.
+The budget values (365, 455, 5,000 and 3,000 ps, 0 for hold) stay as they were. What is frozen is
+the choice of the reference register, made at SS on the hand-off SPEF, and the mean itself is lost.
+In views-019 both hand-off SDC files name the two reference registers of the table below. The ECO
 changed the one of ``clk``, which was ``u_arbiter.search_request[101]$_DFFE_PP_`` in run 017 and
-``u_tags.tag_in_use[333]$_DFFE_PP_`` in run 018.
+``u_tags.tag_in_use[333]$_DFFE_PP_`` in run 018. The figures of the table are taken midway between
+early and late arrival from the sink lines of the clock reports of run 019 (``clock_func_*.rpt`` of
+``make clocks`` in ``build/eco/pnr``), which read the functional SDC and the hand-off SPEF.
 
-.. list-table:: Reference registers against the mean port register arrival (views-019)
+.. list-table:: Reference registers against the mean register arrival (run 019)
    :header-rows: 1
 
    * - Clock
@@ -346,37 +352,44 @@ changed the one of ``clk``, which was ``u_arbiter.search_request[101]$_DFFE_PP_`
      - FF
    * - ``clk``
      - ``u_fetch.descriptor_cq[183]$_DFFE_PP_``
-     - 271.8 ps, mean 271.8 ps
-     - 203.5 ps, mean 204.3 ps
-     - 165.1 ps, mean 166.1 ps
+     - 284.0 ps, mean 284.0 ps
+     - 211.8 ps, mean 212.6 ps
+     - 171.4 ps, mean 172.4 ps
    * - ``ring_clk``
      - ``u_ring_node.ring_out_data[35]$_DFF_P_``
-     - 55.2 ps, mean 55.2 ps
-     - 41.9 ps, mean 41.8 ps
-     - 34.6 ps, mean 34.4 ps
+     - 71.3 ps, mean 71.3 ps
+     - 52.8 ps, mean 52.7 ps
+     - 42.4 ps, mean 42.2 ps
 
 The frozen reference is therefore at most 1.0 ps early against the mean (``clk`` at FF) and at
-most 0.2 ps late (``ring_clk`` at FF). The reference pins are inner pins of the flat netlist, so
-the hand-off SDC serves only where the block is timed flat with ``nqe.v`` and the SPEF. With the
-Liberty models the pins do not exist, and the chip's SDC must not take the block's port lines
-over.
+most 0.2 ps late (``ring_clk`` at FF). The model logs print lower figures (271.8 ps for ``clk``
+at SS), because the model sessions read a copy of the SDC without ``set_driving_cell`` and so
+leave out the BUFx2 in front of the clock pin. The reference pins are inner pins of the flat
+netlist, so the hand-off SDC serves only where the block is timed flat with ``nqe.v`` and the
+SPEF. With the Liberty models the pins do not exist, and the chip's SDC must not take the block's
+port lines over.
 
 In the chip, the block's ports need no budget of their own when the neighbours are timed together
 with the model: the model's arcs already hold the block's part, counted from its ``clk`` pin, and
 the chip's own registers and uncertainty complete each path. Where a neighbour is built alone and
 needs a budget, the recommended budget is the block's figures counted from the clock at the
-block's ``clk`` pin plus the mean port register arrival of the corner (table above), which is
-what the block's budgets of 365 ps (west) and 455 ps (east) count from. The chip's tree must then
+block's ``clk`` pin plus the mean register arrival of the corner (table above), which is what
+the block's budgets of 365 ps (west) and 455 ps (east) count from. The chip's tree must then
 be balanced to that mean, as the integration notes ask.
 
 Not checked
 -----------
 
-``nqe_power.v`` was not read back by a separate session. The GDS read-back compares the top cell,
-the outline, the SRAM placements and the presence of routes on each layer with the DEF, not every
-shape. It therefore cannot tell apart two layouts of the ECO, which share outline and SRAMs, and
-so it passed on the GDS of run 018 in views-019. The views are now removed whenever the ECO's
-layout changes, and the second pass wrote and read back run 019's GDS. The SPEF read-back checks
-which drivers are annotated, not the values. The shift mode has no model, since the models are
-of the functional mode and ``scan_en`` is constant there, so scan shift across the block must be
-timed flat with the netlist, the SPEF and ``nqe_shift.sdc``.
+``nqe_power.v`` was not read back by a separate session. In views-019 the GDS read-back compared
+only the top cell, the outline, the SRAM placements and the presence of routes on each layer, so it
+could not tell two layouts of the ECO apart and passed on the GDS of run 018. It now also requires
+every standard cell of the DEF, fillers and taps included, to be a reference of its master at the
+DEF's origin and orientation, and each metal layer and each via to have as many shapes or
+references in the GDS as the DEF has wire segments and patches or vias. It still compares counts,
+not the shapes. On run 019's ``final.def`` it passes with run 019's GDS and fails with the GDS of
+release 1.0, which lacks 3,736 of the DEF's cells at their placement and has other shape and via
+counts on M2 to M7. ``make views-readback-gds-fault`` shows that failure when
+``READBACK_OTHER_GDS`` and ``READBACK_OTHER_DEF`` name another layout of the same outline. The SPEF
+read-back checks which drivers are annotated, not the values. The shift mode has no model, since
+the models are of the functional mode and ``scan_en`` is constant there, so scan shift across the
+block must be timed flat with the netlist, the SPEF and ``nqe_shift.sdc``.

@@ -58,7 +58,7 @@ Clocks
    * - Clock
      - Period
      - Source and partners
-     - Mean insertion SS / TT / FF
+     - Mean late insertion SS / TT / FF
      - Skew at SS
    * - ``clk``
      - 0.909 ns (1.1 GHz) functional, 10 ns in shift
@@ -121,14 +121,18 @@ Each budget is the external part of a path: the time that the partner and the wi
 input pin, or after an output pin up to the partner's capture. It is counted from the clock edge
 at the block's mean register arrival. The constraints take as their reference the register clock
 pin whose arrival is nearest the mean of all register clock pins of that clock, at every corner,
-so the reference follows the tree of each new layout. Hold is checked with a minimum of 0 ps on
-both sides, so an input must not change before the mean arrival and an output path outside the
-block is taken to cover the partner's hold.
+so the reference follows the tree of each new layout. Each register's arrival is taken midway
+between its early and late arrival, and macros and clock gates are left out. Hold is checked with
+a minimum of 0 ps on both sides, so an input must not change before the mean arrival and an output
+path outside the block is taken to cover the partner's hold.
 
-For example, a west input must be at its pin 365 ps after the mean arrival of ``clk`` (306.0 ps
-after the clock pin at SS in run 019). If the chip clocks the PCIe controller's launching register
-at that same moment, the controller has 365 ps for its clock-to-output and the wire, and the block
-keeps 909 - 365 - 25 = 519 ps, less the capture flop's setup, for the path to its first register.
+For example, a west input must be at its pin 365 ps after the mean arrival of ``clk``, which is
+284.0 ps after the clock edge at SS in run 019 (on the hand-off SPEF, with the BUFx2 driving cell
+that the SDC puts on ``clk``). If the chip clocks the PCIe controller's launching register at that
+same moment, the controller has 365 ps for its clock-to-output and the wire, and the block keeps
+909 - 365 - 25 = 519 ps, less the capture flop's setup, for the path to its first register. With
+the 5% derates the block's own timing launches that input at the reference register's late
+arrival (305.8 ps) in the setup check and at its early arrival (262.1 ps) in the hold check.
 
 .. list-table:: Port budgets, maximum external delay (the minimum is 0 everywhere)
    :header-rows: 1

@@ -135,6 +135,11 @@ READBACK_FAULT_MACRO := u_registers.u_queue_context.u_memory1
 READBACK_FAULT_NET := cpl_credit
 READBACK_FAULT_PORT := cmd_ready
 
+# GDS and DEF of another layout of the same outline, such as the layout an ECO
+# started from. The GDS fault rule stops when either is not given.
+READBACK_OTHER_GDS ?=
+READBACK_OTHER_DEF ?=
+
 define readback_expect_failure
 $(READBACK_CHECK) $(2) > $(READBACK_FAULT_DIR)/$(1).rpt; status=$$?; cat $(READBACK_FAULT_DIR)/$(1).rpt; \
 if [ $$status -eq 1 ] && grep -q -- "$(3)" $(READBACK_FAULT_DIR)/$(1).rpt; then echo "$(1): the broken copy failed the read-back"; \
@@ -142,11 +147,19 @@ else echo "$(1): expected exit 1 and a line with '$(3)', got exit $$status"; exi
 endef
 
 views-readback-gds-fault: $(HANDOFF_DIR)/nqe.gds $(PNR_DIR)/final.def
+	@test -f "$(READBACK_OTHER_GDS)" -a -f "$(READBACK_OTHER_DEF)" || \
+		{ echo "views-readback-gds-fault: READBACK_OTHER_GDS and READBACK_OTHER_DEF must name the GDS and DEF of another layout of this outline"; exit 1; }
 	@mkdir -p $(READBACK_FAULT_DIR)
 	$(READBACK_GDS) --gds $< --drop $(READBACK_FAULT_MACRO) --copy $(READBACK_FAULT_DIR)/nqe.gds
 	$(READBACK_GDS) --gds $(READBACK_FAULT_DIR)/nqe.gds --report $(READBACK_FAULT_DIR)/gds.rpt \
 		> $(READBACK_FAULT_DIR)/gds.log 2>&1 || echo "readback: exit status $$?" >> $(READBACK_FAULT_DIR)/gds.log
+	$(READBACK_GDS) --gds $(READBACK_OTHER_GDS) --report $(READBACK_FAULT_DIR)/gds_other.rpt \
+		> $(READBACK_FAULT_DIR)/gds_other.log 2>&1 || echo "readback: exit status $$?" >> $(READBACK_FAULT_DIR)/gds_other.log
+	$(KLAYOUT_PYTHON) scripts/readback_gds.py --def $(READBACK_OTHER_DEF) --tech $(TECH_TCL) --gds $< --report $(READBACK_FAULT_DIR)/def_other.rpt \
+		> $(READBACK_FAULT_DIR)/def_other.log 2>&1 || echo "readback: exit status $$?" >> $(READBACK_FAULT_DIR)/def_other.log
 	@$(call readback_expect_failure,gds_check,--gds $(READBACK_FAULT_DIR)/gds,FAIL gds: macro $(READBACK_FAULT_MACRO) )
+	@$(call readback_expect_failure,gds_other_check,--gds $(READBACK_FAULT_DIR)/gds_other,is not the layout of)
+	@$(call readback_expect_failure,def_other_check,--gds $(READBACK_FAULT_DIR)/def_other,is not the layout of)
 
 views-readback-spef-fault: $(HANDOFF_DIR)/nqe.v $(HANDOFF_DIR)/nqe_ss.spef
 	@mkdir -p $(READBACK_FAULT_DIR)

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Read the hand-off GDS back and compare its top cell, outline, macros and layers with the final DEF."""
+"""Read the hand-off GDS back and compare its top cell, outline, macros, layers, cells and routes with the final DEF."""
 
 import argparse
+import collections
 import re
 import sys
 from pathlib import Path
@@ -21,14 +22,14 @@ def read_tech(path):
         found = re.match(r"^set tech\(([\w,]+)\) (?:\{(.*)\}|(\S+))$", line)
         if found:
             tech[found.group(1)] = (found.group(2) if found.group(2) is not None else found.group(3)).split()
-    for key in ("platform", "macros", "macro_lefs", "signal_layers", "power_layers"):
+    for key in ("platform", "cell_lefs", "macros", "macro_lefs", "signal_layers", "power_layers"):
         if key not in tech:
             raise ValueError(f"{path} has no tech({key})")
     return tech
 
 
-def read_macro_sizes(lefs, macros):
-    """Macro sizes in microns from the kit's LEF, which must put the origin at the lower left."""
+def read_sizes(lefs, macros):
+    """Sizes in microns of every cell of the LEF files, each of which must have its origin at the lower left."""
     sizes = {}
     for lef in lefs:
         name = None
@@ -36,51 +37,98 @@ def read_macro_sizes(lefs, macros):
             words = line.split()
             if words[:1] == ["MACRO"]:
                 name = words[1]
-            elif name in macros and words[:1] == ["SIZE"]:
+            elif name and words[:1] == ["SIZE"]:
                 sizes[name] = (float(words[1]), float(words[3]))
-            elif name in macros and words[:1] == ["ORIGIN"] and (float(words[1]), float(words[2])) != (0.0, 0.0):
-                raise ValueError(f"{lef}: macro {name} has ORIGIN {words[1]} {words[2]}")
+            elif name and words[:1] == ["ORIGIN"] and (float(words[1]), float(words[2])) != (0.0, 0.0):
+                raise ValueError(f"{lef}: cell {name} has ORIGIN {words[1]} {words[2]}")
+            elif words == ["END", name]:
+                name = None
     missing = sorted(set(macros) - set(sizes))
     if missing:
         raise ValueError(f"no SIZE in the macro LEFs for {', '.join(missing)}")
     return sizes
 
 
-def read_def(path, macros):
-    """Units, die outline and the placed macros of a DEF, read up to the end of its components."""
-    units = None
-    die = None
-    placed = []
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+ROUTE_TOKEN = re.compile(r"\(\s*(?:-?\d+|\*)\s+(?:-?\d+|\*)(?:\s+-?\d+)?\s*\)|RECT\s*\([^)]*\)|\S+")
+ROUTE_START = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+
+
+class Design:
+    """What the GDS is compared with: outline, components and the routes of the nets and special nets."""
+
+    def __init__(self):
+        self.units = None
+        self.die = None
+        self.components = []
+        self.wires = collections.Counter()
+        self.vias = collections.Counter()
+
+
+def read_components(source, design):
     statement = ""
-    in_components = False
+    for line in source:
+        if line.startswith("END COMPONENTS"):
+            return
+        statement += " " + line.strip()
+        if not statement.rstrip().endswith(";"):
+            continue
+        found = re.match(r"\s*-\s+(\S+)\s+(\S+)\s", statement)
+        where = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", statement)
+        statement = ""
+        if found:
+            name, master = found.groups()
+            place = (int(where.group(1)), int(where.group(2)), where.group(3)) if where else None
+            design.components.append((name, master, place))
+
+
+def read_routes(source, design, section):
+    """Count the wire segments and patches of each layer and the vias of each name."""
+    layer = None
+    previous = None
+    expect_layer = False
+    for line in source:
+        if line.startswith("END " + section):
+            return
+        for token in ROUTE_TOKEN.findall(line):
+            if expect_layer:
+                layer, previous, expect_layer = token, None, False
+                continue
+            if token in ("-", ";"):
+                layer = None
+            elif token == "NEW" or (token in ROUTE_START and previous == "+"):
+                expect_layer = True
+            elif layer is not None and token.startswith("("):
+                if previous == "point":
+                    design.wires[layer] += 1
+                previous = "point"
+                continue
+            elif layer is not None and token.startswith("RECT"):
+                design.wires[layer] += 1
+            elif layer is not None and previous == "point" and token[0].isalpha() and token != "MASK":
+                design.vias[token] += 1
+            previous = "+" if token == "+" else None
+
+
+def read_def(path):
+    design = Design()
     with open(path) as source:
         for line in source:
-            if not in_components:
-                words = line.split()
-                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                    units = int(words[3])
-                elif words[:1] == ["DIEAREA"]:
-                    die = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
-                elif words[:1] == ["COMPONENTS"]:
-                    in_components = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            statement += " " + line.strip()
-            if not statement.rstrip().endswith(";"):
-                continue
-            found = re.match(r"\s*-\s+(\S+)\s+(\S+)\s.*\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)",
-                             statement)
-            statement = ""
-            if found and found.group(2) in macros:
-                name, master, x, y, orientation = found.groups()
-                placed.append((name, master, int(x), int(y), orientation))
-    if units is None or die is None:
-        raise ValueError(f"{path}: no UNITS or DIEAREA before the components")
-    if len(die) == 2:
-        (x0, y0), (x1, y1) = die
-        die = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
-    return units, die, placed
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                design.units = int(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                design.die = [(int(x), int(y)) for x, y in POINT.findall(line)]
+            elif words[:1] == ["COMPONENTS"]:
+                read_components(source, design)
+            elif words[:1] in (["NETS"], ["SPECIALNETS"]):
+                read_routes(source, design, words[0])
+    if design.units is None or design.die is None:
+        raise ValueError(f"{path}: no UNITS or DIEAREA")
+    if len(design.die) == 2:
+        (x0, y0), (x1, y1) = design.die
+        design.die = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    return design
 
 
 def expected_placement(master, x, y, orientation, sizes, units):
@@ -89,6 +137,16 @@ def expected_placement(master, x, y, orientation, sizes, units):
     rotation = ORIENTATIONS[orientation]
     box = rotation * db.Box(0, 0, width, height)
     return rotation.rot, x - box.left, y - box.bottom
+
+
+def def_location(master, code, x, y, sizes, units):
+    """DEF orientation and location of a cell that the GDS places with this orientation code and origin."""
+    orientation = next(name for name, rotation in ORIENTATIONS.items() if rotation.rot == code)
+    if master not in sizes:
+        return f"code {code} at origin {x} {y}"
+    width, height = (round(value * units) for value in sizes[master])
+    box = ORIENTATIONS[orientation] * db.Box(0, 0, width, height)
+    return f"{orientation} at {x + box.left} {y + box.bottom}"
 
 
 def placement(trans, dbu, units):
@@ -130,8 +188,10 @@ def main():
 
     tech = read_tech(arguments.tech)
     macros = set(tech["macros"])
-    sizes = read_macro_sizes(tech["macro_lefs"], macros)
-    units, die, placed = read_def(arguments.def_file, macros)
+    sizes = read_sizes(tech["cell_lefs"] + tech["macro_lefs"], macros)
+    design = read_def(arguments.def_file)
+    units, die = design.units, design.die
+    placed = sorted((name, master, *place) for name, master, place in design.components if master in macros and place)
 
     layout = db.Layout()
     layout.read(arguments.gds)
@@ -227,7 +287,93 @@ def main():
              f"{' required' if name in required else ''}")
     for name in sorted(required - listed):
         note(f"layer {name} absent required")
+
+    # Standard cells
+    # Every component of the DEF that is not a macro must be a reference of its
+    # master at the origin and orientation that the DEF gives. Fillers and taps
+    # are compared too, because the merge draws them from the kit like any other
+    # cell and a missing tap leaves its wells unbiased.
+    differences = []
+    wanted = collections.Counter()
+    first_name = {}
+    unplaced = []
+    for name, master, place in design.components:
+        if master in macros:
+            continue
+        if place is None:
+            unplaced.append(name)
+            continue
+        if master not in sizes:
+            raise ValueError(f"no SIZE in the cell LEFs for {master}, which {name} uses")
+        key = (master, *expected_placement(master, *place, sizes, units))
+        wanted[key] += 1
+        first_name.setdefault(key, (name, place))
+    drawn = collections.Counter()
+    for instance in top.each_inst():
+        master = instance.cell.name
+        if master in macros or master.startswith("VIA"):
+            continue
+        for element in (instance.cell_inst.each_trans() if instance.is_regular_array() else [instance.trans]):
+            drawn[(master, *placement(element, dbu, units))] += 1
+    missing = wanted - drawn
+    extra = drawn - wanted
+    if unplaced:
+        differences.append(f"{len(unplaced)} components of the DEF have no placement, such as {', '.join(unplaced[:3])}")
+    if missing:
+        shown = []
+        for key in list(missing)[:3]:
+            name, (x, y, orientation) = first_name[key]
+            shown.append(f"{name} ({key[0]} {orientation} at {x} {y})")
+        differences.append(f"{sum(missing.values())} of the {sum(wanted.values())} cells of the DEF are not in the GDS "
+                           f"at their DEF placement, such as {', '.join(shown)}")
+    if extra:
+        shown = [f"{key[0]} {def_location(*key, sizes, units)}" for key in list(extra)[:3]]
+        differences.append(f"{sum(extra.values())} cell references of the GDS match no cell of the DEF, "
+                           f"such as {', '.join(shown)}")
+    if missing or extra:
+        by_master = collections.Counter()
+        for key, count in wanted.items():
+            by_master[key[0]] += count
+        for key, count in drawn.items():
+            by_master[key[0]] -= count
+        changed = sorted((master for master, count in by_master.items() if count), key=lambda master: -abs(by_master[master]))
+        if changed:
+            differences.append(f"{len(changed)} masters have another count in the DEF than in the GDS (DEF less GDS), "
+                               "such as " + ", ".join(f"{master} {by_master[master]:+d}" for master in changed[:4]))
+    cell_differences = len(differences)
+
+    # Routes
+    # The merge draws each wire segment and patch of the DEF as one shape of the
+    # top cell, and each via as a reference to the cell VIA_<via name>.
+    metal_names = {name for name in names.values() if re.fullmatch(r"[MV]\d+", name)}
+    shapes = collections.Counter()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        name = names.get((info.layer, info.datatype))
+        if name in metal_names:
+            shapes[name] += top.shapes(index).size()
+    for name in sorted(set(design.wires) | {name for name, count in shapes.items() if count}):
+        if shapes[name] != design.wires[name]:
+            differences.append(f"layer {name} has {shapes[name]} shapes in the GDS and {design.wires[name]} wire "
+                               "segments and patches in the DEF")
+    references = collections.Counter()
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("VIA_"):
+            references[instance.cell.name[4:]] += instance.size()
+    vias = sorted(name for name in set(design.vias) | set(references) if design.vias[name] != references[name])
+    differences += [f"via {name} has {references[name]} references in the GDS and {design.vias[name]} in the DEF"
+                    for name in vias[:5]]
+    if len(vias) > 5:
+        differences.append(f"{len(vias) - 5} more vias have other counts")
     note("done")
+
+    if differences:
+        for line in differences:
+            print(f"readback: {line}", file=sys.stderr)
+        print(f"readback: {arguments.gds} is not the layout of {arguments.def_file}, "
+              f"{'cells' if cell_differences else 'no cells'} and "
+              f"{'routes' if len(differences) > cell_differences else 'no routes'} differ", file=sys.stderr)
+        return 1
     return 0
 
 
