@@ -65,57 +65,120 @@ module nqe_tags (
   localparam int DISPATCH_DEPTH = 8;
 
   // Free list
-  logic [9:0]   initial_next;
-  logic [8:0]   free_storage [TAGS];
-  logic [8:0]   free_write_pointer;
-  logic [8:0]   free_read_pointer;
-  logic [9:0]   free_stored;
-  logic [1:0][8:0] free_head;
-  logic [1:0]   free_head_count;
-  logic         free_pop;
-  logic         refill_initial;
-  logic         refill_stored;
-  logic [1:0]   head_count_after_pop;
-  logic [8:0]   refill_tag;
-  logic [8:0]   allocate_tag;
+  // A tag is held from the cycle it enters a head register until posting returns it, so the
+  // in-use vector, which failed commands never set and intake clears early, can't serve here.
+  logic [TAGS-1:0]  tag_held;
+  logic [8:0]       search_start;
+  logic [1:0][8:0]  free_head;
+  logic [1:0]       free_head_count;
+  logic             free_pop;
+  logic [1:0]       head_count_after_pop;
+  logic             refill;
+  logic [8:0]       search_tag;
+  logic [8:0]       allocate_tag;
 
   assign allocate_tag         = free_head[0];
   assign head_count_after_pop = free_head_count - 2'(free_pop);
-  assign refill_initial       = (head_count_after_pop != 2'd2) & ~initial_next[9];
-  assign refill_stored        = (head_count_after_pop != 2'd2) & initial_next[9] & (free_stored != 10'd0);
-  assign refill_tag           = refill_initial ? initial_next[8:0] : free_storage[free_read_pointer];
+
+  // Search for the first free tag at or after the start, in 32 groups of 16
+  // The search takes two cycles: the first picks a group, the second a tag in it. Returns only
+  // clear held bits, so the group still has a free tag when the second cycle reads it again.
+  localparam int GROUPS = TAGS / 16;
+
+  logic [TAGS-1:0]      tag_free;
+  logic [GROUPS-1:0]    group_free;
+  logic [4:0]           start_group;
+  logic [15:0]          offset_mask;
+  logic [GROUPS-1:0]    groups_after_start;
+  logic [GROUPS-1:0]    upper_groups;
+  logic                 upper_found;
+  logic                 search_found;
+  logic [4:0]           upper_group;
+  logic [4:0]           lower_group;
+  logic                 search_second;
+  logic [4:0]           search_group;
+  logic                 search_masked;
+  logic [15:0]          chosen_bits;
+  logic [3:0]           chosen_offset;
+
+  assign tag_free    = ~tag_held;
+  assign start_group = search_start[8:4];
+  assign offset_mask = 16'hFFFF << search_start[3:0];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    assign group_free[group]         = |tag_free[group * 16 +: 16];
+    assign groups_after_start[group] = 5'(group) > start_group;
+  end
+
+  // Groups past the start, with the start group's upper part; else from group 0 again
+  assign upper_groups = (group_free & groups_after_start)
+                        | (GROUPS'(|(tag_free[start_group * 16 +: 16] & offset_mask)) << start_group);
+  assign upper_found  = |upper_groups;
+  assign search_found = |group_free;
+
+  always_comb begin
+    upper_group = '0;
+    for (int group = GROUPS - 1; group >= 0; group--)
+      if (upper_groups[group])
+        upper_group = 5'(group);
+    lower_group = '0;
+    for (int group = GROUPS - 1; group >= 0; group--)
+      if (group_free[group])
+        lower_group = 5'(group);
+  end
+
+  // Second cycle: the tag inside the chosen group
+  assign chosen_bits = tag_free[search_group * 16 +: 16] & (search_masked ? offset_mask : 16'hFFFF);
+
+  always_comb begin
+    chosen_offset = '0;
+    for (int bit_index = 15; bit_index >= 0; bit_index--)
+      if (chosen_bits[bit_index])
+        chosen_offset = 4'(bit_index);
+  end
+
+  assign search_tag = {search_group, chosen_offset};
+  assign refill     = search_second & (free_head_count != 2'd2) & (|chosen_bits);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      initial_next       <= 10'd0;
-      free_write_pointer <= 9'd0;
-      free_read_pointer  <= 9'd0;
-      free_stored        <= 10'd0;
-      free_head_count    <= 2'd0;
-    end
-    else begin
-      initial_next       <= initial_next + 10'(refill_initial);
-      free_write_pointer <= free_write_pointer + 9'(free_valid);
-      free_read_pointer  <= free_read_pointer + 9'(refill_stored);
-      free_stored        <= free_stored + 10'(free_valid) - 10'(refill_stored);
-      free_head_count    <= head_count_after_pop + 2'(refill_initial | refill_stored);
+    if (!search_second) begin
+      search_group  <= upper_found ? upper_group : lower_group;
+      search_masked <= upper_found & (upper_group == start_group);
     end
   end
 
+  // A search whose second cycle finds both heads full starts again, so that a
+  // group chosen before later returns never goes stale
   always_ff @(posedge clk) begin
-    if (free_valid)
-      free_storage[free_write_pointer] <= free_tag;
+    if (reset) begin
+      tag_held        <= '0;
+      search_start    <= 9'd0;
+      search_second   <= 1'b0;
+      free_head_count <= 2'd0;
+    end
+    else begin
+      for (int tag = 0; tag < TAGS; tag++) begin
+        if (refill && search_tag == 9'(tag))
+          tag_held[tag] <= 1'b1;
+        else if (free_valid && free_tag == 9'(tag))
+          tag_held[tag] <= 1'b0;
+      end
+      if (refill)
+        search_start <= search_tag + 9'd1;
+      search_second   <= ~search_second & search_found;
+      free_head_count <= head_count_after_pop + 2'(refill);
+    end
   end
 
   // Head registers shift on a pop, and a refill lands behind what is left
   always_ff @(posedge clk) begin
     if (free_pop)
       free_head[0] <= free_head[1];
-    if (refill_initial | refill_stored) begin
+    if (refill) begin
       if (head_count_after_pop == 2'd0)
-        free_head[0] <= refill_tag;
+        free_head[0] <= search_tag;
       else
-        free_head[1] <= refill_tag;
+        free_head[1] <= search_tag;
     end
   end
 
@@ -417,17 +480,20 @@ module nqe_tags (
   end
 
   // Rules
-  logic [10:0] free_total;
-
-  assign free_total = 11'(10'd512 - initial_next) + 11'(free_stored) + 11'(free_head_count);
-
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (free_total <= 11'd512)
-        else $error("free list holds more than 512 tags");
-      assert (!(free_valid && free_stored == 10'd512))
-        else $error("tag returned to a full free list");
-      assert (!(command_valid && free_head_count == 2'd0 && initial_next[9] && free_stored == 10'd0))
+      assert (!(free_valid && !tag_held[free_tag]))
+        else $error("returned tag was not held");
+      assert (!(refill && tag_held[search_tag]))
+        else $error("search took a held tag");
+      assert (!(free_valid && ((free_head_count != 2'd0 && free_head[0] == free_tag)
+                               || (free_head_count == 2'd2 && free_head[1] == free_tag))))
+        else $error("returned tag is waiting in a head");
+      assert (!(free_head_count == 2'd2 && free_head[0] == free_head[1]))
+        else $error("both heads hold one tag");
+      assert (!(search_second && !(|chosen_bits)))
+        else $error("chosen tag group has no free tag");
+      assert (!(command_valid && free_head_count == 2'd0 && !search_found && !search_second))
         else $error("allocation found no free tag");
       assert (!(allocate_pass && tag_in_use[allocate_tag]))
         else $error("allocated tag already in use");
