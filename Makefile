@@ -69,12 +69,6 @@ $(eval $(call stage,8_place,place,$(PNR_DIR)/7_scan_stitch.odb))
 # Clock trees, routing, fill, GDS, views and pictures
 include flow/back_end.mk
 
-# Release 1.1, the functional ECO on the 1.0 layout, unless a make of the ECO's
-# own checks reads this file with the ECO's folders
-ifneq ($(ECO_CHECK),1)
-include eco/eco.mk
-endif
-
 # Checks on the placed design
 check-floorplan: $(PNR_DIR)/9_cts.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/8_place.def --chains $(PNR_DIR)/scan_chains.rpt \
@@ -160,13 +154,35 @@ power-sources: $(PNR_DIR)/final.def
 	cmp $(BUILD)/nqe.power.toml signoff/nqe.power.toml || { echo "power-sources: run scripts/power_sources.py again"; exit 1; }
 
 # SIGNOFF_FLAGS takes the command's own options, such as --release or --record.
-# SIGNOFF_LEVELS names the configurations: the 1.0 base and the 1.1 ECO on it.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS ?= nqe nqe_eco
 
-# The ECO's configuration also reads the patched copies and their synthesis.
-signoff: gds power-sources eco-gds eco-power-sources eco-design eco-synth
-	for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || exit 1; \
+signoff: gds power-sources
+	signoff run signoff/nqe.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nqe
+	$(MAKE) checks
+
+# The project's own checks on the final layout, after the sign-off command
+.PHONY: checks unit-tests unit-tests-faults
+checks: unit-tests unit-tests-faults
+	$(MAKE) views views-check views-readback
+	$(MAKE) clocks margins check-floorplan xcheck
+	$(MAKE) equiv-final FINAL_DB=$(PNR_DIR)/final.odb
+	$(MAKE) scan-shift SCAN_DB=$(PNR_DIR)/final.odb
+	$(MAKE) correlation
+
+# Unit testbenches of tag allocation, the CQ enable rule and the write unit's busy query
+TAG_ALLOC_FAULTS := double_return no_wrap mask_off refill_after_pop never_freed held_not_set
+
+unit-tests:
+	tests/tag_alloc/run.sh rtl
+	tests/cq_enable/run.sh rtl
+	tests/write_busy/run.sh rtl
+
+# Every planted fault must make its test fail
+unit-tests-faults:
+	@mkdir -p $(BUILD)/tag_alloc
+	@for fault in $(TAG_ALLOC_FAULTS); do \
+		if tests/tag_alloc/run.sh rtl $$fault > $(BUILD)/tag_alloc/$$fault.log 2>&1; then \
+			echo "unit-tests-faults: tag_alloc fault $$fault was not caught"; exit 1; \
+		fi; \
+		echo "unit-tests-faults: tag_alloc fault $$fault caught"; \
 	done
-	$(MAKE) eco-checks

@@ -74,7 +74,8 @@
       "+test=arbitration +seed=8",
       "+test=queues +seed=9",
       "+test=protocol +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=cq_busy +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

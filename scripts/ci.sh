@@ -25,6 +25,7 @@ check() {
 
 check function signoff run signoff/nqe.toml --only lock,design,bench,mutants --out build/ci/function
 check xcheck make xcheck
+check unit-tests make unit-tests unit-tests-faults
 check layout make finish
 check route python3 scripts/route_check.py build/pnr/13_finish.rpt
 check margins make margins
@@ -32,8 +33,6 @@ check check-floorplan make check-floorplan
 check early make early
 check equivalence make equiv-final FINAL_DB=build/pnr/final.odb
 check scan-shift make scan-shift SCAN_DB=build/pnr/final.odb
-check eco-layout make eco-gds
-check eco-equivalence make eco-equiv
 
 echo
 if [ $failed -ne 0 ]; then

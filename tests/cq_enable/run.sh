@@ -1,9 +1,9 @@
 #!/bin/sh
 # Unit test of the CQ enable rule: run.sh [RTL folder] [mutation]
-rtl=$(cd "${1:-$(dirname "$0")/../../build/eco/rtl}" 2>/dev/null && pwd)
+rtl=$(cd "${1:-$(dirname "$0")/../../rtl}" 2>/dev/null && pwd)
 cd "$(dirname "$0")/../.." || exit 1
 if [ -z "$rtl" ] || [ ! -f "$rtl/nqe_axi_write.sv" ] || [ ! -f "$rtl/nqe_queue_pointers.sv" ]; then
-  echo "FAIL cq_enable: no nqe_axi_write.sv and nqe_queue_pointers.sv in ${1:-build/eco/rtl}"
+  echo "FAIL cq_enable: no nqe_axi_write.sv and nqe_queue_pointers.sv in ${1:-rtl}"
   exit 1
 fi
 

@@ -1,9 +1,9 @@
 #!/bin/sh
 # Unit test of the busy query of the AXI write unit: run.sh [RTL folder] [mutation]
-rtl=$(cd "${1:-$(dirname "$0")/../../build/eco/rtl}" 2>/dev/null && pwd)
+rtl=$(cd "${1:-$(dirname "$0")/../../rtl}" 2>/dev/null && pwd)
 cd "$(dirname "$0")/../.." || exit 1
 if [ -z "$rtl" ] || [ ! -f "$rtl/nqe_axi_write.sv" ]; then
-  echo "FAIL write_busy: no nqe_axi_write.sv in ${1:-build/eco/rtl}"
+  echo "FAIL write_busy: no nqe_axi_write.sv in ${1:-rtl}"
   exit 1
 fi
 
