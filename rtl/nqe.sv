@@ -206,6 +206,7 @@ module nqe #(
   ) u_queue_pointers (
     .clk                   (clk),
     .reset                 (core_reset[1]),
+    .scan_en               (scan_en),
     .config_valid          (config_valid),
     .config_is_cq          (config_is_cq),
     .config_queue          (config_queue),
@@ -288,6 +289,7 @@ module nqe #(
   ) u_fetch (
     .clk                   (clk),
     .reset                 (core_reset[3]),
+    .scan_en               (scan_en),
     .core_ready            (core_ready),
     .grant_valid           (grant_valid),
     .grant_queue           (grant_queue),
@@ -560,6 +562,7 @@ module nqe #(
   ) u_axi_write (
     .clk                  (clk),
     .reset                (core_reset[9]),
+    .scan_en              (scan_en),
     .core_ready           (core_ready),
     .write_valid          (completion_write_valid),
     .write_cq             (completion_write_cq),

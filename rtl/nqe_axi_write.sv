@@ -11,6 +11,7 @@ module nqe_axi_write #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         core_ready,
 
   input  logic         write_valid,
@@ -45,6 +46,7 @@ module nqe_axi_write #(
 
   localparam int QUEUE_BITS = $clog2(WRITE_QUEUE_DEPTH);
   localparam int RESPONSE_BITS = $clog2(RESPONSE_DEPTH);
+  localparam int GATE_BITS = 32;
 
   typedef struct packed {
     logic [6:0]   cq;
@@ -62,7 +64,13 @@ module nqe_axi_write #(
     logic [1:0] entries;
   } response_t;
 
+  localparam int ENTRY_BITS = $bits(pending_t);
+  localparam int ENTRY_SLICES = (ENTRY_BITS + GATE_BITS - 1) / GATE_BITS;
+
+  // Slices of these registers sit behind separate clock gates, so each has several driving blocks.
+  /* verilator lint_off MULTIDRIVEN */
   pending_t                  queue [WRITE_QUEUE_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [QUEUE_BITS-1:0]     queue_read_pointer;
   logic [QUEUE_BITS-1:0]     queue_write_pointer;
   logic [QUEUE_BITS:0]       queue_count;
@@ -74,10 +82,12 @@ module nqe_axi_write #(
   logic                      first_valid;
   logic                      second_valid;
   logic                      pair;
+  logic                      can_build;
   logic                      load;
   logic [1:0]                taken;
   logic [1:0]                from_queue;
   logic                      push;
+  logic [WRITE_QUEUE_DEPTH-1:0] entry_loads;
 
   logic                      ready;
   logic [63:5]               build_address;
@@ -86,8 +96,10 @@ module nqe_axi_write #(
   response_t                 build_response;
 
   logic                      skid_valid;
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:5]               skid_address;
   logic [255:0]              skid_data;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]                skid_lanes;
 
   logic                      address_pending;
@@ -108,7 +120,9 @@ module nqe_axi_write #(
   logic [255:0]              data_next;
   logic [1:0]                lanes_next;
 
+  /* verilator lint_off MULTIDRIVEN */
   response_t                 responses [RESPONSE_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [RESPONSE_BITS-1:0]  response_read_pointer;
   logic [RESPONSE_BITS-1:0]  response_write_pointer;
   logic [RESPONSE_BITS:0]    response_count;
@@ -146,7 +160,8 @@ module nqe_axi_write #(
 
   // A write is built whenever the skid register is empty, so the choice needs no ready input
   assign response_room = response_count != (RESPONSE_BITS + 1)'(RESPONSE_DEPTH);
-  assign load          = ready & ~skid_valid & response_room & first_valid;
+  assign can_build     = ready & ~skid_valid & response_room;
+  assign load          = can_build & first_valid;
   assign taken         = load ? (pair ? 2'd2 : 2'd1) : 2'd0;
 
   // Entries taken from the queue itself, the rest of taken is the incoming entry
@@ -175,9 +190,47 @@ module nqe_axi_write #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      queue[queue_write_pointer] <= incoming;
+  // Queue entries, gated by slice
+  // Each gate works out push for its own entry. With one entry held, that entry sits just below
+  // the write pointer, so the pair test reads it directly and the read multiplexer stays out of
+  // the enable, which must settle before the gate's clock edge.
+  for (genvar index = 0; index < WRITE_QUEUE_DEPTH; index++) begin : g_queue
+    localparam int BELOW = (index + WRITE_QUEUE_DEPTH - 1) % WRITE_QUEUE_DEPTH;
+
+    logic pairs_below;
+    logic entry_push;
+
+    assign pairs_below = ~queue[BELOW].slot[0] & write_slot[0] & (write_cq == queue[BELOW].cq)
+                         & (write_slot[11:1] == queue[BELOW].slot[11:1]);
+
+    always_comb begin
+      if (queue_count >= (QUEUE_BITS + 1)'(2))
+        entry_push = write_valid;
+      else if (queue_count == (QUEUE_BITS + 1)'(1))
+        entry_push = write_valid & ~(can_build & pairs_below);
+      else
+        entry_push = write_valid & ~can_build;
+    end
+
+    assign entry_loads[index] = entry_push & (queue_write_pointer == QUEUE_BITS'(index));
+
+    for (genvar slice = 0; slice < ENTRY_SLICES; slice++) begin : g_slice
+      localparam int LOW = GATE_BITS * slice;
+      localparam int HIGH = (LOW + GATE_BITS < ENTRY_BITS) ? LOW + GATE_BITS - 1 : ENTRY_BITS - 1;
+
+      logic entry_clock;
+
+      nqe_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (entry_loads[index]),
+        .test_enable (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        queue[index][HIGH:LOW] <= incoming[HIGH:LOW];
+      end
+    end
   end
 
   // Built write, with one strobe bit for each 16-byte lane
@@ -199,13 +252,31 @@ module nqe_axi_write #(
                        entries: pair ? 2'd2 : 2'd1};
   end
 
-  // Skid register
-  always_ff @(posedge clk) begin
-    if (load) begin
-      skid_address <= build_address;
-      skid_data    <= build_data;
-      skid_lanes   <= build_lanes;
+  // Skid register, eight gates for the data and two for the address and lanes
+  logic [9:0] skid_clock;
+
+  for (genvar slice = 0; slice < 10; slice++) begin : g_skid
+    nqe_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clock (skid_clock[slice])
+    );
+  end
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_skid_data
+    always_ff @(posedge skid_clock[slice]) begin
+      skid_data[GATE_BITS*slice +: GATE_BITS] <= build_data[GATE_BITS*slice +: GATE_BITS];
     end
+  end
+
+  always_ff @(posedge skid_clock[8]) begin
+    skid_address[36:5] <= build_address[36:5];
+  end
+
+  always_ff @(posedge skid_clock[9]) begin
+    skid_address[63:37] <= build_address[63:37];
+    skid_lanes          <= build_lanes;
   end
 
   assign out_valid  = address_pending | data_pending;
@@ -247,6 +318,8 @@ module nqe_axi_write #(
     end
   end
 
+  // The output copies stay on the free clock. Their enable (out_take) follows m_axi_awready and
+  // m_axi_wready in the same cycle, which is too late for a clock gate.
   always_ff @(posedge clk) begin
     output_address <= address_next;
     output_data    <= data_next;
@@ -287,9 +360,22 @@ module nqe_axi_write #(
   end
 
   // A write's response record is written when it is built, ahead of its B response
-  always_ff @(posedge clk) begin
-    if (load)
-      responses[response_write_pointer] <= build_response;
+  for (genvar index = 0; index < RESPONSE_DEPTH; index++) begin : g_responses
+    logic record_load;
+    logic record_clock;
+
+    assign record_load = load & (response_write_pointer == RESPONSE_BITS'(index));
+
+    nqe_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (record_load),
+      .test_enable (scan_en),
+      .gated_clock (record_clock)
+    );
+
+    always_ff @(posedge record_clock) begin
+      responses[index] <= build_response;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -349,6 +435,8 @@ module nqe_axi_write #(
         else $error("B response with no write outstanding");
       assert (!(push && queue_count == (QUEUE_BITS + 1)'(WRITE_QUEUE_DEPTH)))
         else $error("AXI write queue overflow");
+      assert (entry_loads == (push ? WRITE_QUEUE_DEPTH'(1) << queue_write_pointer : '0))
+        else $error("queue entry gates out of step with push");
       assert (!(out_valid && response_count == '0))
         else $error("write on the port with no response record");
       assert (m_axi_awvalid == address_pending && m_axi_wvalid == data_pending)

@@ -8,6 +8,7 @@ module nqe_fetch #(
 ) (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         scan_en,
   input  logic                         core_ready,
 
   input  logic                         grant_valid,
@@ -302,18 +303,32 @@ module nqe_fetch #(
   assign m_axi_arlen   = {4'd0, port_length, 1'b1};
 
   // Descriptor FIFO
+  // Each entry is written on its own gated clock, which the linter takes for several drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0][6:0] descriptor_sq;
   logic [127:0][6:0] descriptor_cq;
   logic [127:0][2:0] descriptor_length;
+  /* verilator lint_on MULTIDRIVEN */
   logic [7:0]        descriptor_write;
   logic [7:0]        descriptor_read;
   logic [7:0]        descriptor_out;
+  logic [127:0]      descriptor_clock;
 
-  always_ff @(posedge clk) begin
-    if (apply_ok) begin
-      descriptor_sq[descriptor_write[6:0]]     <= apply_queue;
-      descriptor_cq[descriptor_write[6:0]]     <= apply_cq;
-      descriptor_length[descriptor_write[6:0]] <= 3'(apply_count - 4'd1);
+  // One clock gate per entry
+  // apply_ok takes the 128-way select of sq_active, which makes this the deepest gate enable of the
+  // unit. It is left as it is because the write multiplexers it replaces sat on the same path.
+  for (genvar entry = 0; entry < 128; entry++) begin : g_descriptor_entry
+    nqe_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (apply_ok && descriptor_write[6:0] == 7'(entry)),
+      .test_enable (scan_en),
+      .gated_clock (descriptor_clock[entry])
+    );
+
+    always_ff @(posedge descriptor_clock[entry]) begin
+      descriptor_sq[entry]     <= apply_queue;
+      descriptor_cq[entry]     <= apply_cq;
+      descriptor_length[entry] <= 3'(apply_count - 4'd1);
     end
   end
 
@@ -347,11 +362,17 @@ module nqe_fetch #(
   logic         burst_end;
   logic         descriptor_waiting;
   logic         load_current;
+  logic         load_first_beat;
+  logic         current_clock;
+  logic [15:0]  first_beat_clock;
+  /* verilator lint_off MULTIDRIVEN */
   logic [255:0] first_beat;
+  /* verilator lint_on MULTIDRIVEN */
 
   assign burst_end          = beat_valid && beat_index == {current_length, 1'b1};
   assign descriptor_waiting = descriptor_read != descriptor_write;
   assign load_current       = (!current_valid || burst_end) && descriptor_waiting;
+  assign load_first_beat    = beat_valid && !beat_index[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -383,14 +404,35 @@ module nqe_fetch #(
     end
   end
 
+  // Burst loaded from the descriptor FIFO
+  nqe_clock_gate u_current_clock_gate (
+    .clk         (clk),
+    .enable      (load_current),
+    .test_enable (scan_en),
+    .gated_clock (current_clock)
+  );
+
+  always_ff @(posedge current_clock) begin
+    current_sq     <= descriptor_sq[descriptor_read[6:0]];
+    current_length <= descriptor_length[descriptor_read[6:0]];
+  end
+
+  // First beat of the entry, 16 bits a gate
+  // An ICGx2 keeps about 16 clock pins within the tree's 60 ps slew at the slow corner.
+  for (genvar group = 0; group < 16; group++) begin : g_first_beat
+    nqe_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (load_first_beat),
+      .test_enable (scan_en),
+      .gated_clock (first_beat_clock[group])
+    );
+
+    always_ff @(posedge first_beat_clock[group]) begin
+      first_beat[group * 16 +: 16] <= beat_data[group * 16 +: 16];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (load_current) begin
-      current_sq     <= descriptor_sq[descriptor_read[6:0]];
-      current_length <= descriptor_length[descriptor_read[6:0]];
-    end
-    if (beat_valid && !beat_index[0]) begin
-      first_beat <= beat_data;
-    end
     head_advance_queue <= current_sq;
     head_advance_count <= {1'b0, current_length} + 4'd1;
   end

@@ -9,6 +9,7 @@ module nqe_queue_pointers #(
 ) (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         scan_en,
 
   input  logic                         config_valid,
   input  logic                         config_is_cq,
@@ -56,12 +57,12 @@ module nqe_queue_pointers #(
   output logic [QUEUE_PAIRS-1:0]       sq_enabled,
   output logic [QUEUE_PAIRS-1:0]       cq_enabled,
   output logic [QUEUE_PAIRS-1:0]       sq_active,
-  output logic [QUEUE_PAIRS-1:0][11:0] sq_tail,
+  output logic [QUEUE_PAIRS-1:0][11:0] sq_tail /* verilator split_var */,
   output logic [QUEUE_PAIRS-1:0][11:0] sq_fetch_pointer,
-  output logic [QUEUE_PAIRS-1:0][11:0] sq_last_slot,
-  output logic [QUEUE_PAIRS-1:0][1:0]  sq_class,
+  output logic [QUEUE_PAIRS-1:0][11:0] sq_last_slot /* verilator split_var */,
+  output logic [QUEUE_PAIRS-1:0][1:0]  sq_class /* verilator split_var */,
   output logic [QUEUE_PAIRS-1:0][9:0]  sq_tags_held,
-  output logic [QUEUE_PAIRS-1:0][11:0] cq_last_slot,
+  output logic [QUEUE_PAIRS-1:0][11:0] cq_last_slot /* verilator split_var */,
 
   input  logic [6:0]                   status_queue,
   output logic [31:0]                  status_sq_config,
@@ -79,7 +80,10 @@ module nqe_queue_pointers #(
     return (value == last) ? 12'd0 : value + 12'd1;
   endfunction
 
-  logic [QUEUE_PAIRS-1:0][11:0] sq_head;
+  // Arrays marked split_var, here and among the ports, are written one queue at a time on that
+  // queue's gated clock. The mark makes Verilator keep the slices apart instead of treating the
+  // array as one signal driven from many clocks.
+  logic [QUEUE_PAIRS-1:0][11:0] sq_head /* verilator split_var */;
   logic [QUEUE_PAIRS-1:0]       sq_faulted;
   logic [QUEUE_PAIRS-1:0][11:0] cq_tail;
   logic [QUEUE_PAIRS-1:0][11:0] cq_head;
@@ -145,7 +149,6 @@ module nqe_queue_pointers #(
   logic config_enable_bit;
   logic sq_config_hit;
   logic cq_config_hit;
-  logic sq_config_enable;
   logic sq_config_refuse;
   logic sq_config_fields;
   logic sq_config_disable;
@@ -161,7 +164,6 @@ module nqe_queue_pointers #(
   assign cq_config_hit     = config_valid & config_is_cq & config_in_range;
 
   assign sq_config_fields  = sq_config_hit & ~sq_enabled_all[config_queue];
-  assign sq_config_enable  = sq_config_fields & config_enable_bit & ~sq_busy_all[config_queue];
   assign sq_config_refuse  = sq_config_fields & config_enable_bit & sq_busy_all[config_queue];
   assign sq_config_disable = sq_config_hit & ~config_enable_bit;
 
@@ -363,6 +365,13 @@ module nqe_queue_pointers #(
     logic       fault_here;
     logic [1:0] returned;
     logic [9:0] reserved;
+    logic       fields_here;
+    logic       enable_here;
+    logic       tail_here;
+    logic       head_here;
+    logic       fields_clock;
+    logic       tail_clock;
+    logic       head_clock;
 
     assign config_here = config_queue == 7'(queue);
     assign fetch_here  = fetch_advance_valid & (fetch_advance_queue == 7'(queue));
@@ -371,41 +380,34 @@ module nqe_queue_pointers #(
                          + 2'(tag_return_valid[1] & (tag_return_sq[1] == 7'(queue)));
     assign reserved    = fetch_here ? {6'd0, fetch_advance_count} : 10'd0;
 
+    // The configuration terms are taken from this queue's own flags instead of the 128-way reads,
+    // because they drive gate enables and must stay a few levels deep.
+    assign fields_here = config_valid & ~config_is_cq & config_here & ~sq_enabled[queue];
+    assign enable_here = fields_here & config_enable_bit & ~sq_busy[queue];
+    assign tail_here   = doorbell_write_valid & ~doorbell_write_is_cq & (doorbell_write_queue == 7'(queue));
+    assign head_here   = head_write_valid & (head_write_queue == 7'(queue));
+
+    // Flags, tags held and fetch pointer
+    // The fetch pointer stays on the free clock. Its load comes from the apply stage of fetch through
+    // that unit's 128-way read of sq_active and the fault compare, too deep for a gate enable.
     always_ff @(posedge clk) begin
       if (reset) begin
         sq_enabled[queue]       <= 1'b0;
         sq_faulted[queue]       <= 1'b0;
-        sq_tail[queue]          <= '0;
         sq_fetch_pointer[queue] <= '0;
-        sq_head[queue]          <= '0;
-        sq_last_slot[queue]     <= '0;
-        sq_class[queue]         <= '0;
         sq_tags_held[queue]     <= '0;
       end
       else begin
         sq_tags_held[queue] <= sq_tags_held[queue] + reserved - 10'(returned);
 
-        if (sq_config_fields && config_here) begin
-          sq_last_slot[queue] <= config_data[11:0];
-          sq_class[queue]     <= config_data[13:12];
-        end
-
-        if (sq_config_enable && config_here) begin
+        if (enable_here) begin
           sq_enabled[queue]       <= 1'b1;
           sq_faulted[queue]       <= 1'b0;
-          sq_tail[queue]          <= '0;
           sq_fetch_pointer[queue] <= '0;
-          sq_head[queue]          <= '0;
         end
         else begin
-          if (doorbell_write_valid && !doorbell_write_is_cq && doorbell_write_queue == 7'(queue)) begin
-            sq_tail[queue] <= doorbell_write_value;
-          end
           if (fetch_here) begin
             sq_fetch_pointer[queue] <= fetch_advance_pointer;
-          end
-          if (head_write_valid && head_write_queue == 7'(queue)) begin
-            sq_head[queue] <= head_write_value;
           end
           if (sq_config_disable && config_here) begin
             sq_enabled[queue] <= 1'b0;
@@ -417,31 +419,86 @@ module nqe_queue_pointers #(
         end
       end
     end
+
+    // Size and class
+    nqe_clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (reset | fields_here),
+      .test_enable (scan_en),
+      .gated_clock (fields_clock)
+    );
+
+    always_ff @(posedge fields_clock) begin
+      if (reset) begin
+        sq_last_slot[queue] <= '0;
+        sq_class[queue]     <= '0;
+      end
+      else begin
+        sq_last_slot[queue] <= config_data[11:0];
+        sq_class[queue]     <= config_data[13:12];
+      end
+    end
+
+    // Tail
+    nqe_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (reset | enable_here | tail_here),
+      .test_enable (scan_en),
+      .gated_clock (tail_clock)
+    );
+
+    always_ff @(posedge tail_clock) begin
+      if (reset || enable_here) begin
+        sq_tail[queue] <= '0;
+      end
+      else begin
+        sq_tail[queue] <= doorbell_write_value;
+      end
+    end
+
+    // Head
+    nqe_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (reset | enable_here | head_here),
+      .test_enable (scan_en),
+      .gated_clock (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      if (reset || enable_here) begin
+        sq_head[queue] <= '0;
+      end
+      else begin
+        sq_head[queue] <= head_write_value;
+      end
+    end
   end
 
   // CQ state
   for (genvar queue = 0; queue < QUEUE_PAIRS; queue++) begin : g_cq
     logic config_here;
+    logic fields_here;
     logic update_here;
+    logic fields_clock;
 
     assign config_here = config_queue == 7'(queue);
+    assign fields_here = config_valid & config_is_cq & config_here & ~cq_enabled[queue];
     assign update_here = (do_post | do_park) & (update_cq == 7'(queue));
 
+    // Pointers, phase, park count and flags
+    // These stay on the free clock. Their load includes the CQ enable, which waits for the write
+    // unit's busy query and the flush queue, about 17 levels from the response pointer of the
+    // write unit, too deep for a gate enable.
     always_ff @(posedge clk) begin
       if (reset) begin
-        cq_enabled[queue]   <= 1'b0;
-        cq_faulted[queue]   <= 1'b0;
-        cq_tail[queue]      <= '0;
-        cq_head[queue]      <= '0;
-        cq_phase[queue]     <= 1'b0;
-        cq_parked[queue]    <= '0;
-        cq_last_slot[queue] <= '0;
+        cq_enabled[queue] <= 1'b0;
+        cq_faulted[queue] <= 1'b0;
+        cq_tail[queue]    <= '0;
+        cq_head[queue]    <= '0;
+        cq_phase[queue]   <= 1'b0;
+        cq_parked[queue]  <= '0;
       end
       else begin
-        if (cq_config_fields && config_here) begin
-          cq_last_slot[queue] <= config_data[11:0];
-        end
-
         if (cq_config_enable && config_here) begin
           cq_enabled[queue] <= 1'b1;
           cq_faulted[queue] <= 1'b0;
@@ -471,6 +528,25 @@ module nqe_queue_pointers #(
             cq_parked[queue]  <= '0;
           end
         end
+      end
+    end
+
+    // Size
+    // The load is taken from this CQ's own enable flag instead of the 128-way read, to keep the
+    // gate enable shallow.
+    nqe_clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (reset | fields_here),
+      .test_enable (scan_en),
+      .gated_clock (fields_clock)
+    );
+
+    always_ff @(posedge fields_clock) begin
+      if (reset) begin
+        cq_last_slot[queue] <= '0;
+      end
+      else begin
+        cq_last_slot[queue] <= config_data[11:0];
       end
     end
   end
@@ -521,9 +597,21 @@ module nqe_queue_pointers #(
   assign flush_first_position  = 2'(flush_count - 3'(flush_pop));
   assign flush_second_position = flush_first_position + 2'(cq_config_flush);
 
+  logic flush_clock;
+
+  nqe_clock_gate u_flush_gate (
+    .clk         (clk),
+    .enable      (flush_pop),
+    .test_enable (scan_en),
+    .gated_clock (flush_clock)
+  );
+
+  always_ff @(posedge flush_clock) begin
+    cq_flush_cq <= flush_queue[0];
+  end
+
   always_ff @(posedge clk) begin
     if (flush_pop) begin
-      cq_flush_cq    <= flush_queue[0];
       flush_queue[0] <= flush_queue[1];
       flush_queue[1] <= flush_queue[2];
       flush_queue[2] <= flush_queue[3];

@@ -39,7 +39,7 @@ if [ -n "$2" ]; then
   fi
 fi
 
-verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS OPT_FAST=-O0 --top-module tb_cq_enable -Mdir $out/obj $out/rtl/nqe_axi_write.sv $out/rtl/nqe_queue_pointers.sv tests/cq_enable/tb_cq_enable.sv > $out/build.log 2>&1
+verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS OPT_FAST=-O0 --top-module tb_cq_enable -Mdir $out/obj $out/rtl/nqe_axi_write.sv $out/rtl/nqe_queue_pointers.sv rtl/nqe_clock_gate.sv models/ICGx2_ASAP7_75t_L.sv tests/cq_enable/tb_cq_enable.sv > $out/build.log 2>&1
 if [ $? -ne 0 ]; then
   tail -20 $out/build.log
   echo "FAIL cq_enable: build failed, see $out/build.log"

@@ -84,6 +84,7 @@ module tb_cq_enable;
   nqe_axi_write u_write (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (1'b0),
     .core_ready           (1'b1),
     .write_valid          (write_valid),
     .write_cq             (write_cq),
@@ -116,6 +117,7 @@ module tb_cq_enable;
   nqe_queue_pointers u_pointers (
     .clk                   (clk),
     .reset                 (reset),
+    .scan_en               (1'b0),
     .config_valid          (config_valid),
     .config_is_cq          (1'b1),
     .config_queue          (config_queue),

@@ -35,7 +35,7 @@ if [ -n "$2" ]; then
   fi
 fi
 
-verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS OPT_FAST=-O0 --top-module tb_write_busy -Mdir $out/obj "$source" tests/write_busy/tb_write_busy.sv > $out/build.log 2>&1
+verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS OPT_FAST=-O0 --top-module tb_write_busy -Mdir $out/obj "$source" rtl/nqe_clock_gate.sv models/ICGx2_ASAP7_75t_L.sv tests/write_busy/tb_write_busy.sv > $out/build.log 2>&1
 if [ $? -ne 0 ]; then
   tail -20 $out/build.log
   echo "FAIL write_busy: build failed, see $out/build.log"

@@ -7,6 +7,7 @@ module tb_write_busy;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic scan_en = 1'b0;
   logic core_ready = 1'b0;
 
   always #1 clk = ~clk;
