@@ -98,3 +98,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow; the RTL ties scan_out low"
+
+# Goals of release 2.0, set before its first layout from the synthesis of the
+# 2.0 RTL (tag allocation from a held vector, clock gates in the write unit,
+# fetch and queue pointers): 80,126 cells and 12,271 um2 of logic. The cell goal
+# adds the 1,400 cells by which one unit's count moved between two syntheses
+# of the same RTL. The die follows the floorplan's rule: logic grown by 1.2266
+# to the clock tree, plus 20,604 um2 of macros, at 62% on the 318.2 um core
+# width that the macro row sets, gives 322.5 x 185 um, 59,700 um2; the goal
+# leaves 2% for row rounding and growth.
+[[goal]]
+figure = "logic_cells"
+max = 82000
+
+[[goal]]
+figure = "die_area_um2"
+max = 61000
