@@ -92,113 +92,211 @@ fits in one level on this machine. The size at 48 is given below under Size.
 Size
 ----
 
-The specification estimates about 80,000 cells. At 48 queue pairs the design measures 103,801
-cells after synthesis, 110,439 after placement, 115,117 after the clock tree and 118,454 after
-hold repair, filler not counted (run 016; run 010 read 104,648 to 121,545 on the larger outline).
-The estimate stays in the specification, and this plan carries the measured size. The table
-below is from run 010.
+The specification estimates about 80,000 cells. Release 1.0 measured 103,801 cells after
+synthesis, 110,439 after placement and 118,455 after hold repair (run 017). Release 2.0 measures
+80,126 after synthesis. The tables below come from the synthesized netlists of both, split by
+``scripts/area_breakdown.py``, which reads each cell's area from the slow-corner Liberty and sorts
+it by unit and by what it does. The split by function uses the connections: a hold multiplexer
+drives only flops' data pins and reads one of those flops back.
 
-.. list-table:: Cells, registers and macros per unit after synthesis (run 010)
+.. list-table:: Cells and area per unit after synthesis, 1.0 (run 017) and 2.0
    :header-rows: 1
 
    * - Unit
-     - Cells
-     - Registers
-     - Macros
-     - Area (um2, macros included)
+     - Cells 1.0
+     - Cells 2.0
+     - Area 1.0 (um2)
+     - Area 2.0 (um2)
    * - ``nqe_tags``
-     - 27,301
-     - 6,875
-     - 12
-     - 16,017.3
+     - 27,222
+     - 12,620
+     - 16,009.9
+     - 13,862.6
    * - ``nqe_queue_pointers``
-     - 20,623
-     - 5,572
-     - 0
-     - 3,205.2
+     - 21,036
+     - 19,801
+     - 3,234.9
+     - 3,086.8
    * - ``nqe_fetch``
-     - 10,660
-     - 3,192
-     - 0
-     - 1,731.3
+     - 10,536
+     - 6,802
+     - 1,732.1
+     - 1,386.6
    * - ``nqe_axi_write``
-     - 10,331
-     - 3,024
-     - 0
-     - 1,620.1
+     - 10,341
+     - 6,662
+     - 1,620.8
+     - 1,309.9
    * - ``nqe_post``
-     - 7,689
-     - 2,145
-     - 0
-     - 1,162.4
+     - 7,668
+     - 7,627
+     - 1,162.6
+     - 1,160.5
    * - ``nqe_registers``
-     - 6,966
-     - 1,159
-     - 3
-     - 2,049.0
+     - 6,905
+     - 7,193
+     - 2,047.4
+     - 2,089.9
    * - ``nqe_arbiter``
-     - 3,883
-     - 750
-     - 0
-     - 561.8
-   * - ``nqe_fetch_buffer``
-     - 3,349
-     - 551
-     - 4
-     - 6,562.8
+     - 3,912
+     - 4,103
+     - 568.0
+     - 583.6
    * - ``nqe_validate``
-     - 3,049
-     - 1,080
-     - 0
-     - 494.6
+     - 2,842
+     - 2,831
+     - 482.9
+     - 482.2
+   * - ``nqe_fetch_buffer``
+     - 2,567
+     - 2,822
+     - 6,512.3
+     - 6,524.5
    * - ``nqe_interrupts``
-     - 2,094
-     - 389
-     - 2
-     - 729.3
+     - 2,050
+     - 2,056
+     - 725.8
+     - 727.2
    * - ``nqe_doorbell``
-     - 763
-     - 88
-     - 0
-     - 118.5
-   * - ``nqe_ring_crossing``, ``nqe_ring_node``, ``nqe_reset_tree``
-     - 849
-     - 333
-     - 0
-     - 143.5
+     - 779
+     - 770
+     - 120.1
+     - 119.0
+   * - ``nqe_ring_crossing``
+     - 505
+     - 506
+     - 83.2
+     - 83.1
+   * - ``nqe_ring_node``
+     - 320
+     - 320
+     - 54.2
+     - 54.2
    * - ``nqe_completion_in``
-     - 317
-     - 170
-     - 2
-     - 521.3
+     - 313
+     - 302
+     - 521.1
+     - 520.9
+   * - ``nqe_reset_tree``
+     - 25
+     - 25
+     - 6.3
+     - 6.3
    * - Top level
-     - 6,774
-     - 0
-     - 0
-     - 438.9
+     - 6,780
+     - 5,686
+     - 451.4
+     - 401.1
    * - Total
-     - 104,648
+     - 103,801
+     - 80,126
+     - 35,333.0
+     - 32,398.4
+
+.. list-table:: Cells and area by function after synthesis, 1.0 and 2.0
+   :header-rows: 1
+
+   * - Function
+     - Cells 1.0
+     - Area 1.0 (um2)
+     - Cells 2.0
+     - Area 2.0 (um2)
+   * - Storage (flops)
      - 25,328
+     - 7,386.0
+     - 21,209
+     - 6,185.3
+   * - Hold multiplexers (feedback of a register's own value)
+     - 18,793
+     - 2,291.5
+     - 7,885
+     - 966.0
+   * - Inverters on a flop's output
+     - 18,568
+     - 827.9
+     - 10,665
+     - 474.7
+   * - Selection (AO, OA and their inverted forms)
+     - 20,451
+     - 2,901.6
+     - 19,031
+     - 2,697.3
+   * - Other gates
+     - 14,804
+     - 1,358.7
+     - 15,016
+     - 1,385.3
+   * - Buffers and other inverters
+     - 4,890
+     - 283.3
+     - 4,708
+     - 252.0
+   * - Compare and search
+     - 805
+     - 125.6
+     - 1,023
+     - 162.1
+   * - Clock gates
+     - 31
+     - 8.6
+     - 451
+     - 124.9
+   * - Arithmetic, ties
+     - 131
+     - 22.6
+     - 138
+     - 23.7
+   * - Macros
      - 23
-     - 35,356.0
+     - 20,127.2
+     - 23
+     - 20,127.2
+   * - Total
+     - 103,824
+     - 35,333.0
+     - 80,149
+     - 32,398.5
 
-The difference is in the registers. The plan keeps much of the engine's state in flops, and most
-registers cost two cells, because the kit's flops have only an inverted output and synthesis keeps
-each register's polarity. The netlist of run 010 holds 25,328 registers, and 18,620 inverters sit
-directly on a register's output, so these alone make up 43,948 cells, 42% of the design. The
-largest stores are:
+Half of the logic area of 1.0 was flops, and almost a quarter of its cells held a register's value.
+The kit's scan flop has no enable and only an inverted output, and synthesis keeps each
+register's polarity, so a register that keeps its value costs a flop, a multiplexer that feeds the
+old value back and often an inverter. These were the candidates, each with the estimate made
+before it was built and what it gave:
 
-- the free list of 512 nine-bit tags, 4,608 registers, and the tag in-use vector, 512 more (from
-  2.0 a 512-bit held vector replaces the free list, see Tag allocation);
-- the queue-pointer file, 5,572 registers, 111 of them for each queue pair (seven 12-bit pointers
-  and last-slot values, the tag and park counts, the class and five flags);
-- the 128 burst descriptors of the fetch unit, 2,176 registers;
-- the write queue of the AXI write unit, 1,712 registers;
-- seven 512-bit data registers along the command path and in the diagnostic window, 3,584
-  registers.
+.. list-table:: Area recovery candidates
+   :header-rows: 1
+
+   * - Candidate
+     - Estimate
+     - Measured in synthesis
+     - Taken
+   * - Tag free list as a held vector with a search (see Tag allocation)
+     - 4,608 flops, their inverters and the 512-way read mux, about 13,000 cells
+     - 102,871 to 89,980 cells, 35,287 to 33,227 um2
+     - yes
+   * - Clock gates on the register groups of the write unit, fetch and queue pointers (see
+       Register clock gates)
+     - A trial that let synthesis gate every enable removed 25,000 cells for 19,800 bits. These
+       three units held 9,938 of the bits, so about 12,500 cells
+     - 89,980 to 80,126 cells, 33,227 to 32,398 um2 (per unit in the first table)
+     - yes
+   * - Clock gates inferred by synthesis for every enable
+     - 102,871 to 77,860 cells in the trial, 3,494 gates
+     - not built
+     - no, because clock gates are written in the RTL behind ``nqe_clock_gate``
+   * - Register polarity left free in synthesis
+     - 661 cells in a trial, and the register checks then cannot pair names
+     - not built
+     - no
+   * - Clock gates on the remaining groups (command data registers, posting stages, register
+       unit, CQ pointers)
+     - 7,885 hold multiplexers remain, 966 um2. Several take their enable from an input port in
+       the same cycle or through deep logic
+     - not built
+     - no, left for a later release
 
 The specification allows fewer than 48 queue pairs only when synthesis gives more than 110,000
-cells, so the design stays at 48 and the plan takes its measured size.
+cells, so the design stays at 48.
 
 Memories
 --------
