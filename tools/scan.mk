@@ -6,7 +6,7 @@ PNR_DIR ?= $(BUILD)/pnr
 
 SCAN_DIR := $(BUILD)/scan
 SCAN_DB ?= $(PNR_DIR)/8_place.odb
-SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.rpt
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains_tree.rpt
 SCAN_TIME_LIMIT ?= 1800
 
 # Netlist of a database, which only laypnr reads
