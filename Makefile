@@ -69,9 +69,10 @@ $(eval $(call stage,8_place,place,$(PNR_DIR)/7_scan_stitch.odb))
 # Clock trees, routing, fill, GDS, views and pictures
 include flow/back_end.mk
 
-# Checks on the placed design
-check-floorplan: $(PNR_DIR)/9_cts.odb
-	python3 scripts/check_floorplan.py --def $(PNR_DIR)/8_place.def --chains $(PNR_DIR)/scan_chains.rpt \
+# Checks on the layout: the scan chains are stitched again along the tree, so
+# they are read from the final design
+check-floorplan: $(PNR_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains_tree.rpt \
 		--report $(PNR_DIR)/9_cts.rpt --tech $(TECH_TCL)
 
 early: $(PNR_DIR)/8_place.odb

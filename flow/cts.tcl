@@ -18,46 +18,22 @@ foreach mode {func shift} {
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set period [get_property [get_clocks clk] period]
-set trunk_buffer [lindex $tech(clock_buffers) end]
-
-# Trunk
-# The clk pin is on the south edge. A buffer at the pin drives one trunk buffer
-# half way to the die centre, and the tree builder takes the trunk buffer's net
-# and puts its root at the centre of the sinks. Each further repeater on this
-# way added 25 ps of insertion for about 2 ps of wire.
-set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
-set clock_pin [[$block findBTerm clk] getBBox]
-set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $units}]
-set pin_y [expr {[$clock_pin yMax] / double($units) + 2.0}]
-set trunk_x [expr {($pin_x + $centre_x) / 2.0}]
-set trunk_y [expr {($pin_y + $centre_y) / 2.0}]
-set trunk [insert_buffer -buffer_cell $trunk_buffer -net clk -location [list $trunk_x $trunk_y] \
-    -buffer_name clk_trunk -net_name clk_trunk]
-set trunk_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $trunk]/Y]]]
-insert_buffer -buffer_cell $trunk_buffer -net clk -location [list $pin_x $pin_y] \
-    -buffer_name clk_port -net_name clk_port
-puts "cts: trunk buffer at [format {%.1f %.1f} $trunk_x $trunk_y] um"
+set root_buffer [lindex $tech(clock_buffers) end]
 
 # Macro clock gates
 # Each macro clock pin hangs behind its own clock gate, which is a sink of the
 # register tree. The gate is moved next to the pin, since the pin takes 25 fF
-# and a long gated wire would break the clock slew.
+# and a long gated wire would break the clock slew. The register clock gates
+# of the RTL stay where placement put them, beside their flops.
 set gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    if {[get_full_name [get_nets -of_objects [get_pins [$inst getName]/CLK]]] ne $trunk_net} {
-        error "cts: clock gate [$inst getName] is not on the clk trunk"
-    }
     set gated [[$inst findITerm GCLK] getNet]
     set macro_pin ""
     foreach iterm [$gated getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin $iterm }
     }
-    if {$macro_pin eq ""} {
-        error "cts: clock gate [$inst getName] drives no macro"
-    }
+    if {$macro_pin eq ""} continue
     set pin_box [$macro_pin getBBox]
     set macro_box [[$macro_pin getInst] getBBox]
     set gate_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
@@ -70,17 +46,25 @@ foreach inst [$block getInsts] {
     incr gates
 }
 puts "cts: $gates macro clock gates moved to their macro pins"
+if {$gates != 31} {
+    error "cts: found $gates macro clock gates, expected 31"
+}
 detailed_placement
 
 # Trees
+# Both trees grow from their clock ports through the clock gates, so that the
+# builder balances the flops behind a gate against the free ones. With the
+# gated nets listed in -clk_nets, each got a tree of its own that was not
+# balanced against the rest (241 ps of register skew at SS on a trial netlist
+# with 3,494 gates). Without that list
+# a trunk buffer put in first is buffered again (33 ps more insertion), so clk
+# has none and the builder buffers the way from the south pin itself.
 # The skew limit keeps the builder from spending skew on data paths, which the
 # port budgets and hold at the macros can't afford. The tree nets get no
 # non-default rule, since timing repair after the tree can stop on ruled nets
 # (ODB-0445). Register clock pins aim at 60 ps of slew, the typical-corner
-# limit, at the slow corner. The ring_clk tree stays in the north beside the
-# ring logic.
-clock_tree_synthesis -clk_nets [list $trunk_net ring_clk] \
-    -buf_list $tech(clock_buffers) -root_buf $trunk_buffer \
+# limit, at the slow corner.
+clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf $root_buffer \
     -max_skew 25 -max_slew 60 -apply_ndr none
 detailed_placement
 
@@ -91,6 +75,260 @@ read_sdc -mode shift $shift_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Registers that write the macros
+# A fakeram or fakeregfile input asks 50 ps of hold, and the register that
+# writes it sits beside the pin, one inverter away, with the macro's clock gate
+# on the same level of the tree: 1.0 spent 1,712 hold cells on macro inputs.
+# A register that writes a macro input short of the hold margin gets its clock
+# one buffer later. Registers on port paths keep their place in the tree, since
+# sign-off holds them near the mean arrival, and so do those whose own inputs
+# have no room for the delay.
+set hold_margin 10
+set writer_room 45
+set macro_inputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match *clk $name]} continue
+        lappend macro_inputs [$inst getName]/$name
+    }
+}
+set port_registers {}
+set functional_inputs [get_ports -filter "direction == input" {m_axi_* db_* irq_* cmd_* cpl_* scan_in*}]
+foreach pin [concat [get_fanout -from $functional_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} { dict set port_registers [get_full_name $cell] 1 }
+}
+
+# The delay leaves a register's paths from itself as they are, so the room is
+# judged on the paths from other startpoints. Path objects go stale at the next
+# search, so the startpoints are collected first.
+set starts {}
+foreach path [find_timing_paths -path_delay min -scenes {func_ff shift_ff} -to [get_pins $macro_inputs] \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set register [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$register ne ""} { dict set starts [get_full_name $register] 1 }
+}
+set writers {}
+set judged {}
+foreach name [dict keys $starts] {
+    if {[dict exists $port_registers $name]} {
+        dict set judged $name port
+        continue
+    }
+    set room 1
+    foreach into [find_timing_paths -path_delay min -scenes {func_ff shift_ff} -to [get_pins $name/D] \
+            -group_path_count 50 -endpoint_path_count 50] {
+        if {[get_full_name [get_cells -quiet -of_objects [get_property $into startpoint]]] eq $name} continue
+        set room [expr {[get_property $into slack] >= $hold_margin + $writer_room}]
+        break
+    }
+    if {!$room} {
+        dict set judged $name tight
+        continue
+    }
+    dict set judged $name moved
+    dict set writers $name [get_full_name [get_nets -of_objects [get_pins $name/CLK]]]
+}
+set on_port_paths [llength [lsearch -all [dict values $judged] port]]
+set without_room [llength [lsearch -all [dict values $judged] tight]]
+set leaves {}
+dict for {name net} $writers {
+    dict lappend leaves $net $name/CLK
+}
+dict for {net pins} $leaves {
+    insert_buffer -buffer_cell [lindex $tech(clock_buffers) 0] -load_pins [get_pins $pins] \
+        -buffer_name macro_writer_clock -net_name macro_writer_clock
+}
+detailed_placement
+puts "cts: [dict size $writers] registers that write macros clocked one buffer later, on [dict size $leaves] leaf nets ($on_port_paths on port paths and $without_room without room left as they were)"
+
+# Scan order along the tree
+# The stitch went by location before there was a tree, so neighbours in a chain
+# often hang on different branches. A shift path is a bare QN to SI wire, and
+# across branches the derates on the clock paths below the split ate its hold
+# slack: 1.0 spent 4,748 hold cells on SI pins. Each chain keeps its flops and
+# is stitched again so that the flops of one leaf net follow each other and the
+# leaf nets follow the tree, each branch in the order that the stitch first
+# reached it.
+
+# Clock nets from the root down to a clock pin
+proc clock_path {iterm} {
+    global clock_paths
+    set net [$iterm getNet]
+    set path {}
+    while {$net ne "NULL"} {
+        set key [$net getName]
+        if {[info exists clock_paths($key)]} {
+            set path [concat $clock_paths($key) $path]
+            break
+        }
+        set path [linsert $path 0 $key]
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set upstream [$inst findITerm $input]
+        if {$upstream eq "NULL"} break
+        set net [$upstream getNet]
+    }
+    set clock_paths([[$iterm getNet] getName]) $path
+    return $path
+}
+
+# The scan input a net reaches, directly or through the buffers and inverters
+# that repair put on it
+proc next_scan_flop {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
+            return $iterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master]} {
+            set found [next_scan_flop [[[$iterm getInst] findITerm Y] getNet]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+
+# A net that lost its last load, and the buffers and inverters that drove only it
+proc drop_unloaded {net} {
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [lindex [$net getITerms] 0]
+        set inst [$driver getInst]
+        if {![$driver isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+        set upstream [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# Whether a net reaches a port, directly or through buffers and inverters
+proc reaches_port {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {[reaches_port [[$inst findITerm Y] getNet] $port]} { return 1 }
+        }
+    }
+    return 0
+}
+
+set chain_report [open $pnr_dir/scan_chains.rpt]
+gets $chain_report
+set chain_lines [split [string trim [read $chain_report]] "\n"]
+close $chain_report
+
+set hops_before 0
+set hops_after 0
+set hops 0
+set report [open $pnr_dir/scan_chains_tree.rpt w]
+puts $report "chain domain length first last"
+foreach line $chain_lines {
+    lassign [regexp -all -inline {\S+} $line] chain domain
+    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set iterm [next_scan_flop $head]
+    set head_iterm $iterm
+    while {$iterm ne ""} {
+        lappend flops [$iterm getInst]
+        set iterm [next_scan_flop [[[$iterm getInst] findITerm QN] getNet]]
+    }
+    set head_net [$head_iterm getNet]
+
+    # The load that carries the last flop's data on to scan_out
+    set last_qn [[[lindex $flops end] findITerm QN] getNet]
+    set port "scan_out\[$chain\]"
+    set tail [lindex [$last_qn getBTerms] 0]
+    foreach other [$last_qn getITerms] {
+        set master [[[$other getInst] getMaster] getName]
+        if {[$other isInputSignal] && [regexp {^(BUF|INV)} $master] && [reaches_port [[[$other getInst] findITerm Y] getNet] $port]} {
+            set tail $other
+        }
+    }
+    if {$tail eq ""} { error "cts: chain $chain has no way from its last flop to $port" }
+
+    # Synchronizer stages stay together, first stage first
+    set units {}
+    set skip 0
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        if {$skip} { set skip 0; continue }
+        set inst [lindex $flops $index]
+        if {[regexp {\.stage_first(\[[0-9]+\])?\$} [$inst getName]]} {
+            lappend units [list $inst [lindex $flops [expr {$index + 1}]]]
+            set skip 1
+        } else {
+            lappend units [list $inst]
+        }
+    }
+
+    # Sort key: at every level of the tree, the first unit that reached that branch
+    array unset first_reach
+    set keyed {}
+    set index 0
+    set previous_leaf ""
+    foreach unit $units {
+        set path [clock_path [[lindex $unit 0] findITerm CLK]]
+        set key ""
+        foreach net $path {
+            if {![info exists first_reach($net)]} { set first_reach($net) $index }
+            append key [format %06d $first_reach($net)]
+        }
+        lappend keyed [list "$key.[format %06d $index]" $unit]
+        foreach inst $unit {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr hops_before }
+            set previous_leaf $leaf
+        }
+        incr index
+    }
+    set ordered {}
+    foreach item [lsort -ascii -index 0 $keyed] {
+        lappend ordered {*}[lindex $item 1]
+    }
+
+    # Stitch again
+    set previous_net $head_net
+    set previous_leaf ""
+    foreach inst $ordered {
+        set si [$inst findITerm SI]
+        set old [$si getNet]
+        if {$old ne $previous_net} {
+            $si disconnect
+            $si connect $previous_net
+            drop_unloaded $old
+        }
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr hops_after }
+        set previous_leaf $leaf
+        set previous_net [[$inst findITerm QN] getNet]
+        incr hops
+    }
+    set tail_net [$tail getNet]
+    if {$tail_net ne $previous_net} {
+        $tail disconnect
+        $tail connect $previous_net
+        drop_unloaded $tail_net
+    }
+    puts $report "$chain $domain [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
+}
+close $report
+puts "cts: scan chains along the tree, $hops_after leaf changes in $hops flops ($hops_before before)"
+
+estimate_parasitics -placement
+
 # Repair
 # Setup keeps the stage margin of 5% of the period. Hold keeps 10 ps at every
 # scene for the step to extracted wires, and what remains after routing goes
@@ -99,7 +337,7 @@ estimate_parasitics -placement
 set setup_margin [expr {0.05 * $period}]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 10 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement
 

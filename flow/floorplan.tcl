@@ -17,11 +17,13 @@ set units [$block getDbUnitsPerMicron]
 
 # Area after the clock tree
 # Scan twins, the hold buffers of the macro inputs and the shift paths, the
-# clock tree and timing repair add to the synthesized cells. Run 010 measured
-# 15,229 um2 synthesized and 18,680 um2 after the tree (before fill), so the
-# cells are scaled by that growth and the core is sized for 62% of cells and
-# macros after the tree. The outline is 1.6 to 1, long side east-west.
-set growth_after_tree 1.2266
+# clock tree and timing repair add to the synthesized cells. A trial layout of
+# the 2.0 netlist measured 12,271 um2 synthesized and 15,519 um2 after the tree
+# (before fill), a growth of 1.265, the clock gates having taken more from
+# synthesis than from the tree (1.0: 1.227). The cells are scaled by 1.27 and
+# the core is sized for 62% of cells and macros after the tree. The outline is
+# 1.6 to 1, long side east-west, unless the macro row sets a wider core.
+set growth_after_tree 1.27
 set target_utilization 0.62
 set cell_area 0.0
 set macro_area 0.0
@@ -74,6 +76,11 @@ set least_height [expr {$tag_height + 2 * $channel + $context_height + $coalesci
 
 set core_width [expr {sqrt(1.6 * $core_need)}]
 if {$core_width < $least_width} { set core_width $least_width }
+# At the least width itself (318.17 um) the tag context's bank 2 stood 0.38 um
+# further west than in 1.0, and the router left 22 markers where its M4 pin
+# landings met the macro's own supply stripes (run 021a). Three sites more, the
+# 318.33 um of 1.0, put the east macros back where they routed clean.
+if {$core_width < $least_width + 3 * $site_width} { set core_width [expr {$least_width + 3 * $site_width}] }
 set core_height [expr {$core_need / $core_width}]
 if {$core_height < $least_height} { set core_height $least_height }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]

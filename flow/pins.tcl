@@ -52,8 +52,16 @@ foreach inst [$block getInsts] {
 # With the commands beside the tag table (run 012), their routes ran down the
 # east gap and across the tag table on M6, the one horizontal layer over the
 # macros, and global routing overflowed at the tag table's pin columns.
-pin_stretch right [expr {$tag_top + 4}] [expr {0.72 * $die_height}] {cmd_*}
-pin_stretch right [expr {0.73 * $die_height}] [expr {0.95 * $die_height}] {cpl_*}
+# The command stretch ends at 72% of the height or, on a low die, where its
+# 514 pins fit on every second M4 track with a tenth to spare (a die 192 um
+# high left 502 places for them).
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set pin_pitch [expr {2.0 * ([lindex $m4_tracks 1] - [lindex $m4_tracks 0]) / $units}]
+set command_bottom [expr {$tag_top + 4}]
+set command_top [expr {$command_bottom + 1.1 * [llength [port_names cmd_*]] * $pin_pitch}]
+set command_top [expr {max($command_top, 0.72 * $die_height)}]
+pin_stretch right $command_bottom $command_top {cmd_*}
+pin_stretch right [expr {$command_top + 0.01 * $die_height}] [expr {0.95 * $die_height}] {cpl_*}
 
 # North: the ring in the centre, with its clock and reset
 pin_stretch top [expr {0.35 * $die_width}] [expr {0.50 * $die_width}] {ring_clk ring_rst_n ring_in_*}
