@@ -104,22 +104,57 @@ Views
      - fresh OpenROAD session for each mode with the SS libraries and ``nqe.v``
        (``scripts/readback_timing.tcl``, ``check_setup``): both read without error and define
        ``clk`` and ``ring_clk``. No open endpoint in the functional mode, and in shift mode none
-       but the 119 listed registers (below). Compared with the models' reference registers as
-       described under Constraints
+       but those behind clock gates held open by ``scan_en`` (below). Compared with the models'
+       reference registers as described under Constraints
 
 In both modes ``check_setup`` also names the first stages of the two reset synchronizers as
 unconstrained, although ``set_max_delay`` bounds them (slack 866.8 ps from ``rst_n`` and
 9,957.6 ps from ``ring_rst_n`` in the functional mode), and the missing input delays of ``rst_n``
 and ``ring_rst_n``. The read-back prints these and does not judge them (see Resets).
 
-In shift mode the read-back lists 119 registers that take the read data of the queue-context
-SRAMs: ``u_fetch.apply_base`` (52), ``u_fetch.apply_cq`` (7), ``u_post.stage5_base`` (52) and
-``u_post.stage5_vector`` (8). There ``scan_en`` holds the SE pin of the clock gates in front of
-these SRAMs at 1, and OpenSTA passes no rising edge through a clock gate in that state. The SRAMs'
-read data then has no clocked arrival, and ``check_setup`` names the registers behind them as
-unconstrained. The sign-off command times these gates itself, and its constrained and SDC checks
-pass in shift mode, so the read-back lists the registers by four name patterns instead of failing
-on them. Each pattern must match at least one register.
+In shift mode ``scan_en`` holds the SE pin of every clock gate at 1 by case analysis, and OpenSTA
+then passes no rising edge through the gate. Nothing behind a gate has a clocked arrival, so
+``check_setup`` names 7,792 endpoints in shift mode as unconstrained. The sign-off command times
+these gates itself, and its constrained and SDC checks pass in shift mode. The read-back session
+therefore marks an open endpoint as gated when either of these holds:
+
+* the clock pin of its register or macro is driven from the GCLK of an open gate through buffers
+  and inverters only (the scan inputs behind the register gates, and the write data of the fetch
+  buffer SRAMs), or
+* every startpoint of its fan-in is such a register or macro while its own clock is present (the
+  scan inputs and ``scan_out`` ports that follow a gated register in the chain, and the 119
+  registers that take the read data of the queue-context SRAMs).
+
+A gate counts as open only when its SE is 1, its CLK carries a clock and is not constant, and no
+``set_disable_timing`` touches it or the buffers behind it, so that a clock cut anywhere else
+still fails. The check accepts gated endpoints only in the modes of ``READBACK_GATED_MODES``
+(``shift``) and fails on every other open endpoint. The 119 queue-context registers, which
+``READBACK_LISTED`` used to name by four patterns, all meet the second rule, so the list is now
+empty. It is kept for endpoints that neither rule covers.
+
+.. list-table:: Shift-mode SDC read-back of run 021
+   :header-rows: 1
+
+   * - Endpoints named by ``check_setup``
+     - before
+     - after
+   * - gated, accepted
+     - none
+     - 7,792 (behind 425 of the 451 gates)
+   * - listed, accepted
+     - 119
+     - none
+   * - open, failing
+     - 7,673
+     - none
+   * - bounded by a path delay only (reset synchronizers)
+     - 2
+     - 2
+
+``make views-readback-sdc-fault`` also reads two broken copies of the shift SDC. Without the
+``create_clock`` of ``ring_clk`` the registers of that clock fail as unconstrained, and with the
+clock arc of one gate (``u_axi_write.g_queue[0].g_slice[0]``) disabled the 32 registers of
+``u_axi_write.queue`` behind it fail on their D and SI pins.
 
 The ASAP7 extraction rules hold a single corner, so the three SPEF files are the same extraction.
 In views-019 the three files are identical byte for byte. Each model is written with only the

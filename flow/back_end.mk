@@ -96,14 +96,18 @@ READBACK_CLOCKS := clk,ring_clk
 READBACK_SDC_CORNER := ss
 READBACK_TOOL = env TECH_TCL=$(TECH_TCL) HANDOFF_DIR=$(HANDOFF_DIR) timeout 900 openroad -no_init -threads 4 -exit
 READBACK_GDS = $(KLAYOUT_PYTHON) scripts/readback_gds.py --def $(PNR_DIR)/final.def --tech $(TECH_TCL)
-# In shift mode scan_en holds the clock gates' SE at 1, and OpenSTA then passes
-# no rising edge through a gate, so the queue-context macros behind one have no
-# clocked read data and the registers that take it show as unconstrained. The
-# sign-off command times these gates itself (its constrained and sdc checks
-# pass in shift mode), so they are listed here, each pattern required to match.
-READBACK_LISTED := shift:u_fetch.apply_base* shift:u_fetch.apply_cq* shift:u_post.stage5_base* shift:u_post.stage5_vector*
+# In shift mode scan_en holds the SE pin of every clock gate at 1, and OpenSTA
+# then passes no rising edge through the gate. The registers and macros behind
+# such a gate, and the pins whose every startpoint is one of them, show as
+# unconstrained. The timing session marks these as gated, and the check accepts
+# them only in the modes named here, because the sign-off command times these
+# gates itself (its constrained and sdc checks pass in shift mode). Any other
+# unconstrained endpoint fails unless a MODE:PATTERN entry of READBACK_LISTED
+# names it, each pattern required to match.
+READBACK_GATED_MODES := shift
+READBACK_LISTED :=
 READBACK_CHECK = python3 scripts/readback_check.py --macros $(READBACK_MACROS) --clocks $(READBACK_CLOCKS) \
-	$(foreach entry,$(READBACK_LISTED),--listed $(entry))
+	$(foreach mode,$(READBACK_GATED_MODES),--gated $(mode)) $(foreach entry,$(READBACK_LISTED),--listed $(entry))
 READBACK_ARGUMENTS = --gds $(VIEWS_DIR)/readback_gds --spef $(foreach corner,ss tt ff,$(VIEWS_DIR)/readback_spef_$(corner)) \
 	--sdc $(foreach mode,func shift,$(VIEWS_DIR)/readback_sdc_$(mode))
 
@@ -134,6 +138,7 @@ READBACK_FAULT_DIR = $(VIEWS_DIR)/readback_fault
 READBACK_FAULT_MACRO := u_registers.u_queue_context.u_memory1
 READBACK_FAULT_NET := cpl_credit
 READBACK_FAULT_PORT := cmd_ready
+READBACK_FAULT_GATE := u_axi_write.g_queue[0].g_slice[0].u_clock_gate.u_icg
 
 # GDS and DEF of another layout of the same outline, such as the layout an ECO
 # started from. The GDS fault rule stops when either is not given.
@@ -168,17 +173,30 @@ views-readback-spef-fault: $(HANDOFF_DIR)/nqe.v $(HANDOFF_DIR)/nqe_ss.spef
 		$(READBACK_TOOL) scripts/readback_timing.tcl > $(READBACK_FAULT_DIR)/spef_ss.log 2>&1 || echo "readback: exit status $$?" >> $(READBACK_FAULT_DIR)/spef_ss.log
 	@$(call readback_expect_failure,spef_check,--spef $(READBACK_FAULT_DIR)/spef_ss,drives net $(READBACK_FAULT_NET) with)
 
-views-readback-sdc-fault: $(HANDOFF_DIR)/nqe.v $(HANDOFF_DIR)/nqe_func.sdc
-	@mkdir -p $(READBACK_FAULT_DIR)
-	python3 scripts/readback_fault.py sdc --drop-clock ring_clk $(HANDOFF_DIR)/nqe_func.sdc $(READBACK_FAULT_DIR)/nqe_func_clock.sdc
-	python3 scripts/readback_fault.py sdc --misspell $(READBACK_FAULT_PORT)=$(READBACK_FAULT_PORT)x $(HANDOFF_DIR)/nqe_func.sdc $(READBACK_FAULT_DIR)/nqe_func_port.sdc
-	for fault in clock port; do \
-		env READBACK_VIEW=sdc READBACK_CORNER=$(READBACK_SDC_CORNER) READBACK_INPUT=$(READBACK_FAULT_DIR)/nqe_func_$$fault.sdc \
-			READBACK_REPORT=$(READBACK_FAULT_DIR)/sdc_func_$$fault.rpt $(READBACK_TOOL) scripts/readback_timing.tcl \
-			> $(READBACK_FAULT_DIR)/sdc_func_$$fault.log 2>&1 || echo "readback: exit status $$?" >> $(READBACK_FAULT_DIR)/sdc_func_$$fault.log; \
+# In shift mode the clock of ring_clk is left out, and separately the clock arc
+# of one open clock gate is disabled. The registers of ring_clk and those behind
+# that gate lose their clock for a reason other than scan_en, so they must fail
+# as unconstrained and must not pass as gated. Each shift copy keeps the name
+# nqe_shift.sdc in a folder of its own, because the check takes the mode from it.
+READBACK_FAULT_RING := unconstrained endpoints ring_out_data
+READBACK_FAULT_GATED := unconstrained endpoints u_axi_write.queue
+
+views-readback-sdc-fault: $(HANDOFF_DIR)/nqe.v $(HANDOFF_DIR)/nqe_func.sdc $(HANDOFF_DIR)/nqe_shift.sdc
+	@mkdir -p $(foreach fault,func_clock func_port shift_clock shift_gate,$(READBACK_FAULT_DIR)/$(fault))
+	python3 scripts/readback_fault.py sdc --drop-clock ring_clk $(HANDOFF_DIR)/nqe_func.sdc $(READBACK_FAULT_DIR)/func_clock/nqe_func.sdc
+	python3 scripts/readback_fault.py sdc --misspell $(READBACK_FAULT_PORT)=$(READBACK_FAULT_PORT)x $(HANDOFF_DIR)/nqe_func.sdc $(READBACK_FAULT_DIR)/func_port/nqe_func.sdc
+	python3 scripts/readback_fault.py sdc --drop-clock ring_clk $(HANDOFF_DIR)/nqe_shift.sdc $(READBACK_FAULT_DIR)/shift_clock/nqe_shift.sdc
+	{ cat $(HANDOFF_DIR)/nqe_shift.sdc; echo 'set_disable_timing -from CLK -to GCLK [get_cells {$(READBACK_FAULT_GATE)}]'; } \
+		> $(READBACK_FAULT_DIR)/shift_gate/nqe_shift.sdc
+	for fault in func_clock func_port shift_clock shift_gate; do \
+		env READBACK_VIEW=sdc READBACK_CORNER=$(READBACK_SDC_CORNER) READBACK_INPUT=$(READBACK_FAULT_DIR)/$$fault/nqe_$${fault%_*}.sdc \
+			READBACK_REPORT=$(READBACK_FAULT_DIR)/sdc_$$fault.rpt $(READBACK_TOOL) scripts/readback_timing.tcl \
+			> $(READBACK_FAULT_DIR)/sdc_$$fault.log 2>&1 || echo "readback: exit status $$?" >> $(READBACK_FAULT_DIR)/sdc_$$fault.log; \
 	done
 	@$(call readback_expect_failure,sdc_clock_check,--sdc $(READBACK_FAULT_DIR)/sdc_func_clock,expected clk ring_clk)
 	@$(call readback_expect_failure,sdc_port_check,--sdc $(READBACK_FAULT_DIR)/sdc_func_port,$(READBACK_FAULT_PORT)x)
+	@$(call readback_expect_failure,sdc_shift_clock_check,--sdc $(READBACK_FAULT_DIR)/sdc_shift_clock,$(READBACK_FAULT_RING))
+	@$(call readback_expect_failure,sdc_shift_gate_check,--sdc $(READBACK_FAULT_DIR)/sdc_shift_gate,$(READBACK_FAULT_GATED))
 
 # Pictures of the placed and the routed layout, the placement density and the congestion map of the global route
 pictures: $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png $(PNR_DIR)/congestion.png $(PNR_DIR)/density.png

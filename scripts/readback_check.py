@@ -204,7 +204,7 @@ def check_spef(prefix, failures):
     return summary
 
 
-def check_sdc(prefix, clocks, listed, failures):
+def check_sdc(prefix, clocks, listed, gated_modes, failures):
     lines = read_lines(prefix + ".rpt", failures)
     if lines is None:
         check_log(prefix + ".log", "sdc", {}, failures)
@@ -215,6 +215,8 @@ def check_sdc(prefix, clocks, listed, failures):
     found_clocks = None
     checks = {}
     unconstrained = []
+    gated = []
+    gate_count = None
     findings = []
     done = False
     for line in lines:
@@ -233,6 +235,10 @@ def check_sdc(prefix, clocks, listed, failures):
             checks[" ".join(words[2:])] = int(words[1])
         elif re.fullmatch(r"unconstrained \S+ (open|slack -?[\d.]+ from \S+)", line):
             unconstrained.append(words[1:])
+        elif re.fullmatch(r"gated \S+ \S+( from \S+)?", line):
+            gated.append((words[1], words[2]))
+        elif re.fullmatch(r"clock_gates \d+ open \d+", line):
+            gate_count = (int(words[1]), int(words[3]))
         elif words[:1] == ["finding"] and len(words) > 1:
             findings.append(line[8:])
         elif line == "done":
@@ -244,9 +250,17 @@ def check_sdc(prefix, clocks, listed, failures):
         failures.append(f"{where}: no done line, the read-back stopped early")
     if found_clocks != clocks:
         failures.append(f"sdc {mode}: clocks {' '.join(found_clocks or ['none'])}, expected {' '.join(clocks)}")
+    if gate_count is None:
+        failures.append(f"{where}: no count of clock gates")
     flagged = sum(count for text, count in checks.items() if text.startswith("unconstrained endpoint"))
-    if flagged != len(unconstrained):
-        failures.append(f"sdc {mode}: check_setup names {flagged} unconstrained endpoints, {len(unconstrained)} reported")
+    if flagged != len(unconstrained) + len(gated):
+        failures.append(f"sdc {mode}: check_setup names {flagged} unconstrained endpoints, "
+                        f"{len(unconstrained) + len(gated)} reported")
+
+    # Endpoints behind a clock gate that the mode holds open pass only in the
+    # modes named for it, where the sign-off timing covers those gates
+    if gated and mode not in gated_modes:
+        failures.append(f"sdc {mode}: {len(gated)} unconstrained endpoints behind clock gates held open by case analysis")
 
     # An endpoint that check_setup names passes only when a path delay bounds it
     bounded = [entry for entry in unconstrained if entry[1] == "slack"]
@@ -263,7 +277,11 @@ def check_sdc(prefix, clocks, listed, failures):
     failures += [f"sdc {mode}: {count} unconstrained endpoint{'s' if count > 1 else ''} {name}"
                  for name, count in sorted(buses.items())]
     summary = [f"sdc {mode}: clocks {' '.join(found_clocks or [])}, {len(open_ends)} unconstrained endpoints"
+               + (f", {len(gated)} behind clock gates held open by case analysis" if gated else "")
                + (f", {len(listed_ends)} listed" if listed_ends else "")]
+    if gated:
+        summary.append(f"  behind {len({gate for _, gate in gated})} of the {gate_count[1]} open clock gates "
+                       f"({gate_count[0]} clock gates in all)")
     summary += [f"  listed: {len(names)} endpoints {pattern}" for pattern, names in matched.items() if names]
     summary += [f"  bounded by a path delay only: {name} from {start}, slack {slack} ps" for name, _, slack, _, start in bounded]
     notes = [f"{count} {text}" for text, count in checks.items() if not text.startswith("unconstrained endpoint")]
@@ -283,6 +301,8 @@ def main():
     parser.add_argument("--clocks", default="clk,ring_clk")
     parser.add_argument("--listed", action="append", default=[], metavar="MODE:PATTERN",
                         help="unconstrained endpoints of a mode that are known, as a glob on the pin name")
+    parser.add_argument("--gated", action="append", default=[], metavar="MODE",
+                        help="mode whose endpoints behind clock gates held open by case analysis pass")
     arguments = parser.parse_args()
     if not (arguments.gds or arguments.spef or arguments.sdc):
         parser.error("name at least one read-back")
@@ -295,7 +315,7 @@ def main():
         summary += check_spef(prefix, failures)
     for prefix in arguments.sdc:
         summary += check_sdc(prefix, sorted(arguments.clocks.split(",")),
-                             [tuple(entry.split(":", 1)) for entry in arguments.listed], failures)
+                             [tuple(entry.split(":", 1)) for entry in arguments.listed], arguments.gated, failures)
 
     for line in summary:
         print(line)

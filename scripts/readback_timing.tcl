@@ -97,6 +97,70 @@ if {$view eq "spef"} {
     exit
 }
 
+# Open clock gate that a register clock pin hangs from, through buffers and
+# inverters only, or an empty string. The database escapes the brackets in an
+# instance name and the timer does not, so names are compared without the
+# backslashes.
+proc clock_gate {pin} {
+    set key [get_full_name $pin]
+    if {[dict exists $::gate_of $key]} { return [dict get $::gate_of $key] }
+    set gate ""
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[sta::pin_sim_logic_value $pin] ne "X"} { break }
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] != 1} { break }
+        set cell [get_cells -of_objects [lindex $drivers 0]]
+        set name [string map {\\ ""} [get_full_name $cell]]
+        if {[dict exists $::user_disabled $name]} { break }
+        if {[dict exists $::open_gates $name]} {
+            if {[get_property [lindex $drivers 0] lib_pin_name] eq "GCLK"} { set gate $name }
+            break
+        }
+        set master [get_property $cell liberty_cell]
+        if {$master eq "" || !([get_property $master is_buffer] || [get_property $master is_inverter])} { break }
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] != 1} { break }
+        set pin [lindex $inputs 0]
+    }
+    dict set ::gate_of $key $gate
+    return $gate
+}
+set gate_of {}
+
+# Clock pins of a register or macro
+proc clock_pins {cell} {
+    set pins {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} { lappend pins $pin }
+    }
+    return $pins
+}
+
+# Why an open endpoint is left unclocked by an open clock gate, or an empty
+# string. Either its own register hangs from one, or every startpoint of its
+# fan-in does while its own capture clock is present.
+proc gated_endpoint {endpoint is_port} {
+    if {!$is_port} {
+        set clocks [clock_pins [get_cells -of_objects $endpoint]]
+        set gates [lmap pin $clocks {clock_gate $pin}]
+        if {$gates ne "" && "" ni $gates} { return [lindex $gates 0] }
+        foreach pin $clocks {
+            if {[get_property $pin clocks] eq "" || [sta::pin_sim_logic_value $pin] ne "X"} { return "" }
+        }
+    }
+    # Fan-in traced through disabled arcs but not through constants
+    set starts [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs timing]
+    if {$starts eq ""} { return "" }
+    set gate ""
+    foreach start $starts {
+        if {[get_property $start is_port] || ![get_property $start is_register_clock]} { return "" }
+        set found [clock_gate $start]
+        if {$found eq ""} { return "" }
+        if {$gate eq ""} { set gate "$found from [string map {\\ ""} [get_full_name $start]]" }
+    }
+    return $gate
+}
+
 # Constraints
 # check_setup counts a register's data pin as unconstrained when no clocked
 # arrival reaches it, even where set_max_delay bounds it, so each pin that it
@@ -108,6 +172,38 @@ if {$view eq "sdc"} {
     }
     section check_setup
     note "clocks [lsort [lmap clock [all_clocks] {get_property $clock name}]]"
+
+    # Instances under set_disable_timing
+    set listing [file rootname $report_file].disabled
+    report_disabled_edges > $listing
+    set source [open $listing]
+    set user_disabled {}
+    while {[gets $source line] >= 0} {
+        if {[regexp {^(\S+) .*\mconstraint\M} $line -> name]} {
+            dict set user_disabled $name 1
+        }
+    }
+    close $source
+
+    # Clock gates whose SE the mode holds at 1
+    # OpenSTA passes no rising edge through such a gate, so nothing behind it is
+    # timed. A gate counts as open only when its CLK is clocked and not constant
+    # and no set_disable_timing touches it, so that a cut clock is still reported.
+    set gates 0
+    set open_gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+        incr gates
+        set name [string map {\\ ""} [$inst getName]]
+        set enable [sta::find_pin $name/SE]
+        set clock [sta::find_pin $name/CLK]
+        if {[sta::pin_sim_logic_value $enable] eq "1" && [sta::pin_sim_logic_value $clock] eq "X"
+                && [get_property $clock clocks] ne "" && ![dict exists $user_disabled $name]} {
+            dict set open_gates $name 1
+        }
+    }
+    note "clock_gates $gates open [dict size $open_gates]"
+
     set listing [file rootname $report_file].check_setup
     check_setup -verbose > $listing
     set source [open $listing]
@@ -118,14 +214,17 @@ if {$view eq "sdc"} {
             note "check $count $text"
         } elseif {$kind eq "unconstrained" && [regexp {^  (\S+)$} $line -> name]} {
             set endpoint [get_pins -quiet $name]
-            if {$endpoint eq ""} { set endpoint [get_ports $name] }
+            set is_port [expr {$endpoint eq ""}]
+            if {$is_port} { set endpoint [get_ports $name] }
             set paths [find_timing_paths -to $endpoint -path_delay max]
-            if {$paths eq ""} {
-                note "unconstrained $name open"
-            } else {
+            if {$paths ne ""} {
                 set path [lindex $paths 0]
                 note [format "unconstrained %s slack %.1f from %s" $name [get_property $path slack] \
                     [get_full_name [get_property $path startpoint]]]
+            } elseif {[set gated [gated_endpoint $endpoint $is_port]] ne ""} {
+                note "gated $name $gated"
+            } else {
+                note "unconstrained $name open"
             }
         } elseif {$kind eq "finding" && [regexp {^  (\S.*)$} $line -> name]} {
             note "finding $name"
