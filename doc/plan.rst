@@ -9,7 +9,7 @@ writes them into the host's completion queues and raises MSI-X vector requests. 
 engine up over a register ring on its own clock.
 
 The block is implemented flat, as one level named ``nqe``, on ASAP7 at 1.1 GHz, with 48 queue
-pairs, 23 SRAM macros and 113,696 placed cells (run 010). What is seen at the ports and registers
+pairs, 23 SRAM macros and 91,695 cells after hold repair in release 2.0 (run 021). What is seen at the ports and registers
 is in the Kakariki-NQE interface, the signals between units in the Kakariki-NQE microarchitecture,
 and the review of this plan in the Kakariki-NQE design review.
 
@@ -401,11 +401,20 @@ two cycles allow.
 Clocks and resets
 -----------------
 
-``clk`` drives every core register and, through one clock gate each, the 31 macro clock pins.
-The tree is built from a trunk at the die centre. The clock gates of the macros hang on the
-register tree, so the macros are clocked with their neighbouring flops and not on a separate macro
-tree. ``ring_clk`` has a small tree of its own in the north, for the ring node and the ring side of
-the crossing.
+``clk`` drives every core register, the register clock gates of the RTL and, through one clock
+gate each, the 31 macro clock pins. The tree grows from the ``clk`` pin on the south edge through
+every clock gate, so the tree builder balances the flops behind a gate with the free ones. The
+clock gates of the macros hang on the register tree, so the macros are clocked with their
+neighbouring flops and not on a separate macro tree. ``ring_clk`` has a small tree of its own in
+the north, for the ring node and the ring side of the crossing. Releases 1.0 and 1.1 had no
+register gates and built the tree below a trunk buffer half way to the die centre. With the
+gates, the builder buffered such a trunk again, and a tree stopped at the gates left their
+flops unbalanced.
+
+A register that writes a macro input is one inverter from the pin, and the macro asks for 50 ps of
+hold, so 1.0 spent 1,712 hold buffers there. After the tree, such a register gets its clock one
+buffer later when its hold to the macro is short of the margin, unless it is on a port path, where
+sign-off holds it near the mean arrival, or its own inputs have no room for the delay.
 
 The clocks are asynchronous. The only crossing is the ring crossing, a four-phase handshake whose
 request and acknowledge pass through two-flop synchronizers and whose payload is held stable while
@@ -440,7 +449,12 @@ Scan
 ----
 
 Every flop is a scan flop. There are 16 chains on ``clk`` and one on ``ring_clk``, stitched by
-location after the first global placement, one domain per chain. The stages of a synchronizer stay
+location after the first global placement, one domain per chain. Once the tree is built, each chain
+is stitched again with the same flops in the order of the tree, so that the flops of one leaf net
+follow each other. A shift path is a bare wire from QN to SI, and between two branches of the tree
+the derates on the clock paths below their split ate its hold slack, so 1.0 spent 4,748 hold
+buffers on SI pins. In run 021 the chains change leaf net 1,230 times in 21,209 flops, against
+11,136 times in the order of the first stitch. The stages of a synchronizer stay
 next to each other in their chain, and no chain ends on a first stage. Clock gates take
 ``scan_en`` as their test enable. The shift mode runs both clocks at 10 ns with ``scan_en`` held
 at 1.
@@ -453,7 +467,12 @@ derived again from each layout's measured area. The core is sized for 62% utiliz
 clock tree. The area after the tree is the synthesized area grown by what scan, hold repair on the
 macro and shift paths and the tree added in the last measured layout, and the macros count in full.
 The core is 1.6 to 1 with the long side east-west, rounded to rows and sites, and the utilization
-measured after the tree must fall within one point of 62%. The macro positions and the supply
+measured after the tree must fall within one point of 62%. The core can't be narrower than the
+macro row along the south edge (the fetch buffer, the eight tag-table macros and their channels,
+318.2 um), and three sites are added to that, where the tag context's bank 2 routes clean. In 1.0
+the area set a wider core (322.65 by 203.58 um, 1.58 to 1). At the area of 2.0 the row sets it,
+so the die of run 021 is 322.65 by 187.92 um, 60,632 um2, and 1.72 to 1. A die of 1.6 to 1 at this
+area would need a narrower row, with the tag table split in two rows. The macro positions and the supply
 straps are derived from each other on any outline. Each macro steps east by whole sites until no M5
 track crosses one of its signal pins, and the M7 straps open 2 um around every macro pin column.
 In run 012 an M5 track inside a 24 nm pin of the tag context left over 300 router violations at its

@@ -212,20 +212,6 @@ proc drop_unloaded {net} {
     }
 }
 
-# Whether a net reaches a port, directly or through buffers and inverters
-proc reaches_port {net port} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $port} { return 1 }
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-            if {[reaches_port [[$inst findITerm Y] getNet] $port]} { return 1 }
-        }
-    }
-    return 0
-}
-
 set chain_report [open $pnr_dir/scan_chains.rpt]
 gets $chain_report
 set chain_lines [split [string trim [read $chain_report]] "\n"]
@@ -248,17 +234,21 @@ foreach line $chain_lines {
     }
     set head_net [$head_iterm getNet]
 
-    # The load that carries the last flop's data on to scan_out
-    set last_qn [[[lindex $flops end] findITerm QN] getNet]
+    # The part of the way to scan_out that carries nothing else moves to the
+    # new last flop. Buffers and inverters whose nets also feed logic stay on
+    # the old last flop, which keeps its functional loads.
     set port "scan_out\[$chain\]"
-    set tail [lindex [$last_qn getBTerms] 0]
-    foreach other [$last_qn getITerms] {
-        set master [[[$other getInst] getMaster] getName]
-        if {[$other isInputSignal] && [regexp {^(BUF|INV)} $master] && [reaches_port [[[$other getInst] findITerm Y] getNet] $port]} {
-            set tail $other
+    set tail [$block findBTerm $port]
+    set tail_net [$tail getNet]
+    while {[llength [$tail_net getITerms]] + [llength [$tail_net getBTerms]] == 2} {
+        set driver ""
+        foreach other [$tail_net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
         }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
+        set tail [[$driver getInst] findITerm A]
+        set tail_net [$tail getNet]
     }
-    if {$tail eq ""} { error "cts: chain $chain has no way from its last flop to $port" }
 
     # Synchronizer stages stay together, first stage first
     set units {}
@@ -316,7 +306,6 @@ foreach line $chain_lines {
         set previous_net [[$inst findITerm QN] getNet]
         incr hops
     }
-    set tail_net [$tail getNet]
     if {$tail_net ne $previous_net} {
         $tail disconnect
         $tail connect $previous_net
