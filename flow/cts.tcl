@@ -234,22 +234,6 @@ foreach line $chain_lines {
     }
     set head_net [$head_iterm getNet]
 
-    # The part of the way to scan_out that carries nothing else moves to the
-    # new last flop. Buffers and inverters whose nets also feed logic stay on
-    # the old last flop, which keeps its functional loads.
-    set port "scan_out\[$chain\]"
-    set tail [$block findBTerm $port]
-    set tail_net [$tail getNet]
-    while {[llength [$tail_net getITerms]] + [llength [$tail_net getBTerms]] == 2} {
-        set driver ""
-        foreach other [$tail_net getITerms] {
-            if {[$other isOutputSignal]} { set driver $other }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
-        set tail [[$driver getInst] findITerm A]
-        set tail_net [$tail getNet]
-    }
-
     # Synchronizer stages stay together, first stage first
     set units {}
     set skip 0
@@ -284,10 +268,14 @@ foreach line $chain_lines {
         }
         incr index
     }
+    # The last flop stays last, so the way on to scan_out, which may share
+    # buffers and inverters with the flop's logic, keeps its cells and its
+    # polarity
     set ordered {}
-    foreach item [lsort -ascii -index 0 $keyed] {
+    foreach item [lsort -ascii -index 0 [lrange $keyed 0 end-1]] {
         lappend ordered {*}[lindex $item 1]
     }
+    lappend ordered {*}[lindex $keyed end 1]
 
     # Stitch again
     set previous_net $head_net
@@ -305,11 +293,6 @@ foreach line $chain_lines {
         set previous_leaf $leaf
         set previous_net [[$inst findITerm QN] getNet]
         incr hops
-    }
-    if {$tail_net ne $previous_net} {
-        $tail disconnect
-        $tail connect $previous_net
-        drop_unloaded $tail_net
     }
     puts $report "$chain $domain [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
 }
