@@ -68,8 +68,10 @@ module nqe_axi_write #(
   localparam int ENTRY_SLICES = (ENTRY_BITS + GATE_BITS - 1) / GATE_BITS;
 
   // Slices of these registers sit behind separate clock gates, so each has several driving blocks.
+  // They are packed arrays, because an unpacked one written from several clocks reads back as
+  // one memory that the register checks can't map to flops.
   /* verilator lint_off MULTIDRIVEN */
-  pending_t                  queue [WRITE_QUEUE_DEPTH];
+  pending_t [WRITE_QUEUE_DEPTH-1:0] queue;
   /* verilator lint_on MULTIDRIVEN */
   logic [QUEUE_BITS-1:0]     queue_read_pointer;
   logic [QUEUE_BITS-1:0]     queue_write_pointer;
@@ -121,7 +123,7 @@ module nqe_axi_write #(
   logic [1:0]                lanes_next;
 
   /* verilator lint_off MULTIDRIVEN */
-  response_t                 responses [RESPONSE_DEPTH];
+  response_t [RESPONSE_DEPTH-1:0] responses;
   /* verilator lint_on MULTIDRIVEN */
   logic [RESPONSE_BITS-1:0]  response_read_pointer;
   logic [RESPONSE_BITS-1:0]  response_write_pointer;
