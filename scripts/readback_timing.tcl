@@ -148,17 +148,40 @@ proc gated_endpoint {endpoint is_port} {
             if {[get_property $pin clocks] eq "" || [sta::pin_sim_logic_value $pin] ne "X"} { return "" }
         }
     }
+    # An output port whose budget counts from a register behind an open gate
+    if {$is_port} {
+        set found [reference_gate [get_full_name $endpoint]]
+        if {$found ne ""} { return $found }
+    }
+
     # Fan-in traced through disabled arcs but not through constants
     set starts [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs timing]
     if {$starts eq ""} { return "" }
     set gate ""
     foreach start $starts {
-        if {[get_property $start is_port] || ![get_property $start is_register_clock]} { return "" }
-        set found [clock_gate $start]
+        if {[get_property $start is_port]} {
+            set found [reference_gate [get_full_name $start]]
+        } elseif {[get_property $start is_register_clock]} {
+            set found [clock_gate $start]
+        } else {
+            return ""
+        }
         if {$found eq ""} { return "" }
         if {$gate eq ""} { set gate "$found from [string map {\\ ""} [get_full_name $start]]" }
     }
     return $gate
+}
+
+# Open clock gate behind the reference register of a port's budget
+# The budgets count from the register nearest the mean clock arrival, and when
+# that register sits behind a gate the open timer has no clock for the port in
+# the shift mode either.
+proc reference_gate {port} {
+    if {![dict exists $::port_reference $port]} { return "" }
+    set pin [get_pins -quiet [dict get $::port_reference $port]]
+    if {$pin eq ""} { return "" }
+    set found [clock_gate $pin]
+    return $found
 }
 
 # Constraints
@@ -172,6 +195,16 @@ if {$view eq "sdc"} {
     }
     section check_setup
     note "clocks [lsort [lmap clock [all_clocks] {get_property $clock name}]]"
+
+    # Reference registers of the port budgets, as the SDC names them
+    set port_reference {}
+    set source [open $input]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^set_(?:input|output)_delay .*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]} $line -> pin port]} {
+            dict set port_reference $port $pin
+        }
+    }
+    close $source
 
     # Instances under set_disable_timing
     set listing [file rootname $report_file].disabled
