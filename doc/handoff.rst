@@ -6,22 +6,19 @@ database of the layout by ``make views`` into ``$(BUILD)/handoff``. ``make views
 them back with the open tools and fails when a view does not load or its port timing disagrees
 with the block's own. ``make views-readback`` reads the GDS, the SPEF of each corner and the SDC
 of each mode back in sessions of their own and fails when one does not match the layout. The
-views are those of run 019, the functional ECO of release 1.1 on the routed layout of run 017.
-The ECO adds 944 cells and removes five, and its repair round adds none, for 119,394 cells
-against 118,455. The figures here come from three runs on the final database of run 019, which
-lies in ``build/eco/pnr``:
+views are those of run 021, the layout of release 2.0, in the try that was kept (021e, commit
+d6933c9), with 92,113 cells. The figures here come from views-021, on the final database of
+021e. A few statements rest on runs on the views of release 1.1 (run 019, whose final database
+lies in ``build/eco/pnr``) that were not repeated:
 
-* **views-019**: ``make views views-check views-readback ECO_CHECK=1 PNR_DIR=build/eco/pnr
-  SYNTH_DIR=build/eco/synth HANDOFF_DIR=build/eco/handoff VIEWS_DIR=build/eco/views``, with
-  ``13_finish.odb``, ``12_eco.odb``, ``final.def``, ``final.odb`` and ``final.gds`` of
-  ``build/eco/pnr`` marked old (``-o``), which is what ``make eco-checks`` runs. It rebuilt no
-  stage of the layout, wrote the views of run 019 into ``build/eco/handoff`` except the GDS
-  (see the table below), read them back and passed. The correlation step that
-  ``make eco-checks`` runs afterwards misses its goals, as on run 018, and stays an open item of
-  sign-off. Since commit 9bee1d6 the ECO's view rules remove the views whenever the ECO layout
-  changes. The same ``make`` run again after that removed and wrote every view, the GDS
-  included, and its read-back passed (6 read-backs, 0 failures), so the hand-off folder now holds
-  run 019's views alone.
+* **views-021**: the targets ``views``, ``views-check`` and ``views-readback`` with ``BUILD`` set
+  to the build folder of 021e. They rebuilt no stage of the layout, wrote every view, the GDS
+  included, into its ``handoff`` folder, and read them back. The check passed (12,576 figures
+  compared with 0 failures). The first read-back failed on 467 endpoints of the shift mode, which
+  the third rule under Views now accepts. The read-back run again with that rule passed
+  (6 read-backs, 0 failures).
+* **views-019**: the same targets on the final database of run 019, with the views in
+  ``build/eco/handoff``. The two runs below started from its views and port timing.
 * **views-019-bad-arc**: the SS wrapper session of the check (``scripts/check_views.tcl``) and
   ``scripts/check_views.py``, run outside make and writing only outside ``build/eco``, with
   ``CHECK_MODEL`` set to a copy of the slow model of run 019 in which the late rising arc of
@@ -34,12 +31,11 @@ lies in ``build/eco/pnr``:
   A copy of the wrapper session without any change gave port timing files identical to those of
   views-019 at SS and FF.
 
-Every figure of views-019 is printed by ``make views`` (the ``views:`` lines of the model logs),
-stands in the reports ``check.rpt`` and ``readback.rpt`` in ``build/eco/views``, or was read from
-the views, logs and port timing files of that run, so it can be refreshed from there. The files
-of views-019-bad-arc and views-019-trials are not kept in the build. Four statements below on how
-the views are written and checked were first made on the earlier layout of run 010. Each was
-tried again in views-019-trials and now gives run 019's result.
+Every figure of views-021 is printed by ``make views`` (the ``views:`` lines of the model logs),
+stands in the reports ``check.rpt`` and ``readback.rpt`` in the ``views`` folder of the build, or
+was read from the views, logs, port timing files and clock reports of that run, so it can be
+refreshed from there. The files of views-019-bad-arc and views-019-trials are not kept in the
+build. Statements that rest on them name the run and give run 019's result.
 
 Views
 -----
@@ -51,25 +47,22 @@ Views
      - Content
      - Corner
      - Made by
-     - Read back by, and result (views-019)
+     - Read back by, and result (views-021)
    * - ``nqe.gds``
      - the layout, cells and SRAMs merged
      - none
      - a copy of the flow's final GDS
      - ``scripts/readback_gds.py`` with KLayout against ``final.def``: top cell ``nqe`` alone,
-       bounding box and outline on the die area of the DEF (322.650 by 203.580 um), all 23 SRAMs
-       placed as in the DEF, route shapes or vias on every router layer from M2 to M9. In
-       views-019 make did not copy the GDS again, because ``final.gds`` was marked old, so
-       ``nqe.gds`` was still the copy of run 018, and the read-back passed on it (see Not
-       checked). The second pass after commit 9bee1d6 copied run 019's GDS and passed the same
-       read-back. The read-back now also compares the standard cells and the routes with the
-       DEF, as Not checked describes
+       bounding box and outline on the die area of the DEF (322.650 by 187.920 um), all 23 SRAMs
+       placed as in the DEF, route shapes or vias on every router layer from M2 to M9. It also
+       compares the standard cells and the routes with the DEF, as Not checked describes.
+       Passed in views-021
    * - ``nqe.lef``
      - abstract: outline, 1,583 signal pins (1,414 on M4, 169 on M5), VDD and VSS as 32 M9
        straps each, obstructions on M1 to M9 and the threshold layers
      - none
      - ``write_abstract_lef`` on the final database
-     - fresh OpenROAD session: 322.650 by 203.580 um, 1,583 signal pins, supplies on M9 only,
+     - fresh OpenROAD session: 322.650 by 187.920 um, 1,583 signal pins, supplies on M9 only,
        no warning
    * - ``nqe_ss.lib``, ``nqe_tt.lib``, ``nqe_ff.lib``
      - timing model of the functional mode: setup and hold at each input, clock-to-output
@@ -78,23 +71,23 @@ Views
      - ``write_timing_model`` with the SPEF of the corner and the functional SDC without
        ``set_driving_cell``
      - fresh OpenROAD session: all three read, no warning. OpenSTA wrapper at SS and FF: within
-       0.91 ps of the flat block (table below)
+       1.04 ps of the flat block (table below)
    * - ``nqe.v``, ``nqe_power.v``
      - netlist without and with supply connections
      - none
      - ``write_verilog`` on the final database
      - ``nqe.v`` gives the wrapper its ports (1,581 data port bits, 547 inputs and 1,034
-       outputs, and two clocks) and is linked by the SPEF and SDC read-backs (733,722 instances,
-       123,523 nets). ``nqe_power.v`` was not read back
+       outputs, and two clocks) and is linked by the SPEF and SDC read-backs (651,227 instances,
+       96,365 nets). ``nqe_power.v`` was not read back
    * - ``nqe_ss.spef``, ``nqe_tt.spef``, ``nqe_ff.spef``
-     - parasitics of 123,336 signal nets. Of the 123,523 nets of the final DEF, 187 have no
+     - parasitics of 96,174 signal nets. Of the 96,365 nets of the final DEF, 191 have no
        entry, and none of them has a load
      - one extraction, named for each corner
      - OpenRCX on ``final.def``, as sign-off extracts
      - fresh OpenROAD session for each corner (``scripts/readback_timing.tcl``) on ``nqe.v``:
-       every driver with a load is annotated. The 188 drivers without parasitics drive no load:
+       every driver with a load is annotated. The 192 drivers without parasitics drive no load:
        178 read data outputs of the register files (100 of ``fakeregfile_128x64``, 78 of
-       ``fakeregfile_64x64``), nine ``CON`` outputs of full adders (one not connected) and the
+       ``fakeregfile_64x64``), 13 ``CON`` outputs of full adders (one not connected) and the
        unused input ``m_axi_rlast``. The same at SS, TT and FF. The SPEF is also read by the
        sessions that write the models and the port timing, and by ``make clocks``
    * - ``nqe_func.sdc``, ``nqe_shift.sdc``
@@ -108,29 +101,35 @@ Views
        reference registers as described under Constraints
 
 In both modes ``check_setup`` also names the first stages of the two reset synchronizers as
-unconstrained, although ``set_max_delay`` bounds them (slack 866.8 ps from ``rst_n`` and
-9,957.6 ps from ``ring_rst_n`` in the functional mode), and the missing input delays of ``rst_n``
+unconstrained, although ``set_max_delay`` bounds them (slack 866.1 ps from ``rst_n`` and
+9,957.7 ps from ``ring_rst_n`` in the functional mode), and the missing input delays of ``rst_n``
 and ``ring_rst_n``. The read-back prints these and does not judge them (see Resets).
 
 In shift mode ``scan_en`` holds the SE pin of every clock gate at 1 by case analysis, and OpenSTA
 then passes no rising edge through the gate. Nothing behind a gate has a clocked arrival, so
-``check_setup`` names 7,792 endpoints in shift mode as unconstrained. The sign-off command times
+``check_setup`` names 8,259 endpoints in shift mode as unconstrained. The sign-off command times
 these gates itself, and its constrained and SDC checks pass in shift mode. The read-back session
-therefore marks an open endpoint as gated when either of these holds:
+therefore marks an open endpoint as gated when one of these holds:
 
 * the clock pin of its register or macro is driven from the GCLK of an open gate through buffers
   and inverters only (the scan inputs behind the register gates, and the write data of the fetch
   buffer SRAMs), or
 * every startpoint of its fan-in is such a register or macro while its own clock is present (the
   scan inputs and ``scan_out`` ports that follow a gated register in the chain, and the 119
-  registers that take the read data of the queue-context SRAMs).
+  registers that take the read data of the queue-context SRAMs), or
+* it is an output port whose budget counts from a reference register behind an open gate, or every
+  startpoint of its fan-in is an input port of that kind or a register of the first rule. In 021e
+  this covers ``scan_out[1]`` and 467 register pins that take an input port, because the reference
+  of ``clk`` sits behind a register gate (see Constraints). They are the data pins of the flops that
+  capture ``m_axi_bresp``, ``m_axi_rdata``, ``m_axi_rresp``, ``db_data`` and ``cpl_data``, and the
+  scan inputs of the first flop of each of the 16 ``clk`` chains.
 
 A gate counts as open only when its SE is 1, its CLK carries a clock and is not constant, and no
 ``set_disable_timing`` touches it or the buffers behind it, so that a clock cut anywhere else
 still fails. The check accepts gated endpoints only in the modes of ``READBACK_GATED_MODES``
 (``shift``) and fails on every other open endpoint. The 119 queue-context registers, which
 ``READBACK_LISTED`` used to name by four patterns, all meet the second rule, so the list is now
-empty. It is kept for endpoints that neither rule covers.
+empty. It is kept for endpoints that no rule covers.
 
 .. list-table:: Shift-mode SDC read-back of run 021
    :header-rows: 1
@@ -140,7 +139,7 @@ empty. It is kept for endpoints that neither rule covers.
      - after
    * - gated, accepted
      - none
-     - 7,792 (behind 425 of the 451 gates)
+     - 8,259 (behind 425 of the 451 gates)
    * - listed, accepted
      - 119
      - none
@@ -151,13 +150,17 @@ empty. It is kept for endpoints that neither rule covers.
      - 2
      - 2
 
+The before column was read on an earlier try of run 021 with the check as it was then, and the
+after column on 021e. In 021d the reference register of ``clk`` was not gated and the read-back
+named 7,792 endpoints, 467 fewer.
+
 ``make views-readback-sdc-fault`` also reads two broken copies of the shift SDC. Without the
 ``create_clock`` of ``ring_clk`` the registers of that clock fail as unconstrained, and with the
 clock arc of one gate (``u_axi_write.g_queue[0].g_slice[0]``) disabled the 32 registers of
 ``u_axi_write.queue`` behind it fail on their D and SI pins.
 
 The ASAP7 extraction rules hold a single corner, so the three SPEF files are the same extraction.
-In views-019 the three files are identical byte for byte. Each model is written with only the
+In views-021 the three files are identical byte for byte. Each model is written with only the
 libraries of its own corner loaded. In views-019-trials a fast model written with the libraries
 of all three corners loaded was wrong in every set-up we tried. With the three corners defined
 and the model written for FF, its arcs matched the hand-off fast model, but it took the slow
@@ -177,23 +180,25 @@ The SRAMs have typical views only
 
 The 23 SRAM macros have a single typical Liberty view, which the SDC derates by 10% early and late
 in place of real SS and FF views. Every figure that includes an SRAM arc is therefore an estimate
-at SS and FF. In views-019 the following figures rest on them:
+at SS and FF. In views-021 the following figures rest on them:
 
-* the FF hold slack of the block on the hand-off SPEF, +9.4 ps, whose worst path ends at the
-  fetch buffer's SRAM ``u_fetch_buffer.u_memory.u_bank0_slice1`` (estimate)
-* the SS setup slack of the paths into the SRAMs on the hand-off SPEF, worst +51.9 ps at the
-  SRAM ``u_interrupts.u_coalescing.u_bank1_slice0`` (views-019-trials, estimate). The block's
-  worst SS setup path, +45.4 ps from ``u_axi_write.response_read_pointer[3]`` to
-  ``u_queue_pointers.cq_tail[558]``, passes no SRAM pin
-* the minimum period of ``clk`` in each model (863.6 ps at SS, 630.8 ps at TT, 505.7 ps at FF)
+* the FF hold slack of the block on the hand-off SPEF, +6.6 ps, whose worst path runs from
+  ``u_fetch.beat_data[101]`` to the pin ``wd_in[101]`` of the fetch buffer's SRAM
+  ``u_fetch_buffer.u_memory.u_bank0_slice1`` (estimate)
+* the SS setup slack of the block on the hand-off SPEF, +74.4 ps, whose worst path runs from
+  ``u_interrupts.tick_now[0]`` to the pin ``wdata_in[16]`` of the SRAM
+  ``u_interrupts.u_coalescing.u_bank0_slice0`` (estimate). All five paths of the setup group of
+  ``clk`` in ``nqe_ss.paths.rpt`` end at that SRAM, so the worst setup slack of a path that
+  touches no SRAM is not in the reports
+* the minimum period of ``clk`` in each model (834.6 ps at SS, 613.1 ps at TT, 528.2 ps at FF)
   and the worst internal slacks of ``nqe_*.paths.rpt``, because internal paths end at SRAMs too
   (estimates)
-* the models' clock tree delays of ``clk`` (301 to 361 ps late at SS, over both edges and the
+* the models' clock tree delays of ``clk`` (320 to 397 ps late at SS, over both edges and the
   clock slews of the table), to the extent that they include the SRAMs' clock pins, which were
   not separated (estimates)
 
 No port path passes an SRAM. The port timing table, which marks every path that touches a macro
-pin, has none at SS or FF in views-019, so the setup, hold and clock-to-output arcs of the models
+pin, has none at SS or FF in views-021, so the setup, hold and clock-to-output arcs of the models
 do not rest on the typical views. The mark itself was seen set in views-019-trials, in a session
 at FF with the model's constraints. The block's worst hold path there (+9.4 ps, from
 ``u_fetch.beat_data[140]`` to the pin ``wd_in[140]`` of the fetch buffer's SRAM
@@ -205,13 +210,13 @@ Warnings
 --------
 
 The fresh OpenROAD session (``openroad -no_init -threads 4``) that reads the technology LEF,
-``nqe.lef`` and the three models printed no warning and no error in views-019, only the note on
+``nqe.lef`` and the three models printed no warning and no error in views-021, only the note on
 the thread count and the two notes on the LEF files read. The check fails on any warning or error
 in that log, so a warning that appears with a later layout must be read and explained here before
 the check passes again.
 
 The OpenSTA session of the wrapper prints twenty warnings (1212, "timing group from output
-port") at each corner in views-019: ten for each of the kit's LVT and SLVT SIMPLE libraries of
+port") at each corner in views-021: ten for each of the kit's LVT and SLVT SIMPLE libraries of
 the corner, at lines 13156, 13189, 13222, 13255, 13288, 13321, 13354, 14748, 14781 and 14814.
 They come from the ASAP7 library itself, not from a hand-off view, and are the same in every
 session that reads it. The SPEF and SDC read-back sessions print the same twenty, and five
@@ -257,15 +262,14 @@ the 20 ps added to the model's arc came out as 21 ps (20 ps with the 5% late der
 the 0.52 ps that views-019 shows for the same figure.
 
 The tolerance is 2 ps. The model's tables are linear between their index points, while the flat
-timing interpolates each cell's own tables, so a small residual is expected. In the models of
-views-019 each clock-to-output table has its own load axis of three to seven points, from the
-output pin's own capacitance (0.16 to 13.6 fF) to 92.16 fF, and an axis of five to seven clock
-slews from 0 to 320 ps. The largest difference, 0.91 ps, is on an output, ``scan_out[12]``,
-whose load of about 0.8 fF (0.25 fF of the model's pin and 0.55 fF of the flop's data pin) falls
-in the first segment of its late falling arc's load axis, 0.25 to 2.88 fF. Two picoseconds is a
+timing interpolates each cell's own tables, so a small residual is expected. In the SS and FF
+models of views-021 each clock-to-output table has its own load axis of three to six points, from
+the output pin's own capacitance (0.20 to 10.16 fF) to 92.16 or 184.32 fF, and an axis of five to
+seven clock slews from 0 to 319 ps. The largest difference, +1.04 ps, is on the latest
+clock-to-output figure of ``m_axi_wdata[31]`` for a falling edge at SS. Two picoseconds is a
 quarter of the hold uncertainty, and a wrong arc shows far above it.
 
-.. list-table:: Model in the wrapper against the flat block (views-019)
+.. list-table:: Model in the wrapper against the flat block (views-021)
    :header-rows: 1
 
    * - Corner
@@ -276,45 +280,45 @@ quarter of the hold uncertainty, and a wrong arc shows far above it.
    * - SS
      - setup
      - 1,086
-     - +0.31 ps
-     - ``ring_in_data[56]`` fall
+     - -0.58 ps
+     - ``scan_in[11]`` fall
    * - SS
      - hold
      - 1,086
-     - +0.23 ps
-     - ``db_data[36]`` rise
+     - +0.48 ps
+     - ``scan_in[11]`` fall
    * - SS
      - latest output
      - 2,058
-     - +0.91 ps
-     - ``scan_out[12]`` fall
+     - +1.04 ps
+     - ``m_axi_wdata[31]`` fall
    * - SS
      - earliest output
      - 2,058
-     - -0.47 ps
-     - ``cmd_data[500]`` fall
+     - -0.45 ps
+     - ``m_axi_wdata[102]`` fall
    * - FF
      - setup
      - 1,086
-     - -0.24 ps
-     - ``db_data[36]`` rise
+     - -0.42 ps
+     - ``scan_in[11]`` rise
    * - FF
      - hold
      - 1,086
-     - +0.20 ps
-     - ``db_data[36]`` rise
+     - +0.35 ps
+     - ``scan_in[11]`` rise
    * - FF
      - latest output
      - 2,058
-     - +0.49 ps
-     - ``m_axi_wdata[86]`` rise
+     - +0.58 ps
+     - ``m_axi_wdata[24]`` fall
    * - FF
      - earliest output
      - 2,058
-     - -0.26 ps
-     - ``cpl_credit`` fall
+     - -0.25 ps
+     - ``m_axi_wdata[20]`` rise
 
-The worst difference of the 12,576 figures compared is 0.91 ps, with no failure. Five outputs
+The worst difference of the 12,576 figures compared is 1.04 ps, with no failure. Five outputs
 (``m_axi_arlen[0]`` and ``[7:4]``) are constant and have no arc in either view, and
 ``m_axi_rlast`` and ``scan_en`` have none either, since the first is unused and the second is held
 at 0 in this mode. The check fails where a port is timed in one view only.
@@ -335,7 +339,7 @@ Liberty arc cannot express. The model turns the bound into an ordinary setup arc
 pin, which includes the clock tree delay to the synchronizer and so is looser than the block's
 bound by that delay. Neither view times hold on a reset, since the block does not check it.
 
-.. list-table:: Reset inputs, setup for a rising edge (views-019)
+.. list-table:: Reset inputs, setup for a rising edge (views-021)
    :header-rows: 1
 
    * - Port
@@ -344,20 +348,20 @@ bound by that delay. Neither view times hold on a reset, since the block does no
      - Model setup arc
    * - ``rst_n``
      - SS
-     - 68.7 ps
-     - -186.9 ps
+     - 44.8 ps
+     - -206.0 ps
    * - ``rst_n``
      - FF
-     - 34.1 ps
-     - -125.8 ps
+     - 23.7 ps
+     - -140.8 ps
    * - ``ring_rst_n``
      - SS
-     - 45.0 ps
-     - -4.6 ps
+     - 49.1 ps
+     - -20.6 ps
 
 The chip should not rely on the model for the resets. It should bound its own wire to each reset
 pin with ``set_max_delay -ignore_clock_latency`` at the period less the flat figure at SS (909
-minus 69 ps for ``rst_n``, 10,000 minus 45 ps for ``ring_rst_n``), with ``set_false_path -hold``.
+minus 45 ps for ``rst_n``, 10,000 minus 49 ps for ``ring_rst_n``), with ``set_false_path -hold``.
 
 Constraints
 -----------
@@ -365,19 +369,24 @@ Constraints
 The project's SDC sources the sign-off SDC procedures and takes each port budget from the mean
 clock arrival of all registers of the clock (``at_mean_arrival``), not of the port registers. Each
 register's arrival is taken midway between its early and late arrival, macros and clock gates are
-left out, and the register nearest the mean becomes the reference. For ``clk`` at SS in run 019 the
-mean is 284.0 ps, on the hand-off SPEF and with the SDC as written. ``write_sdc`` resolves that
+left out, and the register nearest the mean becomes the reference. For ``clk`` at SS in run 021 the
+mean is 294.2 ps, on the hand-off SPEF and with the SDC as written. ``write_sdc`` resolves that
 into plain ``set_input_delay`` and ``set_output_delay`` lines with ``-reference_pin`` on one
 register's clock pin, so the written SDC sources nothing and needs no file outside the hand-off.
 The budget values (365, 455, 5,000 and 3,000 ps, 0 for hold) stay as they were. What is frozen is
 the choice of the reference register, made at SS on the hand-off SPEF, and the mean itself is lost.
-In views-019 both hand-off SDC files name the two reference registers of the table below. The ECO
-changed the one of ``clk``, which was ``u_arbiter.search_request[101]$_DFFE_PP_`` in run 017 and
-``u_tags.tag_in_use[333]$_DFFE_PP_`` in run 018. The figures of the table are taken midway between
-early and late arrival from the sink lines of the clock reports of run 019 (``clock_func_*.rpt`` of
-``make clocks`` in ``build/eco/pnr``), which read the functional SDC and the hand-off SPEF.
+In views-021 both hand-off SDC files name the two reference registers of the table below. Both
+changed with the new layout. In run 019 they were ``u_fetch.descriptor_cq[183]$_DFFE_PP_`` and
+``u_ring_node.ring_out_data[35]$_DFF_P_``. In 021e the reference of ``clk`` sits behind the
+register clock gate ``u_fetch.g_descriptor_entry[125]``. The gate passes the clock in the
+functional mode, but in shift mode OpenSTA has no clock at the reference, so the inputs of ``clk``
+have no clocked arrival there. A chip that times scan shift flat with ``nqe_shift.sdc`` must allow
+for that, as the read-back does with its third rule. The figures of the table are taken midway
+between early and late arrival from the sink lines of the clock reports of run 021
+(``clock_func_*.rpt`` of ``make clocks`` in the ``pnr`` folder of the build), which read the
+functional SDC and the hand-off SPEF.
 
-.. list-table:: Reference registers against the mean register arrival (run 019)
+.. list-table:: Reference registers against the mean register arrival (run 021)
    :header-rows: 1
 
    * - Clock
@@ -386,18 +395,18 @@ early and late arrival from the sink lines of the clock reports of run 019 (``cl
      - TT
      - FF
    * - ``clk``
-     - ``u_fetch.descriptor_cq[183]$_DFFE_PP_``
-     - 284.0 ps, mean 284.0 ps
-     - 211.8 ps, mean 212.6 ps
-     - 171.4 ps, mean 172.4 ps
+     - ``u_fetch.descriptor_sq[880]$_DFF_P_``
+     - 294.2 ps, mean 294.2 ps
+     - 224.2 ps, mean 225.2 ps
+     - 185.3 ps, mean 186.3 ps
    * - ``ring_clk``
-     - ``u_ring_node.ring_out_data[35]$_DFF_P_``
-     - 71.3 ps, mean 71.3 ps
-     - 52.8 ps, mean 52.7 ps
-     - 42.4 ps, mean 42.2 ps
+     - ``u_ring_node.ring_out_data[17]$_DFF_P_``
+     - 90.2 ps, mean 90.2 ps
+     - 66.7 ps, mean 66.7 ps
+     - 53.3 ps, mean 53.5 ps
 
-The frozen reference is therefore at most 1.0 ps early against the mean (``clk`` at FF) and at
-most 0.2 ps late (``ring_clk`` at FF). The model logs print lower figures (271.8 ps for ``clk``
+The frozen reference is therefore at most 1.0 ps early against the mean (``clk`` at TT) and at
+most 0.02 ps late (``ring_clk`` at SS). The model logs print lower figures (273.8 ps for ``clk``
 at SS), because the model sessions read a copy of the SDC without ``set_driving_cell`` and so
 leave out the BUFx2 in front of the clock pin. The reference pins are inner pins of the flat
 netlist, so the hand-off SDC serves only where the block is timed flat with ``nqe.v`` and the
@@ -419,12 +428,12 @@ Not checked
 only the top cell, the outline, the SRAM placements and the presence of routes on each layer, so it
 could not tell two layouts of the ECO apart and passed on the GDS of run 018. It now also requires
 every standard cell of the DEF, fillers and taps included, to be a reference of its master at the
-DEF's origin and orientation, and each metal layer and each via to have as many shapes or
-references in the GDS as the DEF has wire segments and patches or vias. It still compares counts,
-not the shapes. On run 019's ``final.def`` it passes with run 019's GDS and fails with the GDS of
-release 1.0, which lacks 3,736 of the DEF's cells at their placement and has other shape and via
-counts on M2 to M7. ``make views-readback-gds-fault`` shows that failure when
-``READBACK_OTHER_GDS`` and ``READBACK_OTHER_DEF`` name another layout of the same outline. The SPEF
-read-back checks which drivers are annotated, not the values. The shift mode has no model, since
-the models are of the functional mode and ``scan_en`` is constant there, so scan shift across the
-block must be timed flat with the netlist, the SPEF and ``nqe_shift.sdc``.
+DEF's origin and orientation, and each metal layer and each via to have as many shapes or references
+in the GDS as the DEF has wire segments and patches or vias. It still compares counts, not the
+shapes. In views-021 it passed on run 021's GDS. On run 019's ``final.def`` it passes with run 019's
+GDS and fails with the GDS of release 1.0, which lacks 3,736 of the DEF's cells at their placement
+and has other shape and via counts on M2 to M7. ``make views-readback-gds-fault`` shows that failure
+when ``READBACK_OTHER_GDS`` and ``READBACK_OTHER_DEF`` name another layout of the same outline. The
+SPEF read-back checks which drivers are annotated, not the values. The shift mode has no model,
+since the models are of the functional mode and ``scan_en`` is constant there, so scan shift across
+the block must be timed flat with the netlist, the SPEF and ``nqe_shift.sdc``.

@@ -5,7 +5,8 @@ Kakariki-NQE integration notes
 on ASAP7 at 1.1 GHz, with 48 queue pairs and 23 SRAM macros. It sits between the PCIe controller on
 the west and the RAID core's command dispatcher on the east. Firmware reaches it over the register
 ring on the north edge. These notes are for the chip team that places the block. The ports and
-registers themselves are specified in the Kakariki-NQE interface.
+registers themselves are specified in the Kakariki-NQE interface. Figures of run 021 come from its
+kept layout, 021e, built from commit d6933c9.
 
 Outline and pins
 ----------------
@@ -43,16 +44,16 @@ x = 14 + 50i um, with VDD pads at y = 25 + 50j um and VSS pads at y = 50 + 50j u
 coordinates. Each pad is about 16 um square and feeds the straps of its net under it at five points
 along each strap. The pad table above lists the pads that fall on the block.
 
-With those bumps the block's own static drop is 1.33% on VDD and 1.28% on VSS against 3%
-(sign-off run 017). The chip's grid from the supply to the pads therefore has about 1.5% left, because the
-two drops add. A placement that puts the bumps elsewhere over the block needs the analysis again,
-since the drop grows with the distance from a cell to its nearest pad. The block's power in
-sign-off run 017 is 112.8 mW, the specification's macro power of 52.5 mW included.
+With those bumps the block's own static drop is 1.40% on VDD and 1.32% on VSS against 3% (partial
+sign-off run on run 021). The chip's grid from the supply to the pads therefore has about 1.6%
+left, because the two drops add. A placement that puts the bumps elsewhere over the block needs
+the analysis again, since the drop grows with the distance from a cell to its nearest pad. The
+block's power in the same run is 97.8 mW, the specification's macro power of 52.5 mW included.
 
 Clocks
 ------
 
-.. list-table:: Clocks (insertion from the clock pin to the register clock pins, run 019)
+.. list-table:: Clocks (insertion from the clock pin to the register clock pins, run 021)
    :header-rows: 1
 
    * - Clock
@@ -64,13 +65,13 @@ Clocks
      - 0.909 ns (1.1 GHz) functional, 10 ns in shift
      - The adapter's core clock. It also clocks the PCIe controller's AXI slave, doorbell source
        and interrupt input, and the dispatcher.
-     - 306.0 / 228.7 / 185.0 ps over 25,102 registers; the 31 macro clock pins 294.3 ps at SS
-     - 43.3 ps
+     - 317.4 / 242.7 / 200.6 ps over 20,984 registers; the 31 macro clock pins 315.0 ps at SS
+     - 68.7 ps
    * - ``ring_clk``
      - 10 ns (100 MHz) in both modes
      - The register ring's clock, with no phase relation to ``clk``
-     - 78.2 / 57.7 / 46.0 ps over 225 registers
-     - 5.9 ps
+     - 97.9 / 72.2 / 57.6 ps over 225 registers
+     - 4.8 ps
 
 The chip's ``clk`` tree must bring the partners' port registers to the block's mean register
 arrival, since the port budgets count from it (see below). The constraints add 25 ps of setup and
@@ -127,12 +128,12 @@ a minimum of 0 ps on both sides, so an input must not change before the mean arr
 path outside the block is taken to cover the partner's hold.
 
 For example, a west input must be at its pin 365 ps after the mean arrival of ``clk``, which is
-284.0 ps after the clock edge at SS in run 019 (on the hand-off SPEF, with the BUFx2 driving cell
+294.2 ps after the clock edge at SS in run 021 (on the hand-off SPEF, with the BUFx2 driving cell
 that the SDC puts on ``clk``). If the chip clocks the PCIe controller's launching register at that
 same moment, the controller has 365 ps for its clock-to-output and the wire, and the block keeps
 909 - 365 - 25 = 519 ps, less the capture flop's setup, for the path to its first register. With
 the 5% derates the block's own timing launches that input at the reference register's late
-arrival (305.8 ps) in the setup check and at its early arrival (262.1 ps) in the hold check.
+arrival (318.3 ps) in the setup check and at its early arrival (270.1 ps) in the hold check.
 
 .. list-table:: Port budgets, maximum external delay (the minimum is 0 everywhere)
    :header-rows: 1
@@ -191,7 +192,7 @@ Timing views
 SPEF for each corner below, the netlist with and without supply pins, and the SDC of each mode.
 How the views are made and what each holds is described in *Kakariki-NQE hand-off views*.
 
-.. list-table:: Corners of the views (slack on the hand-off SPEF, functional mode, run 019)
+.. list-table:: Corners of the views (slack on the hand-off SPEF, functional mode, run 021)
    :header-rows: 1
 
    * - Corner
@@ -202,37 +203,37 @@ How the views are made and what each holds is described in *Kakariki-NQE hand-of
    * - SS
      - 0.63 V, 100 C
      - Setup at 1.1 GHz and the port budgets
-     - +45.4 ps
-     - +23.0 ps
+     - +74.4 ps
+     - +28.9 ps
    * - TT
      - 0.70 V, 25 C
      - Typical delays; the 3% drop is counted from its 0.7 V
-     - +187.4 ps
-     - +16.5 ps
+     - +219.5 ps
+     - +18.4 ps
    * - FF
      - 0.77 V, 0 C
      - Hold
-     - +242.6 ps
-     - +9.4 ps
+     - +265.4 ps
+     - +6.6 ps
 
 There are two modes, each with its own SDC. The functional mode holds ``scan_en`` at 0 and runs
-``clk`` at 0.909 ns. The shift mode is described below. Sign-off run 017 timed both modes, with
-+49.7 ps of setup at SS and +11.3 ps of hold at FF on its own extraction.
+``clk`` at 0.909 ns. The shift mode is described below. A partial sign-off run on run 021 timed
+both modes, with +71.5 ps of setup at SS and +10.4 ps of hold at FF on its own extraction.
 
 Scan and the shift mode
 -----------------------
 
-Every flop is a scan flop. There are 17 chains: chains 0 to 15 on ``clk`` with 1,568 or 1,569
-flops each, and chain 16 on ``ring_clk`` with 225 flops (run 019, where chain 4 lost the removed
-``writes_outstanding`` flop). A chain holds flops of one clock
-only, the stages of a synchronizer stay next to each other, and no chain ends on a first
-synchronizer stage. The chains are stitched by location, so their order changes with the layout.
+Every flop is a scan flop. There are 17 chains: chains 0 to 15 on ``clk`` with 1,311 or 1,312 flops
+each, and chain 16 on ``ring_clk`` with 225 flops (run 021). A chain holds flops of one clock only,
+the stages of a synchronizer stay next to each other, and no chain ends on a first synchronizer
+stage. The chains are stitched by location and stitched again along the clock tree once it is built,
+so their order changes with the layout.
 
-In the shift mode ``scan_en`` is 1 and both clocks run at 10 ns. Every macro clock gate takes
-``scan_en`` as its test enable, so all 31 macro clock pins are clocked while shifting. Capture
-cycles use the functional paths, which the functional mode times. In the functional mode
-``scan_en`` must be held at 0, and the scan outputs still carry the last flop of each chain, timed
-to the budgets above.
+In the shift mode ``scan_en`` is 1 and both clocks run at 10 ns. Every clock gate, of the macros and
+of the register groups, takes ``scan_en`` as its test enable, so all 31 macro clock pins and every
+gated register are clocked while shifting. Capture cycles use the functional paths, which the
+functional mode times. In the functional mode ``scan_en`` must be held at 0, and the scan outputs
+still carry the last flop of each chain, timed to the budgets above.
 
 Known limits
 ------------
@@ -277,7 +278,8 @@ Estimates and open items
 
 The macros have a typical Liberty view only. Their timing is derated by 10% at every corner, and
 the specification's macro power is added to their own, so figures that rest on them are estimates.
-The design-rule deck of sign-off run 017 ran on 139 of the die's 693 windows, so the chip's own
-check of the merged layout is the first full one. The correlation between the flow's pre-route
-estimate and extraction stays open (62.3% of nets within 10% against 90%, run 016). It affects
-the flow's estimates only, since sign-off and the views use extraction.
+Sign-off has not run its design-rule deck on run 021, where only the router's own check has run
+(no violation), so the chip's check of the merged layout is the first one with the deck. The
+correlation between the flow's pre-route estimate and extraction stays open (60.9% of nets within
+10% against 90%, run 021). It affects the flow's estimates only, since sign-off and the views use
+extraction.

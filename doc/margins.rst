@@ -40,19 +40,27 @@ extraction, because sign-off reads hold on its own extraction a few ps apart (ru
 Record
 ------
 
-The layout is the one of run 017 (commit bab23af), and the sign-off row comes from the figures
-that sign-off run 016 recorded on the same layout without the ECO's one scan enable buffer. The
-rows of the layout come from its stage reports.
+The layout is the one of run 021, the smaller outline of release 2.0, in the try that was kept
+(021e, commit d6933c9). The rows of the layout come from its stage reports. The sign-off row comes
+from a partial sign-off run on 021e. Its timing of both modes passed at every corner, but the run
+stopped before it wrote its report, so the two slacks were read from the worst-slack lines of its
+timing tables.
 
 .. include:: margin_table.rst
 
-The tree is the tightest checkpoint, at +1.8 ps beyond its margin. The fitted wire values that
-every estimate now uses took it from +20.8 ps in run 015c, while synthesis and placement kept
-+15.0 and +24.4 ps. Sign-off reads 8.0 ps more setup than the flow's extraction and 0.1 ps less
-hold.
+Synthesis is the tightest checkpoint, at +4.0 ps beyond its margin by its own estimate of the
+layout. Placement keeps +20.7 ps and the tree +25.9 ps, where the layout of release 1.0 (run 017)
+kept +24.4 ps at placement and +1.8 ps after the tree. Sign-off reads 6.3 ps more setup than the
+flow's extraction and 0.3 ps more hold.
 
-The shift mode, at 10 ns, keeps more than 4.2 ns of setup at SS at sign-off (run 016), and is
-left out of the table.
+The figure after the tree moves with small changes of the netlist, because the repair after the
+tree works on the whole block. The earlier tries of run 021 kept +5.4 ps there (021d, whose
+synthesized netlist differed from that of 021e only in the names of the write unit's queue and
+response registers) and +36.2 ps (021c, which also differed in the scan wiring at the end of five
+chains).
+
+The shift mode, at 10 ns, keeps 4.34 ns of setup at SS at sign-off (run 021), and is left out of
+the table.
 
 Refreshing the record
 ---------------------
@@ -76,7 +84,7 @@ Not covered
 Only setup at SS is held to a margin. TT and FF are held to no setup margin, and hold to none
 before the ECO round. The synthesis figure is an estimate. The rows of the layout and the sign-off
 row come from two different extractions. The correlation between the flow's pre-route estimate and
-extraction stays open, with 71 of 54,409 endpoints differing by more than 5% of the period (run
-016), so the margin after the tree is a guide rather than a bound. The sign-off row is that of run
-016, whose layout lacks the one buffer and one resize of run 017's ECO round; the release run of
-run 017 timed the final layout again (its record gives the figures).
+extraction stays open, with 5 of 46,067 endpoints differing by more than 5% of the period on run
+021, so the margin after the tree is a guide rather than a bound. The sign-off run on 021e left
+out several checks (among them the design-rule deck and LVS) and stopped before its clock,
+constraint and goal checks finished, so it wrote no report.
