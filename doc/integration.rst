@@ -44,8 +44,8 @@ x = 14 + 50i um, with VDD pads at y = 25 + 50j um and VSS pads at y = 50 + 50j u
 coordinates. Each pad is about 16 um square and feeds the straps of its net under it at five points
 along each strap. The pad table above lists the pads that fall on the block.
 
-With those bumps the block's own static drop is 1.40% on VDD and 1.32% on VSS against 3% (partial
-sign-off run on run 021). The chip's grid from the supply to the pads therefore has about 1.6%
+With those bumps the block's own static drop is 1.40% on VDD and 1.32% on VSS against 3% (sign-off
+of run 021). The chip's grid from the supply to the pads therefore has about 1.6%
 left, because the two drops add. A placement that puts the bumps elsewhere over the block needs
 the analysis again, since the drop grows with the distance from a cell to its nearest pad. The
 block's power in the same run is 97.8 mW, the specification's macro power of 52.5 mW included.
@@ -217,8 +217,8 @@ How the views are made and what each holds is described in *Kakariki-NQE hand-of
      - +6.6 ps
 
 There are two modes, each with its own SDC. The functional mode holds ``scan_en`` at 0 and runs
-``clk`` at 0.909 ns. The shift mode is described below. A partial sign-off run on run 021 timed
-both modes, with +71.5 ps of setup at SS and +10.4 ps of hold at FF on its own extraction.
+``clk`` at 0.909 ns. The shift mode is described below. Sign-off of run 021 timed both
+modes, with +71.5 ps of setup at SS and +10.4 ps of hold at FF on its own extraction.
 
 Scan and the shift mode
 -----------------------

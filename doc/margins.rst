@@ -42,9 +42,8 @@ Record
 
 The layout is the one of run 021, the smaller outline of release 2.0, in the try that was kept
 (021e, commit d6933c9). The rows of the layout come from its stage reports. The sign-off row comes
-from a partial sign-off run on 021e. Its timing of both modes passed at every corner, but the run
-stopped before it wrote its report, so the two slacks were read from the worst-slack lines of its
-timing tables.
+from the whole sign-off run on a clean checkout of commit 3f9c0be, which rebuilt the same layout
+(SIGNOFF PASS, 28 checks).
 
 .. include:: margin_table.rst
 
@@ -85,6 +84,4 @@ Only setup at SS is held to a margin. TT and FF are held to no setup margin, and
 before the ECO round. The synthesis figure is an estimate. The rows of the layout and the sign-off
 row come from two different extractions. The correlation between the flow's pre-route estimate and
 extraction stays open, with 5 of 46,067 endpoints differing by more than 5% of the period on run
-021, so the margin after the tree is a guide rather than a bound. The sign-off run on 021e left
-out several checks (among them the design-rule deck and LVS) and stopped before its clock,
-constraint and goal checks finished, so it wrote no report.
+021, so the margin after the tree is a guide rather than a bound.

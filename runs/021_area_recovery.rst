@@ -212,9 +212,57 @@ The routed layout and the congestion of its global route (red is full):
 Sign-off
 --------
 
-To be filled from the sign-off run on this layout.
+Three sign-off runs judged 021e:
+
+* ``--record --only`` on the tree's build, for placement, routing, power, IR, slack, clocks, sdc,
+  constrained, exceptions, rtl, equiv, goals and size. Size, placement, equiv, rtl, power, slack,
+  IR and routing passed (setup +71.5 ps at SS, hold +10.4 ps at FF, IR 1.40% on VDD and 1.32% on
+  VSS). It was stopped after 51 minutes, with the exceptions audit still running, so that one
+  whole run could take its place.
+* ``--only`` for the rest on the same build: lock, design, structure, bench, coverage, crossings,
+  grid, LVS, gate-level bench, macros, mutants, electrical, parasitics, DRC and corners, 15 of 15
+  passed.
+* A whole run with ``--record`` on a clean checkout of commit 3f9c0be, whose flow rebuilt a final
+  DEF byte-identical to the tree's: SIGNOFF PASS.
+
+  .. code-block:: text
+
+     PASS  slack        36 of 36 items passed, 932 s
+     PASS  power        4 of 4 items passed, 954 s
+     PASS  exceptions   3 of 3 items passed, 4020 s
+     PASS  goals        7 of 7 items passed, 0 s
+     N/A   record       17 figures were written to runs/signoff.csv, not compared
+     SIGNOFF PASS nqe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  Its figures equal those of the partial runs: setup +71.5 ps at SS, hold +10.4 ps at FF, IR
+  drop 1.40% on VDD and 1.32% on VSS, 79,853 logic cells and a die of 60,632 um2 against the
+  goals of 82,000 and 61,000.
+
+Power on the workload bench is 97.8 mW, against 112.8 mW for 1.0, with the specification's
+52.5 mW of macro power in both. The early sign-off of the
+constraints on the placed design passed (exceptions, constrained and sdc).
+
+The project's own checks on 021e, all on the tree's build: equivalence of the final netlist with
+the RTL (EQUIVALENT, scan_en at 0), scan shift simulation 17 of 17 chains, the unit tests and
+their six planted faults, the four-state check, views-check (worst 1.04 ps of 12,576 figures),
+views read-back (6 read-backs, 0 failures, after the shift rule learned of budgets that count from
+a gated register), clocks, margins and the floorplan check. The correlation misses as before:
+60.9% of 13,774 nets and 5 of 46,067 endpoints, listed in ``signoff/pending``.
+
+RTL freeze
+----------
+
+Run 021 is the first full pass of 2.0, and the RTL of commit d6933c9 is frozen for release 2.0.
 
 What was not run
 ----------------
 
-To be filled.
+* Sign-off with ``--release`` from a clean checkout. The whole run above used ``--record``, which
+  the command does not combine with ``--release``, to renew ``runs/signoff.csv``.
+* ``make signoff`` as one command on the clean checkout: the flow ran there with ``make gds
+  power-sources`` and the sign-off command directly, and the project's own checks ran on the
+  tree's build of the same layout.
+
+The landing checks (``.ci/run``) ran on a clean checkout of commit 44f7c98 with an empty home
+folder: 10 passed, 0 failed, in about 15 minutes with the function group beside the layout. Their
+flow rebuilt the same final DEF, byte for byte.

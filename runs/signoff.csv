@@ -3,19 +3,19 @@ nqe,bench_cmd_cycles_per_command,2
 nqe,bench_cmd_latency_cycles,5
 nqe,bench_cpl_cycles_per_completion,1
 nqe,bench_cpl_latency_cycles,5
-nqe,cell_area_um2,18470
-nqe,core_area_um2,63430.4
-nqe,die_area_um2,65685.1
+nqe,cell_area_um2,15147.5
+nqe,core_area_um2,58445.4
+nqe,die_area_um2,60632.4
 nqe,excepted_endpoints,360
 nqe,exceptions,18
-nqe,hold_slack_ns,0.01131
+nqe,hold_slack_ns,0.010388
 nqe,max_delays_ns,10.909
 nqe,period_ns,0.909
-nqe,power_mw,112.79
-nqe,setup_slack_ns,0.049693
-nqe,synth_cells,103801
-nqe,timed_endpoints,108880
-nqe,wire_length_um,1.13655e+06
+nqe,power_mw,97.8141
+nqe,setup_slack_ns,0.071456
+nqe,synth_cells,80126
+nqe,timed_endpoints,93036
+nqe,wire_length_um,1.07486e+06
 nqe_eco,bench_cmd_cycles_per_command,2
 nqe_eco,bench_cmd_latency_cycles,5
 nqe_eco,bench_cpl_cycles_per_completion,1
