@@ -170,13 +170,15 @@ checks: unit-tests unit-tests-faults
 	$(MAKE) scan-shift SCAN_DB=$(PNR_DIR)/final.odb
 	$(MAKE) correlation
 
-# Unit testbenches of tag allocation, the CQ enable rule and the write unit's busy query
+# Unit testbenches of tag allocation, the CQ enable rule, the write unit's busy query and the SQ busy rule
 TAG_ALLOC_FAULTS := double_return no_wrap mask_off refill_after_pop never_freed held_not_set
+SQ_BUSY_FAULTS := busy-22 busy-0 refuse-off status-off busy-any enable-busy
 
 unit-tests:
 	tests/tag_alloc/run.sh rtl
 	tests/cq_enable/run.sh rtl
 	tests/write_busy/run.sh rtl
+	tests/sq_busy/run.sh rtl
 
 # Every planted fault must make its test fail
 unit-tests-faults:
@@ -186,4 +188,11 @@ unit-tests-faults:
 			echo "unit-tests-faults: tag_alloc fault $$fault was not caught"; exit 1; \
 		fi; \
 		echo "unit-tests-faults: tag_alloc fault $$fault caught"; \
+	done
+	@mkdir -p $(BUILD)/sq_busy
+	@for fault in $(SQ_BUSY_FAULTS); do \
+		if tests/sq_busy/run.sh rtl $$fault > $(BUILD)/sq_busy/$$fault.log 2>&1; then \
+			echo "unit-tests-faults: sq_busy fault $$fault was not caught"; exit 1; \
+		fi; \
+		echo "unit-tests-faults: sq_busy fault $$fault caught"; \
 	done
