@@ -258,7 +258,8 @@ What was not run
 ----------------
 
 * Sign-off with ``--release`` from a clean checkout. The whole run above used ``--record``, which
-  the command does not combine with ``--release``, to renew ``runs/signoff.csv``.
+  the command does not combine with ``--release``, to renew ``runs/signoff.csv``. Run 022 made
+  the release run later, with ``make signoff`` as one command (``runs/022_release.rst``).
 * ``make signoff`` as one command on the clean checkout: the flow ran there with ``make gds
   power-sources`` and the sign-off command directly, and the project's own checks ran on the
   tree's build of the same layout.

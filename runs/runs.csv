@@ -18,3 +18,4 @@ run,commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 019,c43daff,ECO through fill (frozen and goals),+24.5,0.0,+10.6,8 edges (incremental),0,,119394,release 1.1 ECO with the cone under a density limit and swaps held back while the repair routes: 944 cells added 5 removed none moved; nets_rerouted 1592 within the goal of 1800 (signoff --only frozen,goals); first pass 822 markers against 1838
 020,e8e70aa,sign-off (release),+24.5,0.0,+10.6,8 edges (incremental),0,,119394,SIGNOFF PASS with --release for nqe_eco from a clean checkout of e8e70aa (setup +28.7 ps hold +10.3 ps 112.83 mW; frozen 10 of 10; nets_rerouted 1592 of at most 1800) and for nqe from a clean checkout of 79c8db2 (figures of run 017); DEFs equal to runs 017 and 019
 021,d6933c9,sign-off (021e; whole run with --record),+65.2,0.0,+10.1,1 edge,0,32398.4,92113,release 2.0: held-vector tag allocation and RTL clock gates (80126 synthesized cells); die 322.65 x 187.92 um (60632 um2); tree through the gates with later clocks for macro writers and scan chains along the tree; 021a left 22 router violations at the tag context at the least core width; 021b failed sign-off equivalence (the scan restitch moved a shared cell to scan_out); 021c shifted five chains inverted (a shared inverter stayed on the old last flop); 021d keeps each last flop (scan shift 17 of 17, EQUIVALENT) but sign-off could not read the RTL (a gated unpacked array read back as a memory); 021e with packed arrays is the layout kept; SIGNOFF PASS 28 checks on a clean checkout of 3f9c0be (setup +71.5 ps hold +10.4 ps IR 1.40/1.32% 97.8 mW)
+022,4b5e50c,sign-off (release),+65.2,0.0,+10.1,1 edge,0,32398.4,92113,SIGNOFF PASS with --release (29 checks) for release 2.0 from a clean checkout of 4b5e50c; final DEF byte-identical to run 021e; sign-off setup +71.5 ps hold +10.4 ps IR 1.40% 97.81 mW goals 7 of 7; make checks passed but the listed correlation (60.9% of 13774 nets; 5 of 46067 endpoints)
