@@ -23,6 +23,17 @@ The changes of release 2.0 (tag allocation and register clock gates) were worked
 same way, case by case, against the specification and the changed plan, by one reader who had no
 part in them, by reading. Rows 42 to 51 are what it showed.
 
+The floorplan change of release 2.1 (the fetch buffer as one column on the west edge, the cold
+queue context and coalescing state moved east along the north edge, and the core sized at 1.6 to 1
+from the area) was worked through in the same way, by one reader who had no part in it, by reading
+and calculation. The reader had the specification, the plan, the interface, the integration notes,
+the hand-off views, the changed floorplan and pin scripts with their macro positions, the placed
+DEF and picture of a trial placement of the new arrangement, the congestion map of run 021, and
+the final DEF and hand-off port timing of release 2.0. No layout of 2.1 had been routed at that
+time. Distances were measured on the two DEFs, that of 2.1 being placed but without a clock tree,
+and the IR figures come from a model of the M8 and M9 mesh alone, so both are estimates. Rows 52
+to 62 are what it showed.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 30 18
@@ -446,3 +457,159 @@ part in them, by reading. Rows 42 to 51 are what it showed.
        already loads. Inferred gates would need the check run on the synthesized netlist as well.
      - Four-state check on the RTL with the gates and on the synthesized netlist (``+no_reset``
        must still fail)
+   * - 52
+     - The fetch column's east edge carries 2,084 pins over 189 um. In each macro the 256 read
+       pins and the 256 write pins stand on every M4 track (0.048 um), each set within 12.24 um.
+       In 2.0 all 2,084 faced one 16 um channel on the south edge, whose only open end passes about
+       530 M5 and M7 tracks, so most of their nets had to leave over the macros on M6, and the
+       channel was near 100% in the congestion map of run 021.
+     - none
+     - No fault. Each band now faces open logic. Its 256 nets leave east on their own M4 tracks,
+       with 164 M6 tracks over the band besides, and spread over the 30 um before the cold queue
+       context and the 67 um before the tag table.
+     - Global route of the first 2.1 layout: overflow and congestion map along x = 53 to 83 um
+   * - 53
+     - The tag-table channels are as in 2.0: 534 pins a channel (267 a side at 0.288 um) along
+       84 um in 12 um, closed at the south edge. Its north end passes about 400 M5 and M7 tracks,
+       so at least 130 nets a channel end in it or leave over the macros on M6, the only
+       horizontal layer above them. Over the pair at x = 211 to 245 um, 734 nets of the trial
+       placement have all their pins below the row's top on both sides (773 in 2.0), against
+       1,126 M6 tracks. The change leaves the block's congestion hot spot of run 021 where it
+       was.
+     - low
+     - None needed, since 2.0 routed clean with these channels. The 1.6 to 1 core is 36.8 um wider
+       than the arrangement needs (305.64 against 268.86 um), so the channels can widen to 16 um
+       without touching the outline if the first 2.1 global route overflows there.
+     - Global route of the first 2.1 layout: overflow and congestion map at the three tag-table
+       channels
+   * - 54
+     - The fetch column covers the west edge from y = 2.16 to 191.52 um of 195.48 um, so all 770
+       west pins (y = 37.6 to 191.4 um in the trial) are behind it, and M6 is the only horizontal
+       layer across it: 15.6 tracks a micron, 13.4 after the strap pairs (0.77 um every 5.4 um).
+       In the trial 934 nets join the 17.9 um strip west of the column to cells east of it.
+       Counted at the height of their strip end, the densest 25 um (y = 118 to 143 um, the W bus
+       packed at 0.096 um) holds 301 nets against 335 tracks, and the densest 10 um 147 against
+       134.
+     - low
+     - Routable by spreading along the strip, whose M5 and M7 hold about 600 vertical tracks. The
+       pin script can place the R and W buses over their whole 58.6 um stretches, which halves
+       the local demand.
+     - Global route of the first 2.1 layout: M6 overflow over the fetch column
+   * - 55
+     - The plan (Timing budgets) and the integration notes put a register next to every port,
+       and on the west this no longer holds. In the trial the registers that drive
+       ``m_axi_wdata`` stand a median 139 um from their pins (at most 173 um), those of ``irq_*``
+       177 to 182 um, of the B channel 160 to 181 um, of ``db_ready`` 106 um and of
+       ``m_axi_awvalid`` 116 um. In the final layout of 2.0 these were 17 (54), 40 to 45, 40 to
+       80, 62 and 24 um. The west band is now the 17.9 um strip behind the column, and the write
+       unit and the interrupt unit sit east of it, the latter beside the coalescing state, which
+       moved 64 um east with the north row.
+     - medium
+     - Stand the fetch column 40 um from the west edge instead of 20 um, so that a band of 38 um
+       holds the AXI, doorbell and interrupt port registers and the write unit's output
+       registers, as in 2.0. The least core width grows to 288.9 um, inside the 305.6 um core.
+       Outputs keep their budget meanwhile (the W outputs had about 340 ps in hand at SS in 2.0).
+     - Port-register distances of the first 2.1 placement against those of 2.0; sign-off slack
+       and port budgets
+   * - 56
+     - Inputs with a wide fan-out lose most of their margin. ``m_axi_wready`` and
+       ``m_axi_awready`` each steer 669 registers of the write unit, which in the trial lie from
+       x = 2.9 to 156.2 um, up to 187 um from the pin (65 um in 2.0). At about 0.7 ps a micron for
+       a buffered wire at SS (``BUFx4f`` with the flow's estimated wire values), the extra 120 to
+       130 um take about 85 to 95 ps of the 143 and 146 ps that these inputs had in hand in the
+       port timing of the 2.0 views. ``irq_ready`` loses about 75 of 161 ps, and ``cmd_ready``
+       about 35 of 146 ps (its farthest register 208 um away, 158 um in 2.0).
+     - medium
+     - The fix of row 55 brings the write unit back beside its pins. Until a 2.1 layout gives the
+       figures, the paths from these four inputs are the first to read in each timing report.
+     - Sign-off slack and port budgets at SS, the paths from ``m_axi_wready``, ``m_axi_awready``,
+       ``irq_ready`` and ``cmd_ready`` in particular
+   * - 57
+     - The command stream on the new arrangement. Slice 1 of the fetch buffer now stands at
+       y = 97.2 to 191.5 um, so bits 256 to 511 of an entry leave the column at y = 97 to 157 um
+       and reach the write pins of tag-table slices 2 and 3 at x = 165.6 to 290.4 um,
+       y = 41 to 78 um, up to about 350 um away (about 280 um in 2.0). The bank multiplexer of
+       slice 1 is 47.5 um from bank 1's read pins (farthest register 103 um in the trial, 48 um
+       in 2.0).
+     - none
+     - No fault. The stream crosses no macro, and at least two register stages lie between the
+       registered fetch read and the tag-table write of cycle 4, so no hop needs more than about
+       180 um (about 125 ps against the 830 ps in front of a macro input). The read multiplexer
+       stays well inside the 590 ps behind a macro read. Six of the ten cycles are used and no
+       stage is added.
+     - Sign-off slack of 2.1; ``latency`` (``cmd_latency_cycles`` at most 10)
+   * - 58
+     - The completion and fetch returns. In cycle 2 the CQ number runs west from the tag context
+       to the CQ base memory. Its pins moved from x = 53.7 to 117.2 um and the tag context 12.9 um
+       west, so the gap between them is 129 um across against 206 um in 2.0. The AW and W
+       registers lie near x = 115 to 130 um in the trial, and the W data crosses the column over
+       slice 1 to reach its pins. R data is captured in the strip (median 10 um from its pins)
+       and crosses the column once, as it already crossed the first fetch column in 2.0.
+     - none
+     - No fault in the cycle budgets. The path of row 10 gets about 70 um shorter. The distance
+       of the W registers from their pins is row 55.
+     - Sign-off slack of 2.1; ``latency`` (``cpl_latency_cycles`` at most 10)
+   * - 59
+     - Hold at the macro inputs. The 2.0 hold path nearest its limit (``u_fetch.beat_data[101]``
+       to ``wd_in[101]`` of fetch bank 0 slice 1, +6.6 ps at FF on the hand-off SPEF, an estimate)
+       starts at a port register, which cannot take the later clock. In the trial it runs from
+       the strip across the column, about 130 um to bank 0 and 180 um to bank 1 behind two
+       buffers (about 80 and 95 um behind one buffer in 2.0), so its data delay grows. The
+       staging writers, the ``cpl_data`` port registers 10 to 20 um from staging, are unchanged.
+       The part to watch is input hold in the strip. Its registers get their clock across the
+       column, and an input is held only from the mean clock arrival, so a late strip branch
+       costs hold on every input captured there, as ``m_axi_rvalid`` into ``u_fetch.beat_valid``
+       missed by 0.56 ps in run 007.
+     - low
+     - No change to the tree rule. The ECO round repairs hold to 10 ps, and the inputs captured in
+       the strip are the first to read.
+     - Sign-off hold at FF; the clock report's arrival at the strip's registers against the
+       reference register
+   * - 60
+     - The bump columns at x = 14 + 50i um fall at 14 to 264 um on the 309.96 um die. The column
+       at 314 um, inside 2.0's 322.65 um die, is gone, so the east 46 um (tag-table pair 3, the
+       east tag context pair, staging, completion intake and the command output registers) draw
+       from the column at 264 um alone, and the north edge lies 45.5 um from the VSS pads at
+       y = 150 um (37.9 um in 2.0). A model of the M8 and M9 mesh alone (1.8 um straps every
+       10 um at 0.4 ohm a square, the pads of the plan's Power section, 97.8 mW spread by cell
+       area and the specification's macro power) gives a worst VDD drop of 6.2 mV near x = 300,
+       y = 110 um against 3.5 mV for the 2.0 layout, and 8.1 against 7.0 mV on VSS under the
+       east end of the tag table. Added to 2.0's measured 1.40% and 1.32%, that is about 1.8%
+       and 1.5%. The fetch column is fine: every macro of it lies within 25 um of the columns at
+       14 and 64 um, and the model gives it at most 4.3 mV against 6.1 mV for the 2.0 group.
+     - low
+     - Under 3%, so no grid change. The integration notes give the new figures, since the share
+       left to the chip falls from about 1.6% to about 1.2%. The pad at 314 um would reach 4 um
+       onto the block over the VSS strap at 307.16 um, but the feed-point script makes a column
+       only where its centre lies on the block, while its header says that a pad reaching past
+       the edge keeps its points. The chip has to say whether that bump exists (with it, the
+       model gives 7.6 mV on VSS).
+     - Sign-off ir of 2.1; the supply section of the integration notes
+   * - 61
+     - The outline meets its targets (1.586 to 1, 61.9% expected after the tree, 60,591 um2
+       against the 61,000 um2 goal), but the fetch column sets the least core height: four
+       macros on the 47.52 um pitch of the 8-row grid, 189.54 um, against the 191.16 um core.
+       The floorplan stops with an error once the synthesized cells fall below 11,684 um2 (4.8%
+       under 12,271 um2) or the growth after the tree below 1.21 (1.265 measured). The plan's
+       remaining area candidate, clock gates on the remaining register groups with 966 um2 of
+       hold multiplexers, would cross that line.
+     - low
+     - The plan states the limit. Before that candidate is taken, the arrangement must change, or
+       the core rises to the least height with its width from the area, which keeps the die
+       within the floorplan check's 1.55 to 1.65 down to about 11,200 um2 of cells.
+     - The floorplan stage at each synthesis (its least-core line); utilization and aspect in the
+       floorplan check
+   * - 62
+     - The documents still describe 2.0. The plan's Floorplan section has the core set by the
+       south row (318.2 um), the fetch buffer as a 2 by 2 group in the south-west, the cold queue
+       context in the north-west and the ring in the north centre. The integration notes, pin
+       map and hand-off views give the 322.65 by 187.92 um outline and the figures of run 021.
+       The specification (Deliverable) has the plan carry the floorplan, and no document derives
+       the least core of 268.864 by 189.540 um, the 30 um in front of the column or the rule that
+       stops the flow.
+     - medium
+     - The plan's Floorplan section and region table are written again for the column, with the
+       least core, the margin of row 61 and the wiring of the fetch banks. The pin map,
+       integration notes and hand-off views are regenerated from the first 2.1 layout that is
+       kept.
+     - runs/ record of release 2.1; review of the changed plan
