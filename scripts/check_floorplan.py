@@ -19,6 +19,8 @@ CHANNEL_UM = 8.0
 BACK_TO_BACK_UM = 1.0
 # Cells and macros over the core after the clock tree, before fill: 62% within a point
 UTILIZATION = (0.61, 0.63)
+# Die width over height: about 1.6 to 1, long side east-west
+ASPECT = (1.55, 1.65)
 PIN_SIDES = [
     ("m_axi_", "west"), ("db_", "west"), ("irq_", "west"),
     ("cmd_", "east"), ("cpl_", "east"),
@@ -401,8 +403,15 @@ def main():
 
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         misses.append(f"utilization {utilization:.3f} is outside {UTILIZATION[0]} to {UTILIZATION[1]}")
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    die_width, die_height = die_x1 - die_x0, die_y1 - die_y0
+    aspect = die_width / die_height
+    if not ASPECT[0] <= aspect <= ASPECT[1]:
+        misses.append(f"die {die_width:.3f} x {die_height:.3f} um is {aspect:.3f} to 1 (width over height), "
+                      f"outside {ASPECT[0]} to {ASPECT[1]}")
 
-    print(f"check_floorplan: utilization {utilization:.3f}, {macros} macros, {pins} pins, "
+    print(f"check_floorplan: die {die_width:.3f} x {die_height:.3f} um, {aspect:.3f} to 1, "
+          f"utilization {utilization:.3f}, {macros} macros, {pins} pins, "
           + ", ".join(f"{len(found)} chains on {domain} ({min(found)} to {max(found)} flops)"
                       for domain, found in sorted(lengths.items())))
     for miss in misses:
