@@ -57,7 +57,7 @@ def main():
     width, height = die_size(text)
     columns = []
     x = COLUMN
-    while x <= width:
+    while x - PAD / 2 < width:
         columns.append(x)
         x += PITCH
     lines = [
@@ -70,10 +70,11 @@ def main():
             sys.exit(f"power_sources: no M9 strap of {net}")
         points = []
         y = row
-        while y <= height:
+        while y - PAD / 2 < height:
             for centre in columns:
                 under = [s for s in sorted(straps[net]) if abs(s[0] - centre) <= PAD / 2 and s[1] <= y + PAD / 2 and s[2] >= y - PAD / 2]
-                if not under:
+                inside = centre + PAD / 2 <= width and y + PAD / 2 <= height
+                if not under and inside:
                     sys.exit(f"power_sources: the {net} pad at ({centre:.1f}, {y:.1f}) um covers no M9 strap of its net")
                 for x, low, high in under:
                     points.extend(f'["M9", {x:.3f}, {y + d:.3f}]' for d in POINTS if low <= y + d <= high)
