@@ -467,20 +467,81 @@ derived again from each layout's measured area. The core is sized for 62% utiliz
 clock tree. The area after the tree is the synthesized area grown by what scan, hold repair on the
 macro and shift paths and the tree added in the last measured layout, and the macros count in full.
 The core is 1.6 to 1 with the long side east-west, rounded to rows and sites, and the utilization
-measured after the tree must fall within one point of 62%. The core can't be narrower than the
-macro row along the south edge (the fetch buffer, the eight tag-table macros and their channels,
-318.2 um), and three sites are added to that, where the tag context's bank 2 routes clean. In 1.0
-the area set a wider core (322.65 by 203.58 um, 1.58 to 1). At the area of 2.0 the row sets it,
-so the die of run 021 is 322.65 by 187.92 um, 60,632 um2, and 1.72 to 1. A die of 1.6 to 1 at this
-area would need a narrower row, with the tag table split in two rows. The macro positions and the supply
-straps are derived from each other on any outline. Each macro steps east by whole sites until no M5
-track crosses one of its signal pins, and the M7 straps open 2 um around every macro pin column.
-In run 012 an M5 track inside a 24 nm pin of the tag context left over 300 router violations at its
-via, whichever way the straps were placed (the record of run 012).
+measured after the tree must fall within one point of 62%. The die adds 2.16 um (eight rows) on
+every side. At the area of 2.0 (12,271 um2 of cells grown by 1.27 to 15,585 um2, and 20,604 um2 of
+macros) this gives a core of 305.64 by 191.16 um and a die of 309.96 by 195.48 um, 60,591 um2 and
+1.59 to 1.
 
-Every macro has its pins on one vertical edge (M4) and blocks M1 to M4, so signals cross over
-macros on M5 to M7. Macros stand in back-to-back pairs that face a shared pin channel, and at least
-15 um from the west and east edges, so the port logic sits behind the pins.
+The macros must fit that core. Releases 1.0 to 2.0 had the fetch buffer as a 2 by 2 group beside
+the tag table along the south edge, a row 318.2 um long. At the area of 2.0 that row set the
+width, and the die of release 2.0 was 1.72 to 1. From 2.1 the fetch buffer stands as one column
+along the west edge, with its pins facing east into the logic that writes and reads it. The
+arrangement needs a core of at least:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Made up of
+     - Least core
+   * - Width
+     - 20 um west gap, fetch buffer column (33.25 um), 30 um of logic, eight tag-table macros
+       (8 x 16.72 um) with three 12 um channels, 20 um east gap and up to 8.1 um for the grid phase
+       of the east macros, less the two margins of 2.16 um
+     - 276.96 um
+   * - Height
+     - four fetch-buffer macros on the 8-row grid (3 x 47.52 um + 46.98 um)
+     - 189.54 um
+
+The width leaves 28.7 um to spare, but the height only 1.6 um. If the synthesized cells fall below
+about 11,700 um2 (5% under 2.0), the column no longer fits a 1.6 to 1 core, and the floorplan stage
+stops with the sizes it needed rather than widening or raising the core (design review, row 61).
+
+The pins of each macro stand in one column along a vertical edge, on M4, and the macros block M1
+to M4, so every pin leaves on M4 into the space in front of it and then climbs to M5 and above.
+The counts against the tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin column
+     - Signal pins
+     - Length
+     - Tracks that take them out
+   * - Fetch buffer column, east edge
+     - 2,084
+     - 187.2 um
+     - 3,900 M4 tracks straight east into open logic, 54% of them
+   * - Fetch buffer channel of 2.0 (for comparison)
+     - 2,084
+     - 93.6 um
+     - 333 M5 and 250 M7 tracks across the 16 um channel, and M6 over the macros
+   * - Tag-table channel, 12 um
+     - 534 (two macros)
+     - 84 um
+     - 250 M5 and 187 M7 tracks across the channel, less the straps, and M6 over the macros
+   * - West ports crossing the fetch buffer column
+     - about 770 (934 nets crossed it in the first placement)
+     - 187.2 um
+     - about 2,500 M6 tracks over the column (2,925 less the M6 straps), 37% of them, up to 110%
+       over the W bus's densest 10 um, which the router spreads along the band
+
+The tag-table channels are as in 2.0, where global routing left them near full but without
+overflow. The fetch buffer's pins, which crowded a closed channel in 2.0, now have an open front
+twice as long.
+
+The macro positions and the supply straps are derived from each other on any outline. Each macro
+steps east by whole sites until no M5 track crosses one of its signal pins, and the M7 straps open
+2 um around every macro pin column. In run 012 an M5 track inside a 24 nm pin of the tag context
+left over 300 router violations at its via, whichever way the straps were placed (the record of
+run 012). The sites, the M5 tracks and the M5 straps repeat every 10.8 um, and the tag table, tag
+context and staging keep the phase against them that they had in 2.0, where they routed clean.
+The east end of these macros moves by less than 2.7 um east or 8.1 um west of the 20 um gap to
+reach it. At other phases the router left markers where the M4 landings of the tag context's
+bank 2 met the macro's own supply stripes (22 in run 021a, 6 in run 023a). Macros stand in
+back-to-back pairs that face a shared pin channel, except the fetch buffer column, whose pins face
+open logic, and at least 15 um from the west and east edges, so the port logic sits behind the
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -488,14 +549,17 @@ macros on M5 to M7. Macros stand in back-to-back pairs that face a shared pin ch
    * - Region
      - Contents
    * - West band
-     - AXI and doorbell port registers, R assembly, AW and W output
-   * - South-west
-     - Fetch buffer as a 2 by 2 group with its pin channel between the columns
+     - AXI and doorbell port registers, in the 18 um between the pins and the fetch buffer column
+       where they fit. A 40 um band (design review, row 55) pulled the write unit across the
+       column, and its queue read missed by 11.6 ps at global route (run 023c).
+   * - West
+     - Fetch buffer as one column, the two banks of a slice next to each other
    * - West centre
-     - Queue pointers, doorbell, arbiter, fetch control, the posting update and the AXI write
-       unit, so the one-cycle loop stays local
+     - R assembly and validation in front of the fetch buffer; queue pointers, doorbell, arbiter,
+       fetch control, the posting update and the AXI write unit, so the one-cycle loop stays local
    * - North-west
-     - Cold queue context and coalescing state along the north edge
+     - Coalescing state and cold queue context along the north edge, 30 um east of the column,
+       the coalescing state first, nearer the interrupt pins
    * - Centre and east, south edge
      - The tag table as a row of eight macros in four pairs. The 512-bit command stream runs east
        above it and completion data runs west in the same band, which is where congestion is
@@ -504,7 +568,8 @@ macros on M5 to M7. Macros stand in back-to-back pairs that face a shared pin ch
      - Tag context and staging near the ``cpl_`` pins, dispatch and command output registers near
        the ``cmd_`` pins
    * - North centre
-     - Ring node and ring crossing
+     - Ring node and ring crossing, below the ring pins, which stand between the cold queue
+       context and the tag context
 
 AXI, doorbell and interrupt pins are on the west edge, command and completion pins on the east
 edge, the ring and its clock and reset on the north edge, and ``clk``, ``rst_n`` and scan on the

@@ -21,10 +21,11 @@ set units [$block getDbUnitsPerMicron]
 # the 2.0 netlist measured 12,271 um2 synthesized and 15,519 um2 after the tree
 # (before fill), a growth of 1.265, the clock gates having taken more from
 # synthesis than from the tree (1.0: 1.227). The cells are scaled by 1.27 and
-# the core is sized for 62% of cells and macros after the tree. The outline is
-# 1.6 to 1, long side east-west, unless the macro row sets a wider core.
+# the core is sized for 62% of cells and macros after the tree, 1.6 to 1 with
+# the long side east-west.
 set growth_after_tree 1.27
 set target_utilization 0.62
+set aspect 1.6
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -40,9 +41,6 @@ set placed_area [expr {$growth_after_tree * $cell_area}]
 set core_need [expr {($placed_area + $macro_area) / $target_utilization}]
 
 # Outline
-# The macro groups set a least width (20 um edge gaps, the fetch buffer group,
-# 30 um of logic and the tag-table row with its three channels) and a least
-# height (the tag table, a channel, tag context and staging).
 set site [[$db findMaster DFFHQNx1_ASAP7_75t_L] getSite]
 set site_width [expr {double([$site getWidth]) / $units}]
 set row_height [expr {double([$site getHeight]) / $units}]
@@ -53,10 +51,19 @@ set channel 10.0
 # routing overflowed on M6 at their pin columns with 10 um (run 013).
 set tag_channel 12.0
 
-# The fetch buffer's channel takes the pins of four 256-bit macros, over 2,000 in
-# all, so it gets more room than the others.
-set fetch_channel 16.0
+# The fetch buffer column stands at the usual west gap. At 40 um, with a wider
+# band for the west port registers (design review, row 55), the write unit
+# straddled the column and its queue read to the W registers missed by 11.6 ps
+# at global route (run 023c).
+set fetch_west_gap $edge_gap
+
+# Room between the fetch buffer's pins and the coalescing state
+set fetch_front 30.0
 set margin [expr {8 * $row_height}]
+
+# A macro's y snaps to 8 rows (2.16 um, also 45 M4 tracks), so that its M4 pins
+# lie on the M4 tracks; off-track pins leave the router no access point.
+set macro_pitch_y [expr {8 * $row_height}]
 
 # Macro sizes rounded up to the site and row grid
 proc macro_size {name} {
@@ -71,26 +78,32 @@ lassign [macro_size fakeram_256x128] tag_width tag_height
 lassign [macro_size fakeregfile_128x64] context_width context_height
 lassign [macro_size fakeram7_128x64] queue_width queue_height
 lassign [macro_size fakeregfile_64x64] coalescing_width coalescing_height
-set least_width [expr {2 * $edge_gap + 2 * $fetch_width + $fetch_channel + 30.0 + 8 * $tag_width + 3 * $tag_channel - 2 * $margin}]
-set least_height [expr {$tag_height + 2 * $channel + $context_height + $coalescing_height}]
+set fetch_step [expr {ceil($fetch_height / $macro_pitch_y - 1e-6) * $macro_pitch_y}]
 
-set core_width [expr {sqrt(1.6 * $core_need)}]
-if {$core_width < $least_width} { set core_width $least_width }
-# At the least width itself (318.17 um) the tag context's bank 2 stood 0.38 um
-# further west than in 1.0, and the router left 22 markers where its M4 pin
-# landings met the macro's own supply stripes (run 021a). Three sites more, the
-# 318.33 um of 1.0, put the east macros back where they routed clean.
-if {$core_width < $least_width + 3 * $site_width} { set core_width [expr {$least_width + 3 * $site_width}] }
-set core_height [expr {$core_need / $core_width}]
-if {$core_height < $least_height} { set core_height $least_height }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {2 * ceil($core_height / $row_height / 2) * $row_height}]
+# The arrangement sets a least core. Across: the west band, the fetch buffer
+# column, 30 um of logic, the tag-table row with its three channels, the east
+# gap and up to 8.1 um for the grid phase of the east macros (below). Up: the fetch buffer column, four macros on the 8-row grid, and in
+# the east the tag table, two channels, the tag context and staging.
+set least_width [expr {$fetch_west_gap + $fetch_width + 30.0 + 8 * $tag_width + 3 * $tag_channel + $edge_gap + 8.1 - 2 * $margin}]
+set least_height [expr {max(3 * $fetch_step + $fetch_height,
+    $tag_height + 2 * $channel + $context_height + $coalescing_height)}]
+
+# The core follows the area at 1.6 to 1. An arrangement that does not fit it
+# stops the flow: widening the core would leave the specification's outline.
+set core_width [expr {ceil(sqrt($aspect * $core_need) / $site_width) * $site_width}]
+set core_height [expr {2 * ceil($core_need / $core_width / $row_height / 2) * $row_height}]
+puts [format "floorplan: least core %.3f x %.3f um for the macros" $least_width $least_height]
+if {$core_width < $least_width || $core_height < $least_height} {
+    error [format "floorplan: the macros need a core of %.3f x %.3f um, more than the %.3f x %.3f um of 1.6 to 1 at %.0f%%" \
+        $least_width $least_height $core_width $core_height [expr {100 * $target_utilization}]]
+}
 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: cells %.0f um2, after the tree %.0f um2, macros %.0f um2, %.1f%% expected after the tree" \
     $cell_area $placed_area $macro_area [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "floorplan: die %.3f x %.3f um (%.3f to 1), core %.3f x %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
 
 initialize_floorplan -site $tech(site) \
     -die_area [list 0 0 $die_width $die_height] \
@@ -121,10 +134,6 @@ proc macros_of {master_name count {path *}} {
     }
     lsort -dictionary $found
 }
-
-# A macro's y snaps to 8 rows (2.16 um, also 45 M4 tracks), so that its M4 pins
-# lie on the M4 tracks; off-track pins leave the router no access point.
-set macro_pitch_y [expr {8 * $row_height}]
 
 # Back-to-back partners keep 0.11 um apart: closer than the wide-metal spacing of
 # the macros' M4 blockages (0.072 um plus their edge), but not abutted, breaks it.
@@ -180,17 +189,34 @@ proc put_macro {name x y orientation} {
     error "floorplan: no place within 8 sites keeps the pins of $name off the M5 tracks"
 }
 
-# Fetch buffer: 2 by 2 in the south-west, pins in the channel between the columns
+# Fetch buffer: one column along the west edge, pins east toward the assembly
+# and validation logic. The two banks of a slice stand together, so that the
+# slice's write data and read multiplexer stay local.
 set fetch [macros_of fakeram7_64x256 4]
-set right_column [expr {$edge_gap + $fetch_width + $fetch_channel}]
-put_macro [lindex $fetch 0] $edge_gap $core_bottom MY
-put_macro [lindex $fetch 1] $edge_gap [expr {$core_bottom + $fetch_height}] MY
-put_macro [lindex $fetch 2] $right_column $core_bottom R0
-put_macro [lindex $fetch 3] $right_column [expr {$core_bottom + $fetch_height}] R0
+set y $core_bottom
+foreach index {0 2 1 3} {
+    put_macro [lindex $fetch $index] $fetch_west_gap $y MY
+    set y [expr {$y + $fetch_step}]
+}
 
-# Tag table: a row of four pairs along the south edge, ending at the east gap
+# East end of the macros
+# The tag table, tag context and staging keep the phase that they had in
+# release 2.0 against the grids that repeat every 10.8 um (sites, M5 tracks and
+# the M5 straps), where they routed clean. At other phases the router left
+# markers where the M4 landings of the tag context's bank 2 met the macro's own
+# supply stripes (22 in run 021a, 6 in run 023a). The east end moves by less
+# than 2.7 um east or 8.1 um west to reach it.
+set grid_period 10.8
+set east_end_2_0 302.65
+set east_end [expr {$die_width - $edge_gap}]
+set phase_shift [expr {fmod(fmod($east_end_2_0 - $east_end, $grid_period) + $grid_period, $grid_period)}]
+if {$phase_shift > $grid_period / 4} { set phase_shift [expr {$phase_shift - $grid_period}] }
+set east_end [expr {$east_end + $phase_shift}]
+puts [format "floorplan: east end of the macros at %.3f um, %.3f um from the grid phase of 2.0" $east_end $phase_shift]
+
+# Tag table: a row of four pairs along the south edge, ending at the east end
 set tag_table [macros_of fakeram_256x128 8]
-set tag_start [expr {$die_width - $edge_gap - 8 * $tag_width - 3 * $tag_channel}]
+set tag_start [expr {$east_end - 8 * $tag_width - 3 * $tag_channel}]
 for {set pair 0} {$pair < 4} {incr pair} {
     set x [expr {$tag_start + $pair * (2 * $tag_width + $tag_channel)}]
     set x [put_macro [lindex $tag_table [expr {2 * $pair}]] $x $core_bottom R0]
@@ -200,7 +226,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # Tag context and staging: two pairs above the east end of the tag table, staging on the eastern one
 set context [macros_of fakeregfile_128x64 4]
 set staging [macros_of fakeregfile_64x64 2 *staging*]
-set east_pair [expr {$die_width - $edge_gap - 2 * $context_width}]
+set east_pair [expr {$east_end - 2 * $context_width}]
 set west_pair [expr {$east_pair - $channel - 2 * $context_width}]
 # Two channels of height between the tag table and the tag context: the routes
 # out of the tag table's pin channels turn here, and with one channel the tag
@@ -214,19 +240,22 @@ set staging_bottom [expr {$context_bottom + $context_height}]
 set x [put_macro [lindex $staging 0] $east_pair $staging_bottom R0]
 put_macro [lindex $staging 1] [expr {$x + $context_width + $abut_gap}] $staging_bottom MY
 
-# Cold queue context and coalescing state: along the north edge in the north-west
+# Coalescing state and cold queue context: along the north edge, east of the
+# logic in front of the fetch buffer. The coalescing state comes first, nearer
+# the interrupt pins in the north-west: with the queue context first, the
+# interrupt unit's writes into it were the worst paths after the tree (run 023b).
 set queue [macros_of fakeram7_128x64 3]
 set coalescing [macros_of fakeregfile_64x64 2 *coalescing*]
 set queue_bottom [expr {$core_top - $queue_height}]
 set coalescing_bottom [expr {$core_top - $coalescing_height}]
-set x $edge_gap
+set x [expr {$fetch_west_gap + $fetch_width + $fetch_front}]
+set x [put_macro [lindex $coalescing 0] $x $coalescing_bottom R0]
+put_macro [lindex $coalescing 1] [expr {$x + $coalescing_width + $abut_gap}] $coalescing_bottom MY
+set x [expr {$x + 2 * $coalescing_width + $channel}]
 set x [put_macro [lindex $queue 0] $x $queue_bottom R0]
 put_macro [lindex $queue 1] [expr {$x + $queue_width + $abut_gap}] $queue_bottom MY
 set x [expr {$x + 2 * $queue_width + $channel}]
-set x [put_macro [lindex $queue 2] $x $queue_bottom R0]
-put_macro [lindex $coalescing 0] [expr {$x + $queue_width + $abut_gap}] $coalescing_bottom MY
-set x [expr {$x + $queue_width + $coalescing_width + $channel}]
-put_macro [lindex $coalescing 1] $x $coalescing_bottom R0
+put_macro [lindex $queue 2] $x $queue_bottom R0
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }

@@ -24,7 +24,7 @@ proc pin_stretch {edge from to patterns} {
     set_io_pin_constraint -region $edge:[format %.3f $from]-[format %.3f $to] -group -order -pin_names $names
 }
 
-# West: read data in the south, next to the fetch buffer, then AR, doorbells, AW, W, B and interrupts
+# West: read data in the south, beside the fetch buffer's first slice, then AR, doorbells, AW, W, B and interrupts
 pin_stretch left [expr {0.02 * $die_height}] [expr {0.32 * $die_height}] {m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rready}
 pin_stretch left [expr {0.33 * $die_height}] [expr {0.42 * $die_height}] {m_axi_ar*}
 pin_stretch left [expr {0.43 * $die_height}] [expr {0.52 * $die_height}] {db_*}
@@ -37,10 +37,18 @@ pin_stretch left [expr {0.975 * $die_height}] [expr {0.995 * $die_height}] {irq_
 set fetch_east 0
 set tag_west $die_width
 set tag_top 0
+set north_west_end 0
+set context_west $die_width
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     switch [[$inst getMaster] getName] {
         fakeram7_64x256 { set fetch_east [expr {max($fetch_east, double([$box xMax]) / $units)}] }
+        fakeram7_128x64 - fakeregfile_64x64 {
+            if {[string match *coalescing* [$inst getName]] || [string match *queue_context* [$inst getName]]} {
+                set north_west_end [expr {max($north_west_end, double([$box xMax]) / $units)}]
+            }
+        }
+        fakeregfile_128x64 { set context_west [expr {min($context_west, double([$box xMin]) / $units)}] }
         fakeram_256x128 {
             set tag_west [expr {min($tag_west, double([$box xMin]) / $units)}]
             set tag_top [expr {max($tag_top, double([$box yMax]) / $units)}]
@@ -63,9 +71,11 @@ set command_top [expr {max($command_top, 0.72 * $die_height)}]
 pin_stretch right $command_bottom $command_top {cmd_*}
 pin_stretch right [expr {$command_top + 0.01 * $die_height}] [expr {0.95 * $die_height}] {cpl_*}
 
-# North: the ring in the centre, with its clock and reset
-pin_stretch top [expr {0.35 * $die_width}] [expr {0.50 * $die_width}] {ring_clk ring_rst_n ring_in_*}
-pin_stretch top [expr {0.51 * $die_width}] [expr {0.66 * $die_width}] {ring_out_*}
+# North: the ring with its clock and reset, between the cold queue context and
+# the tag context, so that its pins are not over a macro
+set ring_middle [expr {($north_west_end + $context_west) / 2}]
+pin_stretch top [expr {$north_west_end + 6}] [expr {$ring_middle - 1}] {ring_clk ring_rst_n ring_in_*}
+pin_stretch top [expr {$ring_middle + 1}] [expr {$context_west - 6}] {ring_out_*}
 
 # South: clock, reset and scan in the gap between the fetch buffer and the tag table
 pin_stretch bottom [expr {$fetch_east + 2}] [expr {$tag_west - 2}] {clk rst_n scan_en scan_in* scan_out*}
