@@ -252,6 +252,7 @@ route: $(PNR_DIR)/11_route.clocks.rpt
 
 back-end: gds views pictures clocks stage-clocks
 
-# The README's picture: the routed layout at 480 pixels across, in 64 colours
-readme-picture: $(PNR_DIR)/routed.png
-	convert $< -resize 480x -colors 64 doc/images/nqe_layout.png
+# The README's picture: the floorplan of the placed layout at 800 pixels across, in 64 colours
+readme-picture: $(PNR_DIR)/8_place.odb flow/picture.tcl
+	env PICTURE_VIEW=floorplan PICTURE_DEF=$(PNR_DIR)/8_place.def PICTURE_PNG=$(PNR_DIR)/floorplan.png PICTURE_WIDTH=800 $(PICTURE) > $(PNR_DIR)/floorplan_picture.log 2>&1 || { tail -5 $(PNR_DIR)/floorplan_picture.log; exit 1; }
+	convert $(PNR_DIR)/floorplan.png -dither None -colors 64 -strip PNG8:doc/images/nqe_layout.png
