@@ -65,7 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2",
+      "+test=latency,tag_wrap +seed=2,13",
       "+test=reset +seed=3",
       "+test=cqfull +seed=4",
       "+test=errors +seed=5",
@@ -75,7 +75,7 @@
       "+test=queues +seed=9",
       "+test=protocol +seed=10",
       "+test=random +seed=11",
-      "+test=cq_busy +seed=12"
+      "+test=cq_busy,sq_busy +seed=12,14"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1341,23 +1341,53 @@ module nqe_tb;
   end
 
   // Main
+  // +test and +seed may each hold a list separated by commas. The tests run in turn, each from
+  // both resets and with every source reseeded from its own seed, or from the last seed listed.
+  function automatic void split_list(string text, ref string items[$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   initial begin
     string name;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+    string test_list;
+    string seed_list;
+    string tests[$];
+    string seeds[$];
+    test_list = test_name;
+    seed_list = $sformatf("%0d", seed);
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("seed=%s", seed_list));
+    split_list(test_list, tests);
+    split_list(seed_list, seeds);
     trace = $test$plusargs("trace");
     if ($value$plusargs("inject=%s", name))
       inject_name = name;
-    run_random.reseed(seed, STREAM_RUN);
-    doorbell_random.reseed(seed, STREAM_DOORBELLS);
-    read_random.reseed(seed, STREAM_READS);
-    write_random.reseed(seed, STREAM_WRITES);
-    east_random.reseed(seed, STREAM_EAST);
-    irq_random.reseed(seed, STREAM_IRQ);
-    ring_random.reseed(seed, STREAM_RING);
-    host_random.reseed(seed, STREAM_HOST);
-    host_reset();
-    run_test(test_name);
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      seed = seeds[i < seeds.size() ? i : seeds.size() - 1].atoi();
+      // Reseed away from the clk edges, where the neighbours draw
+      if (i > 0) begin
+        @(negedge clk);
+        $display("TEST %s seed %0d at cycle %0d", test_name, seed, cycle);
+        configured.delete();
+      end
+      run_random.reseed(seed, STREAM_RUN);
+      doorbell_random.reseed(seed, STREAM_DOORBELLS);
+      read_random.reseed(seed, STREAM_READS);
+      write_random.reseed(seed, STREAM_WRITES);
+      east_random.reseed(seed, STREAM_EAST);
+      irq_random.reseed(seed, STREAM_IRQ);
+      ring_random.reseed(seed, STREAM_RING);
+      host_random.reseed(seed, STREAM_HOST);
+      host_reset();
+      run_test(test_name);
+    end
     if (inject_name != "" && !inject_used)
       $display("INJECT %s was never reached", inject_name);
     $display("checked %0d bursts, %0d commands, %0d CQ entries, %0d interrupt requests, %0d ring operations",

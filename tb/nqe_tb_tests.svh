@@ -1741,6 +1741,210 @@
     end_phase_checks();
   endtask
 
+  // Commands sent east and entries posted since a base, against a count, by a deadline
+  task automatic expect_flow(longint commands_base, longint entries_base, int count, int limit, string when,
+                             output bit short);
+    longint started;
+    longint commands;
+    longint entries;
+    started = cycle;
+    commands = model.total_commands - commands_base;
+    entries = model.total_entries - entries_base;
+    while ((commands < count || entries < count) && cycle - started < limit) begin
+      @(posedge clk);
+      commands = model.total_commands - commands_base;
+      entries = model.total_entries - entries_base;
+    end
+    if (inject("flow_short"))
+      entries--;
+    short = commands < count || entries < count;
+    if (commands < count)
+      bench_error($sformatf("%0d of %0d commands sent east within %0d cycles %s", commands, count, limit, when));
+    if (entries < count)
+      bench_error($sformatf("%0d of %0d completions posted within %0d cycles %s", entries, count, limit, when));
+  endtask
+
+  task automatic expect_east_holds(int count, int limit, string what);
+    longint started;
+    int     missing;
+    started = cycle;
+    while (model.east.size() < count && cycle - started < limit)
+      @(posedge clk);
+    wait_cycles(1000);
+    if (model.east.size() != count || inject("wrap_pool")) begin
+      missing = -1;
+      for (int tag = TAGS - 1; tag >= 0; tag--)
+        if (!model.tag_in_east(tag))
+          missing = tag;
+      bench_error($sformatf("the east holds %0d commands %s, expected %0d (lowest tag not held %0d)",
+                            model.east.size(), what, count, missing));
+    end
+  endtask
+
+  // Well past 512 tags since the reset: every command leaves and posts, then the whole pool is taken
+  task automatic test_tag_wrap();
+    longint    commands_base;
+    longint    entries_base;
+    bit        short;
+    bit [31:0] value;
+    start_phase("tag wrap");
+    quiet_neighbours();
+    cmd_ready_stall_percent = 20;
+    east_delay_low = 0;
+    east_delay_high = 120;
+    setup_pair(0, 64, 64);
+    setup_pairs(1, 8, 256, 256);
+    configured.push_front(0);
+    commands_base = model.total_commands;
+    entries_base = model.total_entries;
+
+    step("1200 commands from eight SQs, more than twice round the 512 tags");
+    traffic(1, 8, 150, 8);
+    expect_flow(commands_base, entries_base, 1200, 30000, "of the first doorbells", short);
+    if (short)
+      return;
+    wait_quiet(20000);
+
+    step("Tag pool after the wrap: 496 tags for the NVM SQs, then the last 16 for the admin SQ");
+    east_hold = 1;
+    /*verilator unroll_disable*/
+    for (int q = 1; q <= 4; q++)
+      submit(q, 200, 8);
+    expect_east_holds(TAGS - ADMIN_RESERVE, 5000, "of NVM SQs with every tag returned");
+    submit(0, 20, 4);
+    expect_east_holds(TAGS, 3000, "with the admin SQ");
+    east_hold = 0;
+    expect_flow(commands_base, entries_base, 2020, 20000, "of the release of the east", short);
+    if (short)
+      return;
+    end_phase_checks();
+
+    ring_read(REG_COMMANDS, value);
+    if (value != 2020 || inject("wrap_commands"))
+      bench_error($sformatf("COMMANDS reads %0d after 2020 commands", value));
+    ring_read(REG_COMPLETIONS, value);
+    if (value != 2020 || inject("wrap_completions"))
+      bench_error($sformatf("COMPLETIONS reads %0d after 2020 completions", value));
+  endtask
+
+  // SQ busy while it holds tags
+  task automatic expect_sq_busy(int q, bit busy, string reason);
+    bit [31:0] value;
+    ring_read(queue_register(q, QUEUE_STATUS), value);
+    if (value[0] != busy || inject("sq_busy_bit"))
+      bench_error($sformatf("QUEUE_STATUS of SQ %0d reads %08h, SQ busy %0b %s", q, value, value[0], reason));
+    ring_compare(queue_register(q, QUEUE_STATUS), value);
+  endtask
+
+  // SQ_CONFIG and STATUS read back after an enable with the SQ's own fields
+  task automatic expect_sq_enable(int q, bit taken, string reason);
+    bit [31:0] value;
+    ring_write(queue_register(q, SQ_CONFIG), model.sq_config[q] | 32'h8000_0000);
+    ring_read(queue_register(q, SQ_CONFIG), value);
+    if (value[31] != taken || inject("sq_enable")) begin
+      if (value[31])
+        bench_error($sformatf("enable of SQ %0d taken %s", q, reason));
+      else
+        bench_error($sformatf("enable of SQ %0d refused %s", q, reason));
+    end
+    ring_compare(queue_register(q, SQ_CONFIG), value);
+    ring_read(REG_STATUS, value);
+    if (value[STATUS_ENABLE_REFUSED] == taken)
+      bench_error($sformatf("STATUS reads %08h after the enable of SQ %0d %s", value, q, reason));
+    ring_compare(REG_STATUS, value);
+    if (taken)
+      host_tail[q] = 0;
+    else
+      ring_write(REG_STATUS, 32'h2);
+  endtask
+
+  // Only the last read is compared with the model. The engine can show the SQ idle a few cycles
+  // before the model sees the write of its last completion.
+  task automatic wait_queue_idle(int q, int reads = 50);
+    bit [31:0] value;
+    int        count;
+    count = 0;
+    do begin
+      ring_read(queue_register(q, QUEUE_STATUS), value);
+      count++;
+    end while (value[1:0] != 0 && count < reads);
+    if (value[1:0] != 0 || inject("queue_idle"))
+      bench_error($sformatf("QUEUE_STATUS of queue pair %0d still reads %08h after %0d reads", q, value, count));
+    ring_compare(queue_register(q, QUEUE_STATUS), value);
+  endtask
+
+  task automatic test_sq_busy();
+    int     queues[3];
+    longint posted_before[3];
+    longint posted;
+    longint started;
+    start_phase("sq_busy");
+    quiet_neighbours();
+    queues = '{0, 22, model.queue_pairs - 1};
+    foreach (queues[i])
+      setup_pair(queues[i], 64, 64);
+    setup_pairs(1, 2, 256, 256);
+    configured = '{0, 22, model.queue_pairs - 1};
+
+    step("Commands of SQs 0, 22 and the last held in the east: each SQ reads busy and refuses its enable");
+    east_hold = 1;
+    foreach (queues[i])
+      submit(queues[i], 3 + 2 * i, 4);
+    wait_submitted();
+    wait_east_holds(15);
+    foreach (east_tags[i])
+      east_pinned[east_tags[i]] = 1;
+    east_hold = 0;
+    // Traffic of SQs 1 and 2 takes and returns other tags meanwhile
+    submit(1, 300, 8);
+    submit(2, 300, 8);
+    foreach (queues[i]) begin
+      disable_sq(queues[i]);
+      expect_sq_busy(queues[i], 1, "with its commands held in the east");
+      expect_sq_enable(queues[i], 0, "while its commands were held in the east");
+      expect_sq_busy(queues[i], 1, "after its enable was refused");
+    end
+
+    step("Completions released: each SQ reads idle, enables and takes new commands");
+    east_pinned.delete();
+    foreach (queues[i]) begin
+      wait_queue_idle(queues[i]);
+      expect_sq_enable(queues[i], 1, "once QUEUE_STATUS read idle");
+      posted_before[i] = model.cq_posted[queues[i]];
+      submit(queues[i], 10, 4);
+    end
+    wait_quiet(20000);
+    foreach (queues[i])
+      if (model.cq_posted[queues[i]] != posted_before[i] + 10 || inject("sq_busy_flow"))
+        bench_error($sformatf("SQ %0d posted %0d of 10 commands after it was enabled again", queues[i],
+                              model.cq_posted[queues[i]] - posted_before[i]));
+
+    step("SQ 22 disabled with completions parked on its full CQ: busy until the host reads the CQ");
+    disable_sq(22);
+    disable_cq(22);
+    setup_pair(22, 64, 4);
+    host_consume[22] = 0;
+    submit(22, 10, 4);
+    started = cycle;
+    while ((model.parked(22) < 7 || model.east.size() > 0) && cycle - started < 5000)
+      @(posedge clk);
+    wait_quiet(5000, 1);
+    if (model.parked(22) != 7)
+      bench_error($sformatf("bench: CQ 22 holds %0d completions waiting, wanted 7", model.parked(22)));
+    disable_sq(22);
+    expect_sq_busy(22, 1, "with completions parked on its full CQ");
+    expect_sq_enable(22, 0, "while completions of its commands were parked");
+    host_consume[22] = 1;
+    wait_queue_idle(22);
+    expect_sq_enable(22, 1, "once its parked completions had posted");
+    posted = model.cq_posted[22];
+    submit(22, 10, 4);
+    wait_quiet(20000);
+    if (model.cq_posted[22] != posted + 10)
+      bench_error($sformatf("SQ 22 posted %0d of 10 commands after it was enabled again", model.cq_posted[22] - posted));
+    end_phase_checks();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":    test_workload();
@@ -1755,6 +1959,8 @@
       "random":      test_random();
       "protocol":    test_protocol();
       "cq_busy":     test_cq_busy();
+      "tag_wrap":    test_tag_wrap();
+      "sq_busy":     test_sq_busy();
       default:       bench_error($sformatf("no test named %s", name));
     endcase
   endtask
