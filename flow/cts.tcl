@@ -62,10 +62,12 @@ detailed_placement
 # The skew limit keeps the builder from spending skew on data paths, which the
 # port budgets and hold at the macros can't afford. The tree nets get no
 # non-default rule, since timing repair after the tree can stop on ruled nets
-# (ODB-0445). Register clock pins aim at 60 ps of slew, the typical-corner
-# limit, at the slow corner.
+# (ODB-0445). Register clock pins aim at 50 ps of slew at the slow corner, on
+# placement's wire estimate. Aimed at the typical corner's 60 ps limit itself,
+# the routed wires took a clock gate's net across the fetch buffer column to
+# 70 ps at SS, and sign-off read 65 ps at TT (run 023d).
 clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf $root_buffer \
-    -max_skew 25 -max_slew 60 -apply_ndr none
+    -max_skew 25 -max_slew 50 -apply_ndr none
 detailed_placement
 
 # Port budgets on the tree
