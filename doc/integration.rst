@@ -5,19 +5,26 @@ Kakariki-NQE integration notes
 on ASAP7 at 1.1 GHz, with 48 queue pairs and 23 SRAM macros. It sits between the PCIe controller on
 the west and the RAID core's command dispatcher on the east. Firmware reaches it over the register
 ring on the north edge. These notes are for the chip team that places the block. The ports and
-registers themselves are specified in the Kakariki-NQE interface. Figures of run 021 come from its
-kept layout, 021e, built from commit d6933c9.
+registers themselves are specified in the Kakariki-NQE interface. Figures of run 023, the layout of
+release 2.1, come from its kept layout, try 023f, unless they name the earlier try 023d. Both tries
+share the floorplan, outline, pins and macros and differ in the clock tree and the repair after
+it.
 
 Outline and pins
 ----------------
 
-The block is a rectangle with its long side east-west. The AXI4 master, doorbell and interrupt
-pins are on the west edge, facing the PCIe controller. The command stream and the completion credit
-link are on the east edge, facing the dispatcher. The register ring with its clock and reset is in
-the middle of the north edge, and ``clk``, ``rst_n`` and the scan ports are on the south edge, in
-the gap between the fetch buffer and the tag table. Signal pins are on M4 on the west and east
-edges and on M5 on the north and south edges. Each interface has its own stretch of its edge, with
-a bus in bit order, so that it arrives as one block of pins next to the logic that takes it.
+The block is a rectangle of 309.960 by 195.480 um with its long side east-west. The fetch buffer
+stands as one column of four SRAMs 20 um in from the west edge, the tag table runs along the south
+edge, and the coalescing state and cold queue context stand along the north edge. The AXI4 master,
+doorbell and interrupt pins are on the west edge, facing the PCIe controller, and reach the logic
+across the fetch buffer column. The command stream and the completion credit link are on the east
+edge, facing the dispatcher. The register ring with its clock and reset is on the north edge, from
+184.8 to 216.8 um, between the coalescing-state and queue-context SRAMs on its west and the tag
+context on its east. ``clk``, ``rst_n`` and the scan ports are on the south edge at 113.6 to
+117.0 um, in the gap between the fetch buffer column and the tag table. Signal pins are on M4 on
+the west and east edges and on M5 on the north and south edges. Each interface has its own stretch
+of its edge, with a bus in bit order, so that it arrives as one block of pins next to the logic
+that takes it.
 
 The block routes its signals on M2 to M7, and M8 and M9 carry its supply mesh. The abstract view
 gives the M9 straps as the supply pins, with obstructions on M8 and M9 over the mesh.
@@ -42,18 +49,34 @@ offsets that the supply table above gives. The chip's bump pads join these strap
 analysis of the block assumes bump pads on a 50 um pitch for each rail, in columns at
 x = 14 + 50i um, with VDD pads at y = 25 + 50j um and VSS pads at y = 50 + 50j um, in the block's
 coordinates. Each pad is about 16 um square and feeds the straps of its net under it at five points
-along each strap. The pad table above lists the pads that fall on the block.
+along each strap.
 
-With those bumps the block's own static drop is 1.40% on VDD and 1.32% on VSS against 3% (sign-off
-of run 021). The chip's grid from the supply to the pads therefore has about 1.6%
-left, because the two drops add. A placement that puts the bumps elsewhere over the block needs
-the analysis again, since the drop grows with the distance from a cell to its nearest pad. The
-block's power in the same run is 97.8 mW, the specification's macro power of 52.5 mW included.
+On the 309.96 um outline the columns from x = 14 to 264 um fall on the block, and the pad table
+above lists their pads. Two more sets of pads have their centres off the block and reach onto it.
+The column at x = 314 um reaches 4 um over the east edge. Its VSS pads (y = 50, 100 and 150 um)
+join the VSS strap at 307.16 um there, while its VDD pads cover no VDD strap (the last is at
+300.16 um), so VDD in the east 46 um of the block is fed from the column at 264 um in any case.
+The VSS row at y = 200 um reaches 3.5 um over the north edge and joins every VSS strap at its
+north end. The feed points of the IR analysis (``signoff/nqe.power.toml``, written by
+``scripts/power_sources.py`` from the final DEF) include these pads, and the chip must confirm that
+those bumps exist. Without the column at 314 um, VSS in the east 46 um (the east tag-table pair,
+the east tag context pair, staging, completion intake and the command output registers) is also
+fed from the column at 264 um alone (design review, row 60), and the drop given below no longer
+holds.
+
+With those bumps the block's own static drop is 1.63% (11.4 mV) on VDD and 1.29% (9.04 mV) on VSS
+against 3% (sign-off of try 023f). The worst drop on VDD lies in the east 46 um, near
+x = 296.7 um, y = 151.5 um, and the worst on VSS in the west of the block, near x = 57.6 um,
+y = 64.3 um. The chip's grid from the supply to the pads therefore has about 1.4% left on VDD,
+because the two drops add. A placement that puts the bumps elsewhere over the block needs the
+analysis again, since the drop grows with the distance from a cell to its nearest pad. The block's
+power in the same run is 96.8 mW on the workload bench (functional mode, TT), the specification's
+macro power of 52.5 mW included.
 
 Clocks
 ------
 
-.. list-table:: Clocks (insertion from the clock pin to the register clock pins, run 021)
+.. list-table:: Clocks (insertion from the clock pin to the register clock pins, try 023f)
    :header-rows: 1
 
    * - Clock
@@ -65,13 +88,13 @@ Clocks
      - 0.909 ns (1.1 GHz) functional, 10 ns in shift
      - The adapter's core clock. It also clocks the PCIe controller's AXI slave, doorbell source
        and interrupt input, and the dispatcher.
-     - 317.4 / 242.7 / 200.6 ps over 20,984 registers; the 31 macro clock pins 315.0 ps at SS
-     - 68.7 ps
+     - 343.7 / 260.2 / 212.9 ps over 20,984 registers; the 31 macro clock pins 337.0 ps at SS
+     - 74.3 ps
    * - ``ring_clk``
      - 10 ns (100 MHz) in both modes
      - The register ring's clock, with no phase relation to ``clk``
-     - 97.9 / 72.2 / 57.6 ps over 225 registers
-     - 4.8 ps
+     - 121.3 / 89.2 / 71.5 ps over 225 registers
+     - 5.5 ps
 
 The chip's ``clk`` tree must bring the partners' port registers to the block's mean register
 arrival, since the port budgets count from it (see below). The constraints add 25 ps of setup and
@@ -128,12 +151,12 @@ a minimum of 0 ps on both sides, so an input must not change before the mean arr
 path outside the block is taken to cover the partner's hold.
 
 For example, a west input must be at its pin 365 ps after the mean arrival of ``clk``, which is
-294.2 ps after the clock edge at SS in run 021 (on the hand-off SPEF, with the BUFx2 driving cell
+318.6 ps after the clock edge at SS in try 023f (on the hand-off SPEF, with the BUFx2 driving cell
 that the SDC puts on ``clk``). If the chip clocks the PCIe controller's launching register at that
 same moment, the controller has 365 ps for its clock-to-output and the wire, and the block keeps
 909 - 365 - 25 = 519 ps, less the capture flop's setup, for the path to its first register. With
 the 5% derates the block's own timing launches that input at the reference register's late
-arrival (318.3 ps) in the setup check and at its early arrival (270.1 ps) in the hold check.
+arrival (344.0 ps) in the setup check and at its early arrival (293.2 ps) in the hold check.
 
 .. list-table:: Port budgets, maximum external delay (the minimum is 0 everywhere)
    :header-rows: 1
@@ -192,7 +215,7 @@ Timing views
 SPEF for each corner below, the netlist with and without supply pins, and the SDC of each mode.
 How the views are made and what each holds is described in *Kakariki-NQE hand-off views*.
 
-.. list-table:: Corners of the views (slack on the hand-off SPEF, functional mode, run 021)
+.. list-table:: Corners of the views (slack on the hand-off SPEF, functional mode, try 023f)
    :header-rows: 1
 
    * - Corner
@@ -203,28 +226,29 @@ How the views are made and what each holds is described in *Kakariki-NQE hand-of
    * - SS
      - 0.63 V, 100 C
      - Setup at 1.1 GHz and the port budgets
-     - +74.4 ps
-     - +28.9 ps
+     - +105.6 ps
+     - +23.5 ps
    * - TT
      - 0.70 V, 25 C
      - Typical delays; the 3% drop is counted from its 0.7 V
-     - +219.5 ps
-     - +18.4 ps
+     - +206.9 ps
+     - +18.6 ps
    * - FF
      - 0.77 V, 0 C
      - Hold
-     - +265.4 ps
-     - +6.6 ps
+     - +254.9 ps
+     - +6.1 ps
 
 There are two modes, each with its own SDC. The functional mode holds ``scan_en`` at 0 and runs
-``clk`` at 0.909 ns. The shift mode is described below. Sign-off of run 021 timed both
-modes, with +71.5 ps of setup at SS and +10.4 ps of hold at FF on its own extraction.
+``clk`` at 0.909 ns. The shift mode is described below. Sign-off of try 023f timed both
+modes, with +99.0 ps of setup at SS and +5.9 ps of hold at FF on its own extraction. The worst hold
+path ends at a queue-context SRAM, so the hold figure is an estimate (see Estimates and open items).
 
 Scan and the shift mode
 -----------------------
 
 Every flop is a scan flop. There are 17 chains: chains 0 to 15 on ``clk`` with 1,311 or 1,312 flops
-each, and chain 16 on ``ring_clk`` with 225 flops (run 021). A chain holds flops of one clock only,
+each, and chain 16 on ``ring_clk`` with 225 flops (try 023f). A chain holds flops of one clock only,
 the stages of a synchronizer stay next to each other, and no chain ends on a first synchronizer
 stage. The chains are stitched by location and stitched again along the clock tree once it is built,
 so their order changes with the layout.
@@ -278,8 +302,29 @@ Estimates and open items
 
 The macros have a typical Liberty view only. Their timing is derated by 10% at every corner, and
 the specification's macro power is added to their own, so figures that rest on them are estimates.
-Sign-off has not run its design-rule deck on run 021, where only the router's own check has run
-(no violation), so the chip's check of the merged layout is the first one with the deck. The
-correlation between the flow's pre-route estimate and extraction stays open (60.9% of nets within
-10% against 90%, run 021). It affects the flow's estimates only, since sign-off and the views use
-extraction.
+
+The whole sign-off run of try 023d failed on one check. Its clock slew at TT reached 64.96 ps
+against the sign-off limit of 60 ps, at ``u_axi_write.queue[1245]$_DFF_P_/CLK``, with 6 of the
+21,209 register clock pins over the limit. The net of a clock gate of the write unit's queue crossed
+the fetch buffer column there. The other 27 checks that applied passed. As the record of run 023
+describes, the clock tree builder now aims the register clock pins at 50 ps of slew at SS instead
+of 60 ps, and that gave try 023f. The block's SDC sets no clock-path slew limit, so the flow's own
+clock reports list the slews without judging them, and the limit is the sign-off's own.
+
+Sign-off of 023f ran only the groups bench, size, placement, slack, power, routing, clocks, ir,
+electrical and goals, and every one of them passed (verdict PARTIAL, as for any run of selected
+groups). Its worst register clock slew at TT is 45.2 ps, at ``u_axi_write.queue[1146]$_DFF_P_/CLK``,
+and none of the 21,209 register clock pins is over the limit in either mode. The other checks that
+apply, among them lvs, drc, equiv, rtl, mutants, coverage and gatesim, passed in the whole run on
+023d and were not repeated on 023f. The project's own checks did run on 023f: the equivalence check
+of the final netlist, scan shift on all 17 chains, the four-state simulation and the floorplan
+check passed. A whole sign-off run of the release on a clean checkout follows.
+
+So far only the whole run on 023d has checked the design rules with the deck, on 124 of the die's
+620 windows, and it found no violation (97,383 markers in 14 rules that stock blocks also break are
+not judged). On 023f the router's own check found no violation on the whole block. The chip's check
+of the merged layout is therefore the first one with the deck over all of the block.
+
+The correlation between the flow's pre-route estimate and extraction stays open (61.8% of nets
+within 10% against 90%, try 023f). It affects the flow's estimates only, since sign-off and the
+views use extraction.

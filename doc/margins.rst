@@ -40,26 +40,29 @@ extraction, because sign-off reads hold on its own extraction a few ps apart (ru
 Record
 ------
 
-The layout is the one of run 021, the smaller outline of release 2.0, in the try that was kept
-(021e, commit d6933c9). The rows of the layout come from its stage reports. The sign-off row comes
-from the whole sign-off run on a clean checkout of commit 3f9c0be, which rebuilt the same layout
-(SIGNOFF PASS, 28 checks).
+The layout is the one of run 023, the outline of 1.6 to 1 of release 2.1, in the try that was
+kept (023f, commit eed6d3a). The rows of the layout come from its stage reports. The sign-off row
+comes from the sign-off run of 023f with ``--only`` for the layout, timing and power groups and
+``--record``.
 
 .. include:: margin_table.rst
 
-Synthesis is the tightest checkpoint, at +4.0 ps beyond its margin by its own estimate of the
-layout. Placement keeps +20.7 ps and the tree +25.9 ps, where the layout of release 1.0 (run 017)
-kept +24.4 ps at placement and +1.8 ps after the tree. Sign-off reads 6.3 ps more setup than the
-flow's extraction and 0.3 ps more hold.
+Synthesis is unchanged from 2.0 at +4.0 ps beyond its margin. Placement keeps +25.8 ps and the
+tree +38.5 ps, against +20.7 and +25.9 ps in 2.0. Sign-off reads 2.3 ps more setup than the
+flow's extraction and 1.9 ps less hold, so hold at sign-off (+5.9 ps) is the thinnest figure of
+the record.
 
-The figure after the tree moves with small changes of the netlist, because the repair after the
-tree works on the whole block. The earlier tries of run 021 kept +5.4 ps there (021d, whose
-synthesized netlist differed from that of 021e only in the names of the write unit's queue and
-response registers) and +36.2 ps (021c, which also differed in the scan wiring at the end of five
-chains).
+The figure after the tree moves with the tree's slew target as much as with the floorplan. The
+tries of run 023 on the same placement kept +20.9 ps after the tree with the target at 60 ps
+(023d), +1.2 ps at 45 ps (023e) and +38.5 ps at 50 ps (023f).
 
-The shift mode, at 10 ns, keeps 4.34 ns of setup at SS at sign-off (run 021), and is left out of
-the table.
+Release 2.0 kept the following, in its layout of run 021 (021e, commit d6933c9) and the whole
+sign-off run on a clean checkout of commit 3f9c0be (SIGNOFF PASS, 28 checks):
+
+.. include:: margin_table_2_0.rst
+
+The shift mode, at 10 ns, keeps 4.28 ns of setup at SS at sign-off (run 023f), and is left out
+of the table.
 
 Refreshing the record
 ---------------------

@@ -9,7 +9,7 @@ writes them into the host's completion queues and raises MSI-X vector requests. 
 engine up over a register ring on its own clock.
 
 The block is implemented flat, as one level named ``nqe``, on ASAP7 at 1.1 GHz, with 48 queue
-pairs, 23 SRAM macros and 91,695 cells after hold repair in release 2.0 (run 021). What is seen at the ports and registers
+pairs, 23 SRAM macros and 91,652 cells after hold repair in release 2.1 (run 023). What is seen at the ports and registers
 is in the Kakariki-NQE interface, the signals between units in the Kakariki-NQE microarchitecture,
 and the review of this plan in the Kakariki-NQE design review.
 
