@@ -34,6 +34,18 @@ time. Distances were measured on the two DEFs, that of 2.1 being placed but with
 and the IR figures come from a model of the M8 and M9 mesh alone, so both are estimates. Rows 52
 to 62 are what it showed.
 
+The layout of release 2.1 (run 023) then gave the following on these rows. The tag-table channels
+stayed at 12 um, and global route left 2 overflowing gcells and no M6 overflow over the fetch
+column (rows 53 and 54). The fix of row 55, a 40 um band for the west port registers, was tried in
+023c and not kept: the write unit then straddled the column, and its queue read missed by 11.6 ps
+at global route. The west ports meet their budgets at sign-off with the column at 20 um, and
+setup at SS is +99.0 ps (row 56). Hold at FF is +5.9 ps at sign-off, at a queue-context macro
+input (row 59). The feed-point script now takes the pads of the column at 314 um, as its header
+states, and sign-off reads 1.63% on VDD and 1.29% on VSS (row 60). The plan states the height
+limit of row 61, and the documents of row 62 were written again on 023f. One fault that the
+review did not foresee came up at sign-off: a write-unit clock gate's net across the column
+reached 65 ps of slew at TT against 60 ps (023d), and the tree now aims at 50 ps.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 30 18

@@ -20,3 +20,4 @@ run,commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 021,d6933c9,sign-off (021e; whole run with --record),+65.2,0.0,+10.1,1 edge,0,32398.4,92113,release 2.0: held-vector tag allocation and RTL clock gates (80126 synthesized cells); die 322.65 x 187.92 um (60632 um2); tree through the gates with later clocks for macro writers and scan chains along the tree; 021a left 22 router violations at the tag context at the least core width; 021b failed sign-off equivalence (the scan restitch moved a shared cell to scan_out); 021c shifted five chains inverted (a shared inverter stayed on the old last flop); 021d keeps each last flop (scan shift 17 of 17, EQUIVALENT) but sign-off could not read the RTL (a gated unpacked array read back as a memory); 021e with packed arrays is the layout kept; SIGNOFF PASS 28 checks on a clean checkout of 3f9c0be (setup +71.5 ps hold +10.4 ps IR 1.40/1.32% 97.8 mW)
 022,4b5e50c,sign-off (release),+65.2,0.0,+10.1,1 edge,0,32398.4,92113,SIGNOFF PASS with --release (29 checks) for release 2.0 from a clean checkout of 4b5e50c; final DEF byte-identical to run 021e; sign-off setup +71.5 ps hold +10.4 ps IR 1.40% 97.81 mW goals 7 of 7; make checks passed but the listed correlation (60.9% of 13774 nets; 5 of 46067 endpoints)
 023,eed6d3a,sign-off groups (023f; --only with --record),+96.7,0.0,+7.8,2 gcells,0,32398.4,91652,release 2.1: fetch buffer as one west column and the core at 1.6:1 (die 309.96 x 195.48 um 60591 um2 1.586:1); 023a left 6 router markers at tag context bank 2 (east macros now keep the grid phase of 2.0); 023b +51.0 ps; 023c with a 40 um west band -11.6 ps at global route; 023d +63.0 ps passed 27 of 28 sign-off checks and failed the clock slew (64.96 ps at TT against 60); 023e tree at 45 ps +14.3 ps; 023f tree at 50 ps kept: sign-off setup +99.0 ps hold +5.9 ps IR 1.63/1.29% 96.8 mW clock slew 45.2 ps; mutants 30 of 30 and 20 of 20 (023d)
+024,9757ad7,sign-off (release),+96.7,0.0,+7.8,2 gcells,0,32398.4,91652,SIGNOFF PASS with --release (29 checks) for release 2.1 from a clean checkout of 9757ad7; final DEF byte-identical to run 023f; sign-off setup +99.0 ps hold +5.9 ps clock slew 45.2 ps IR 1.63/1.29% 96.77 mW goals 7 of 7; mutants 30 of 30 and 20 of 20; make checks passed but the listed correlation (61.8% of 15029 nets; 9 of 46067 endpoints); local CI 10 of 10 in 20 minutes beside it
