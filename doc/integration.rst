@@ -314,16 +314,16 @@ clock reports list the slews without judging them, and the limit is the sign-off
 Sign-off of 023f ran only the groups bench, size, placement, slack, power, routing, clocks, ir,
 electrical and goals, and every one of them passed (verdict PARTIAL, as for any run of selected
 groups). Its worst register clock slew at TT is 45.2 ps, at ``u_axi_write.queue[1146]$_DFF_P_/CLK``,
-and none of the 21,209 register clock pins is over the limit in either mode. The other checks that
-apply, among them lvs, drc, equiv, rtl, mutants, coverage and gatesim, passed in the whole run on
-023d and were not repeated on 023f. The project's own checks did run on 023f: the equivalence check
-of the final netlist, scan shift on all 17 chains, the four-state simulation and the floorplan
-check passed. A whole sign-off run of the release on a clean checkout follows.
+and none of the 21,209 register clock pins is over the limit in either mode. The project's own checks ran on 023f as
+well: the equivalence check of the final netlist, scan shift on all 17 chains, the four-state
+simulation and the floorplan check passed. The release run on a clean checkout (run 024) then
+rebuilt 023f byte for byte and gave SIGNOFF PASS with every check that applies, 29 in all, with the
+same figures.
 
-So far only the whole run on 023d has checked the design rules with the deck, on 124 of the die's
-620 windows, and it found no violation (97,383 markers in 14 rules that stock blocks also break are
-not judged). On 023f the router's own check found no violation on the whole block. The chip's check
-of the merged layout is therefore the first one with the deck over all of the block.
+The design-rule deck of sign-off runs on a sample of the die's windows (124 of 620 on 023d) and
+found no violation (97,383 markers in 14 rules that stock blocks also break are not judged). The
+router's own check found no violation on the whole block. The chip's check of the merged layout is
+therefore the first one with the deck over all of the block.
 
 The correlation between the flow's pre-route estimate and extraction stays open (61.8% of nets
 within 10% against 90%, try 023f). It affects the flow's estimates only, since sign-off and the
