@@ -40,6 +40,14 @@ foreach clock [all_clocks] {
     set_clock_uncertainty -setup [expr {25 + $margin * $period}] $clock
 }
 
+# Port budgets count from the mean clock arrival at the registers once the tree is
+# built (the SDC's at_mean_arrival), so the tree's delay cancels at the ports as it
+# does between registers. Without a latency in the constraints gatesyn's estimate
+# counts the whole tree against each output: at 1.25 GHz that left a bare flop
+# driving cmd_data[1] 5.8 ps short of the synthesis margin, where the layout after
+# the tree had +72.8 ps beyond its margin on those paths. With a latency given it
+# counts the tree only behind clock gates. 150 ps is the estimate's own tree.
+set_clock_latency 150 [get_clocks clk]
 synthesize -stages $out_dir/stages
 
 # Netlist
@@ -64,7 +72,7 @@ set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 set summary [open $out_dir/synth.rpt w]
 puts $summary "stage synth"
-puts $summary "margin_ps [format %.1f [expr {$margin * 909}]]"
+puts $summary "margin_ps [format %.1f [expr {$margin * [get_property [get_clocks clk] period]}]]"
 # gatesyn's own estimate of the layout (FLOW-040 in the log) is the stage's
 # result. These slacks are before any buffering, with wires by fan-out alone.
 puts $summary "wns_unbuffered_against_margin_ps [format %.1f $wns]"
