@@ -214,6 +214,9 @@ Commands (east)
    * - ``cmd_valid``, ``cmd_ready``
      - out, in
      - One command a transfer. ``cmd_data`` holds while ``cmd_valid`` waits for ``cmd_ready``.
+       After each transfer ``cmd_valid`` is low for at least one cycle, so commands leave at most
+       one every two cycles (from release 3.0; before it, a command held back by ``cmd_ready``
+       could be followed in the next cycle).
    * - ``cmd_data[511:0]``
      - out
      - The 64-byte submission queue entry as fetched, with its command identifier field
@@ -299,7 +302,8 @@ Throughput
 ~~~~~~~~~~
 
 Sustained, with the R channel busy and the host answering reads after 200 cycles, the engine
-dispatches one command every two cycles, with bursts of one entry or of eight. With ``cmd_ready``,
+dispatches one command every two cycles, with bursts of one entry or of eight. Two cycles is also
+the shortest time between two commands at ``cmd_valid``. With ``cmd_ready``,
 ``m_axi_awready`` and ``m_axi_wready`` high and the east sending a completion every cycle to CQs
 that are not full, it posts one completion every cycle.
 

@@ -3,7 +3,8 @@
 // tag-table row and tag context. It goes on to the write register when no older command waits,
 // otherwise its tag queues and the command is read back from the tag table when the output frees.
 // The write register and the output register form a two-entry buffer whose fill count is all the
-// dispatch sees, so cmd_ready only reaches the registers of that buffer.
+// dispatch sees. The output register loads only while it is empty, so cmd_ready reaches the valid
+// and count registers alone and none of the 1,024 data registers.
 // A failed command takes its tag too, and its error completion waits in a register for posting.
 module nqe_tags (
   input  logic               clk,
@@ -248,10 +249,13 @@ module nqe_tags (
 
   // Dispatch east
   // A command is started only while fewer than two are held in flight, in the write register or
-  // in the output register. The count drops a cycle after cmd_ready takes one, so one command
-  // every two cycles still flows.
+  // in the output register. The output register loads only in a cycle in which it is empty, so a
+  // command that cmd_ready takes is followed two cycles later at the earliest, one command every
+  // two cycles as the table's single port allows. cmd_ready thus reaches no data register: at
+  // 1.25 GHz its fan-out of 1,024 multiplexer selects was the latest class of paths after the
+  // clock tree (cmd_ready to u_tags.cmd_data[447], 42.8 ps against the 40 ps margin).
   assign output_room   = output_count != 2'd2;
-  assign output_load   = write_valid & (~output_valid | cmd_ready);
+  assign output_load   = write_valid & ~output_valid;
   assign direct        = allocate_pass & (dispatch_count == 4'd0) & ~dispatch_pending & output_room;
   assign dispatch_push = allocate_pass & ~direct;
   assign dispatch_tag  = dispatch_queue[dispatch_read_pointer];
