@@ -1,7 +1,7 @@
 # nqe functional mode (times in ps, capacitance in fF)
 
 # Clocks
-set clk_period 909
+set clk_period 800
 set ring_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

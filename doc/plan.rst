@@ -338,7 +338,13 @@ Pipelines
 The command path counts cycles from the acceptance of an entry's last R beat (cycle 0). Cycle 1
 assembles the entry and writes the fetch buffer, cycles 2 and 3 validate, cycle 4 takes the tag
 and writes the tag table and tag context, cycle 5 loads the output register and ``cmd_valid``
-rises in cycle 6. Four of the ten cycles are left for stages that placement may ask for.
+rises in cycle 6. Four of the ten cycles are left for stages that placement may ask for. From
+release 3.0 the output register loads only in a cycle in which it is empty, so ``cmd_ready``
+reaches its valid and count registers alone. A command that waited for ``cmd_ready`` is followed
+two cycles later at the earliest, which the tag table's single port asks for anyway; an
+uncontended command keeps its cycles. Release 3.0 adds no stage to either path: both counts stay
+at six cycles by this count (five by the bench's, which starts at the last beat's acceptance and
+ends at the cycle in which the valid is seen).
 
 The completion path counts from the acceptance of ``cpl_valid`` (cycle 0). Cycle 1 writes staging
 and reads the tag context, cycle 2 registers the context and carries the CQ number west, cycle 3
@@ -597,17 +603,41 @@ corner's 0.7 V.
 Timing budgets
 --------------
 
-Each checkpoint is held to a setup margin at the slow corner: 12% of the period (109 ps) at
-synthesis, 8% (73 ps) at placement, 5% (45 ps) after the clock tree and none at sign-off. The
-margin record gives what each run held at each checkpoint.
+From release 3.0 the core clock is 0.800 ns (1.25 GHz) at SS; the specification's 1.1 GHz stays
+the longest period that the limits allow, and 0.800 ns is the release's own goal. Each checkpoint
+is held to a setup margin at the slow corner: 12% of the period (96 ps) at synthesis, 8% (64 ps)
+at placement, 5% (40 ps) after the clock tree and none at sign-off. The margin record gives what
+each run held at each checkpoint. Release 2.1 held 109, 73 and 45 ps at 0.909 ns.
 
-A west input leaves 909 - 365 - 25 = 519 ps, less the capture flop's setup, for the path from the
+A west input leaves 800 - 365 - 25 = 410 ps, less the capture flop's setup, for the path from the
 pin to the first register, and an output the same from the launching register, so every port is
-registered next to its pin. East ports keep 429 ps. The ring ports run at 10 ns and keep 5 ns.
+registered next to its pin. East ports keep 800 - 455 - 25 = 320 ps. The ring ports run at 10 ns
+and keep 5 ns. Port budgets count from the mean clock arrival at the registers, so the tree's
+delay cancels at the ports. Synthesis is given a clock latency for that reason; without one its
+estimate counted the whole tree against every output and put a bare flop driving ``cmd_data``
+5.8 ps short of the synthesis margin.
 
 The macros' clock-to-output is 218 ps in their typical view, 240 ps with the 10% derate, and
-their setup 50 ps, so a macro read leaves about 590 ps for the logic behind it and a macro input
-about 830 ps in front. Macro outputs are registered before they travel.
+their setup 50 ps, so a macro read leaves about 800 - 240 - 25 = 535 ps, about 500 ps behind the
+capture flop's setup, for the logic behind it, and a macro input about 725 ps in front. Macro
+outputs are registered before they travel.
+
+The crossings of the ring crossing and the reset inputs are bounded at one period of the
+capturing domain: 800 ps into ``clk``.
+
+Where the time goes at 0.800 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 2.1 RTL was synthesized at 0.800 ns and laid out on the 2.1 floorplan (run 025, try 025a).
+``scripts/path_list.tcl`` lists every endpoint below a slack and ``scripts/path_classes.py``
+classes them by unit and cause. The classes below 96 ps after the clock tree, the latest first,
+are in the run record. The fan-out of ``cmd_ready`` to the 1,024 data registers of the command
+output (1,030 endpoints, +42.8 ps) came first and is removed at its cause in the RTL (Pipelines).
+The AXI ready inputs ``m_axi_arready``, ``m_axi_wready`` and ``m_axi_awready`` follow (+44.7 to
++64.0 ps): each selects the next value of a port register group whose flops lie east of the fetch
+buffer column. The coalescing write (+43.5 ps) runs 16 cells from the coalescing time register to
+the memory's data pins. The cycle-4 CQ update (+74.8 ps) and the tag search (+63.1 ps) are not
+among the latest.
 
 Flow
 ----

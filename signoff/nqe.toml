@@ -99,18 +99,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow; the RTL ties scan_out low"
 
-# Goals of release 2.0, set before its first layout from the synthesis of the
-# 2.0 RTL (tag allocation from a held vector, clock gates in the write unit,
-# fetch and queue pointers): 80,126 cells and 12,271 um2 of logic. The cell goal
-# adds the 1,400 cells by which one unit's count moved between two syntheses
-# of the same RTL. The die follows the floorplan's rule: logic grown by 1.2266
-# to the clock tree, plus 20,604 um2 of macros, at 62% on the 318.2 um core
-# width that the macro row sets, gives 322.5 x 185 um, 59,700 um2; the goal
-# leaves 2% for row rounding and growth.
+# Goals of release 3.0, set before its first layout from the synthesis of the
+# 3.0 RTL at 0.800 ns (the command output loads only while empty): 80,646 cells
+# and 32,482 um2 with the macros, 11,879 um2 of logic. By release 2.0's rule the
+# cell goal adds the 1,400 cells by which one unit's count moved between two
+# syntheses of the same RTL, 82,046, and the die adds 2% for row rounding and
+# growth to the floorplan's outline for that netlist (310.392 x 196.020 um,
+# 60,843 um2), 62,060 um2; both are rounded up to the next 500. The core clock's
+# period is the release's own goal, 1.25 GHz; the specification's 1.1 GHz stays the
+# longest period of the locked limits.
+[[goal]]
+figure = "period_ns"
+max = 0.800
+
 [[goal]]
 figure = "logic_cells"
-max = 82000
+max = 82500
 
 [[goal]]
 figure = "die_area_um2"
-max = 61000
+max = 62500
