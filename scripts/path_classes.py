@@ -2,8 +2,9 @@
 """Classes the setup paths of scripts/path_list.tcl by unit and cause.
 
 Each endpoint's worst path falls in the first class whose rule it meets:
-ports, macro reads and writes, the cycle-4 CQ update, the tag search, register
-reads, clock-gate enables and scan pins, then by the endpoint's unit. The table
+ports, macro reads and writes, the cycle-4 CQ update (the loop into its last_*
+and result registers), the cycle-3 CQ read into the update_* registers, the tag
+search, register reads, clock-gate enables and scan pins, then by the endpoint's unit. The table
 gives each class's count and worst slack and its worst path, for the endpoints
 short of a limit (ps, the stage margin that is asked for).
 
@@ -13,7 +14,8 @@ import argparse
 import re
 import sys
 
-CQ_UPDATE = re.compile(r"^u_queue_pointers\.(last_|update_|post_result_)")
+CQ_UPDATE = re.compile(r"^u_queue_pointers\.(last_|post_result_)")
+CQ_READ = re.compile(r"^u_queue_pointers\.update_")
 TAG_SEARCH = re.compile(r"^u_tags\.(search_|free_head|tag_held)")
 SCAN_PIN = re.compile(r"/(SE|SI)$")
 
@@ -47,8 +49,10 @@ def cause(row):
         return f"macro write {base(end)}"
     if row["end_kind"] == "gate":
         return f"clock-gate enable {unit(end)}"
-    if CQ_UPDATE.match(end) or CQ_UPDATE.match(start):
+    if CQ_UPDATE.match(end):
         return "CQ update (cycle 4)"
+    if CQ_READ.match(end):
+        return "CQ read (cycle 3)"
     if TAG_SEARCH.match(end) or TAG_SEARCH.match(start):
         return "tag search"
     if start.startswith("u_registers."):
