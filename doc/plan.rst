@@ -23,6 +23,8 @@ Targets
      - Value
    * - Core clock ``clk``
      - 0.909 ns (1.1 GHz) at SS, 0.63 V, 100 C; hold also at FF
+   * - Core clock of release 3.0
+     - 0.800 ns (1.25 GHz) at the same corners, the release's own goal
    * - Ring clock ``ring_clk``
      - 10 ns, asynchronous to ``clk``
    * - Scan shift
