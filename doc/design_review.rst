@@ -46,6 +46,22 @@ limit of row 61, and the documents of row 62 were written again on 023f. One fau
 review did not foresee came up at sign-off: a write-unit clock gate's net across the column
 reached 65 ps of slew at TT against 60 ps (023d), and the tree now aims at 50 ps.
 
+The change of release 3.0 (the core clock at 0.800 ns, the command output register loaded only
+while empty, and a clock latency in the synthesis estimate) was worked through in the same way,
+case by case, by one reader who had no part in it. The reader had the specification, the plan's
+Pipelines, Timing budgets, Floorplan and Clocks and resets sections, the interface, the RTL and
+its 3.0 change, the review's earlier rows, the path classes of try 025a after the tree and at
+placement, and the stage, path and clock reports of one try laid out at 0.800 ns. That try
+turned out to carry the 2.1 RTL (row 73). The CQ update, the tag search, the latency counts and
+the budgets were worked by reading and calculation, and distances were measured on the try's
+final DEF. The command dispatch was simulated alone, on the 3.0 RTL and on a copy with the 2.1
+load rule, with a source at one command every two cycles and ``cmd_ready`` held high, stalled
+for 10 cycles or random, and with a planted fault to show that the write register assertion
+fires. No synthesis or layout was run for the review, and no run covered the CQ update or the tag
+search. Rows 63 to 74 are what it showed. Rows 69, 70 and 72 were then read again on try 025b,
+the first layout of the 3.0 RTL, which run 025 signed off at +61.4 ps of setup and +8.1 ps of
+hold.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 30 18
@@ -625,3 +641,174 @@ reached 65 ps of slew at TT against 60 ps (023d), and the tree now aims at 50 ps
        integration notes and hand-off views are regenerated from the first 2.1 layout that is
        kept.
      - runs/ record of release 2.1; review of the changed plan
+   * - 63
+     - Back-to-back completions to one CQ with a head doorbell bypassed in, worked through the
+       cycle-4 update of 3.0. Completion A in cycle 4 and B in cycle 3 at cycle t, a head doorbell
+       to the CQ at t: A takes the head from ``head_bypass`` and B captures it in ``update_head``
+       through ``request_head_bypass``. At t + 1 B takes tail, tail-next, phase and park count from
+       A's ``last_*`` registers and posts. A doorbell at t + 1 instead reaches B through
+       ``head_bypass``, and the later doorbell wins when both come. At the wrap (tail at the last
+       slot) the tail-next is 0, so the CQ is full exactly when the head is 0, and the phase
+       toggles for the entries after the wrapped one while the entry itself keeps the old phase.
+       A full A followed by B makes B park behind it, as the interface asks.
+     - none
+     - No fault. The RTL of the loop is unchanged in 3.0. The loop (``last_*`` and ``update_*``
+       to ``last_*``) counts about 13 to 15 cells by the RTL: the CQ compare for ``same_cq``, the
+       select buffers, the 12-bit full compare, the action, the ``do_post`` buffers and the
+       result multiplexer. This count is an estimate from reading, since no netlist was examined.
+     - ``cqfull`` and ``protocol`` (row 14). No simulation was run for this row.
+   * - 64
+     - The plan (Where the time goes at 0.800 ns) quotes the cycle-4 CQ update at +74.8 ps. That
+       class is ``u_post.stage3_cq`` to ``u_queue_pointers.update_tail_next``, 16 levels, which is
+       the cycle-3 read (a 48-way pointer read and the wrap increment) and not the loop.
+       ``scripts/path_classes.py`` files ``update_*``, ``last_*`` and ``post_result_*`` under one
+       class. No endpoint of ``last_*`` appears in the list of try 025a below 96 ps, so the loop's
+       own slack after the tree is above 96 ps and is not given anywhere.
+     - low
+     - Taken. The class script now tells the cycle-3 read from the cycle-4 loop, and the plan
+       (Timing budgets) gives the loop's own figure: +94.1 ps after the tree of try 025b, one
+       endpoint below 96 ps.
+     - Path classes after the tree of try 025b
+   * - 65
+     - Latency of both paths with the stages of 3.0. Command: the last R beat at cycle 0, the
+       fetch buffer write at 1, validation at 2 and 3, the tag and table write at 4, the output
+       load at 5 and ``cmd_valid`` at 6. Completion: 6, unchanged. The new load rule adds no
+       stage while the output register is empty, and with commands two cycles apart it is
+       always empty at cycle 5. In the directed runs below, allocation to transfer took exactly
+       2 cycles for each of 1,899 commands with ``cmd_ready`` high, on the 3.0 and the 2.1 RTL.
+     - none
+     - No fault. Four cycles stay spare on each path against the specification's 10.
+     - ``latency``; directed run ``+scenario=0`` of the review's dispatch bench
+   * - 66
+     - Command rate after the change. We ran ``nqe_tags`` alone (3.0 RTL and the 2.1 load rule)
+       on the simulator, with a source offering a command two cycles after the last was taken,
+       tags returned 40 cycles after dispatch, and ``cmd_ready`` high, low for cycles 200 to 209,
+       or random. With ``cmd_ready`` high both give 2.002 cycles a command. After the 10-cycle
+       stall both give 2.001 over 20,000 cycles. Once the stall ends, 3.0 leaves one gap of 3
+       cycles (2.1 one of 4) and every other gap is 2. The
+       commands queued behind the stall are read back from the tag table at the same rate. A
+       release read every 12 cycles leaves both at 2.002. Only with ``cmd_ready`` random does
+       3.0 lose a little: 2.059 against 2.057 cycles at 95% high, 2.121 against 2.112 at 90%, and
+       3.085 against 2.905 at 50% with a release read every 5 cycles. The write register
+       assertion never fired. A copy with ``output_room`` forced high fires it during the stall.
+     - none
+     - No fault in the cases that the specification's throughput clause names. Without the
+       assertion the counting shows the same result: ``output_count`` equals the write register,
+       the output register and ``dispatch_pending`` together. A direct load or a read-back needs
+       a count below 2, so a full write register always has an empty output register behind it.
+     - ``workload`` (``cmd_cycles_per_command`` at most 2.0); the write register assertion in
+       every run
+   * - 67
+     - A stall of ``cmd_ready`` is never made up while fetch runs at full rate. The dispatch
+       can send no faster than one command every two cycles, which is also the rate at which
+       entries arrive. After the 10-cycle stall of row 66, every later command waits 12 cycles
+       from its allocation (``cmd_valid`` at cycle 16 by the plan's count) until the end of
+       the run, 19,800 cycles later. This holds in 2.1 and 3.0 alike. The interface (Latency)
+       bounds latency without contention and does not say that the delay outlasts the stall.
+     - low
+     - None in the RTL, because the rate is the one the tag table's single port allows. The
+       interface (Latency) now states that cycles lost to ``cmd_ready`` are made up only once
+       fetch delivers less than one entry every two cycles.
+     - Directed run ``+scenario=1`` of the review's dispatch bench (not in the bench of the
+       repository)
+   * - 68
+     - A tag returned (``free_valid``) in the cycle of a pop. The return clears a bit that the
+       search cannot be setting, because the search sets only clear bits and a return comes only
+       for a held tag outside the heads. The pop shifts the heads, and a refill in the same cycle
+       lands at ``head_count_after_pop``, so the refill's write to head 0 takes over from the
+       shift when one head was full. The second search cycle reads the chosen group again, and
+       between the two cycles bits can only clear, so the chosen group still holds a free tag.
+     - none
+     - No fault, found by reading. By our reading the RTL gives a returned tag out again two
+       cycles after the return at the earliest, and the unit bench assumes three. The interface
+       (Tags) says that this can happen in the cycle after. That bound is safe but looser than
+       the RTL.
+     - ``tag_alloc`` unit test and the unit's assertions. No new simulation was run for this row.
+   * - 69
+     - Hold at the macro inputs at FF. Hold does not depend on the period, and 3.0 changes no
+       path into a macro. On the laid-out 0.800 ns try, FF hold at detailed route is +2.3 ps
+       (``scan_in[0]`` to the SI pin of ``u_fetch.beat_data[0]`` in the west strip) and
+       +11.8 ps after the ECO round. No macro input is among the 20 nearest hold paths, and the
+       macro clock pins arrive at FF 4 ps ahead of the register mean (208.7 against 212.9 ps).
+       The new cost at 0.800 ns is that hold buffers now sit on setup paths with little slack.
+       ``hold33710`` adds 29.5 ps at SS on ``m_axi_awready`` to ``u_axi_write.m_axi_wdata[43]``,
+       the block's worst setup path at +41.6 ps.
+     - low
+     - None at the macro inputs. The sign-off figure remains an estimate on the typical-only
+       macro view. A report of the hold buffers placed on paths with less than 64 ps of setup
+       slack was not written. On try 025b sign-off reads +8.1 ps of hold at FF, at a fetch
+       buffer input (``u_fetch.first_beat[76]``), against +5.9 ps in 2.1.
+     - Sign-off hold at FF of try 025b (run 025)
+   * - 70
+     - The AXI ready inputs at 0.800 ns. On the laid-out try (2.1 RTL at 0.800 ns),
+       ``m_axi_awready`` (pin at y = 121.1 um) reaches ``u_axi_write.m_axi_wdata[43]`` at
+       x = 67.1, y = 89.4 um, east of the fetch column (x = 20.0 to 53.3 um). It spends 302 ps
+       from the pin to the D pin, and the slack at the end of the flow is +41.6 ps. The W port
+       registers stand at x = 2.6 to 172.5 um (median 65.6 um), as do their copies
+       ``output_data``. ``out_take`` combines both readies, so ``m_axi_awready`` steers the
+       W data as well, about 600 selects in two copies. After the tree of 025a, the ready
+       classes had +44.7 (``m_axi_arready``), +58.5 and +64.0 ps against the 40 ps margin. The
+       ``irq_*`` registers now stand at x = 12.9 to 60.5 um, so the 177 to 182 um of rows 55
+       and 56 no longer hold. The W registers are now the far ones.
+     - medium
+     - Not taken in 3.0. On try 025b, with the 3.0 RTL, the ready classes after the tree are
+       +51.6 ps (``irq_ready``), +55.4 ps (``m_axi_arready``) and +58.0 ps (``m_axi_wready``)
+       against the 40 ps margin, no port path is among the ten latest at the end of the flow,
+       and sign-off setup at SS is +61.4 ps. The split handshakes, the registered AR handshake
+       and a region for the W port registers stay candidates for a faster grade.
+     - Path classes after the tree of try 025b; sign-off setup of run 025
+   * - 71
+     - The plan (Timing budgets) gives a west input 410 ps because the tree cancels at the ports.
+       With the SDC's 5% derate on the clock network, it cancels only in part. On the
+       try, the input's reference is the late mean (365.4 ps at SS), while the capture clock at
+       ``u_axi_write.m_axi_wdata[43]`` arrives early at 324.5 ps. This takes 41 ps, about a
+       tenth of the 410 ps, and the same happens at every port at about 5% of the 340 to 350 ps
+       insertion on each side.
+     - medium
+     - Taken. The plan (Timing budgets) now counts about 40 ps of the tree's derate against
+       every port budget.
+     - Sign-off port budgets at SS of run 025
+   * - 72
+     - Clock slew on the laid-out try, read from its clock reports (the handoff SPEF). The
+       register clock pins are worst at 40.9 ps at TT (``u_axi_write.queue[1146]``) and 58.2 ps
+       at SS (``u_fetch.first_beat[100]`` to ``[102]``), so sign-off's 60 ps at TT on register
+       pins would pass. The 50 ps aim at SS is still missed by 8 ps. Behind the write-unit
+       clock gate ``u_axi_write.g_skid[3]``, the net that drives two tree buffers across the
+       column reaches 71.3 ps at TT and 100.0 ps at SS (``clkbuf_1_1__f_u_axi_write__02444_/A``).
+       The gate output itself has 94.4 ps at SS. Four tree pins are above 60 ps at TT and 32 at
+       SS. The report says that the SDC sets no clock-path slew limit, so none of these is
+       judged. The 2.1 failure (64.96 ps at TT) was on this kind of net.
+     - medium
+     - None in 3.0. Read again on try 025b: the register clock pins are worst at 34.8 ps at TT
+       and 47.8 ps at SS, within the sign-off limit and the tree's 50 ps aim. A tree buffer's
+       input (``clkbuf_5_7_0_clk/A``) reaches 72.1 ps at TT and 79.3 ps at SS. The SDC sets no
+       clock-path slew limit, and sign-off judges the register clock pins, so this is reported
+       and not judged.
+     - Clock reports of try 025b; sign-off clocks of run 025
+   * - 73
+     - The 3.0 try in the build area is not the 3.0 RTL. Its worst setup paths still run from
+       ``cmd_ready`` to ``u_tags.cmd_data[425]`` and ``output_data[190]``, so it predates the
+       change. Its clock reports (18:39) are also older than its stage reports (21:07 to 21:09)
+       and name the hand-off SPEF. The figures of rows 69 to 72 describe the 2.1 RTL at
+       0.800 ns.
+     - low
+     - Taken. Rows 69 to 72 were read again on try 025b, the first layout of the 3.0 RTL, and
+       give both figures.
+     - Run 025 record
+   * - 74
+     - The synthesis change sets ``set_clock_latency 150`` on ``clk``. Its comment says that it
+       makes port paths count from the register clock, but the layout's insertion at SS is
+       about 340 ps, and nothing shows how gatesyn applies the latency to input ports measured
+       from ``at_mean_arrival``. If the latency reaches capture flops and not the input
+       reference, every input path gains 150 ps at synthesis. Neither this nor the plan's
+       Targets table, which still gives only 0.909 ns with no line for the release's 0.800 ns
+       goal, was checked by a run.
+     - low
+     - Taken. The estimates with and without the latency were compared. Without it, the east
+       input ``cmd_ready`` started at 272.6 ps against its SDC delay of 455 ps, and a bare flop
+       driving ``cmd_data`` missed by 5.8 ps. With it, the west input ``m_axi_arready`` starts at
+       370.5 ps (365 ps and the input buffer), and the latest output path, from
+       ``u_tags/cmd_data[358]`` with its inverter, has +78.8 ps, so inputs and outputs are both
+       counted from the register clock as at sign-off. The Targets table gives
+       the 0.800 ns goal.
+     - Synthesis estimates of run 025

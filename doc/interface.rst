@@ -298,6 +298,11 @@ Without contention, ``cmd_valid`` rises at most 10 cycles after the last R beat 
 entry is accepted, and a completion to a CQ that is not full is written (``m_axi_awvalid`` and
 ``m_axi_wvalid``) at most 10 cycles after ``cpl_valid``. The design gives 6 and 6.
 
+Commands leave at one every two cycles at most, which is also the rate at which the fetch unit
+delivers entries when it runs at full rate. Cycles in which ``cmd_ready`` is low are therefore
+made up only once fetch delivers less than one entry every two cycles, and until then each later
+command keeps the added delay.
+
 Throughput
 ~~~~~~~~~~
 

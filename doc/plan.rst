@@ -632,14 +632,49 @@ Where the time goes at 0.800 ns
 
 The 2.1 RTL was synthesized at 0.800 ns and laid out on the 2.1 floorplan (run 025, try 025a).
 ``scripts/path_list.tcl`` lists every endpoint below a slack and ``scripts/path_classes.py``
-classes them by unit and cause. The classes below 96 ps after the clock tree, the latest first,
-are in the run record. The fan-out of ``cmd_ready`` to the 1,024 data registers of the command
-output (1,030 endpoints, +42.8 ps) came first and is removed at its cause in the RTL (Pipelines).
-The AXI ready inputs ``m_axi_arready``, ``m_axi_wready`` and ``m_axi_awready`` follow (+44.7 to
-+64.0 ps): each selects the next value of a port register group whose flops lie east of the fetch
-buffer column. The coalescing write (+43.5 ps) runs 16 cells from the coalescing time register to
-the memory's data pins. The cycle-4 CQ update (+74.8 ps) and the tag search (+63.1 ps) are not
-among the latest.
+classes them by unit and cause. The run record gives the classes below 96 ps at placement and
+after the clock tree. After the tree the fan-out of ``cmd_ready`` to the 1,024 data registers of
+the command output came first (1,030 endpoints, +42.8 ps). It is removed at its cause in the RTL
+(Pipelines), and on the 3.0 RTL (try 025b) the latest classes after the tree are these.
+
+.. list-table:: Latest classes after the tree at 0.800 ns, try 025b (margin 40 ps)
+   :header-rows: 1
+
+   * - Class
+     - Endpoints below 96 ps
+     - Worst slack
+   * - Input ``irq_ready``
+     - 11
+     - +51.6 ps
+   * - Input ``m_axi_arready``
+     - 121
+     - +55.4 ps
+   * - Coalescing write, from ``tick_now`` through the expiry test to the memory's data pins
+     - 16
+     - +56.8 ps
+   * - Input ``m_axi_wready``
+     - 439
+     - +58.0 ps
+   * - Tag search
+     - 24
+     - +66.7 ps
+   * - Cycle-3 CQ read into the ``update_*`` registers
+     - 9
+     - +84.6 ps
+   * - Cycle-4 CQ update loop into ``last_*`` and the result registers
+     - 1
+     - +94.1 ps
+
+The AXI ready inputs each select the next value of a port register group, several hundred flops
+in all, and the W group spreads east of the fetch buffer column. They hold the margin, so the
+RTL keeps them (design review, row 70). The CQ update loop of the specification's known risks
+keeps one cycle with 94 ps to spare.
+
+The port budgets above count the tree as cancelling at the ports. With the 5% derate on the
+clock network it cancels only in part: at SS an input's reference is the late mean arrival and
+the capture flop's clock the early one, about 40 ps apart at an insertion of about 340 ps. A west
+input thus keeps about 370 ps before the capture flop's setup and an east port about 280 ps
+(design review, row 71).
 
 Flow
 ----
