@@ -1,7 +1,8 @@
 Kakariki-NQE margin record
 ==========================
 
-``nqe`` runs at 0.909 ns (1.1 GHz) at the slow corner (SS, 0.63 V, 100 C). Each checkpoint of the
+``nqe`` runs at 0.800 ns (1.25 GHz) at the slow corner (SS, 0.63 V, 100 C) from release 3.0,
+and ran at 0.909 ns (1.1 GHz) up to release 2.1. Each checkpoint of the
 flow is held to a setup margin on top of the 25 ps setup uncertainty of the constraints, and the
 margin shrinks as the figures firm up, so that what the next steps add fits into what the earlier
 one kept. This record gives the margin that the layout held at each checkpoint, and what sign-off
@@ -17,14 +18,14 @@ Margins
      - Margin
      - What it keeps room for
    * - Synthesis
-     - 12% of the period, 109.1 ps
+     - 12% of the period, 96.0 ps (109.1 ps at 0.909 ns)
      - Wires, port and fan-out buffers, scan flops and the clock tree, which synthesis only
        estimates
    * - Placement
-     - 8%, 72.7 ps
+     - 8%, 64.0 ps (72.7 ps)
      - Clock skew, routing detours and hold repair, with wires from placement and ideal clocks
    * - After the clock tree
-     - 5%, 45.5 ps
+     - 5%, 40.0 ps (45.5 ps)
      - The difference between the estimated parasitics and extraction, and the ECO round
    * - Sign-off
      - none
@@ -40,28 +41,30 @@ extraction, because sign-off reads hold on its own extraction a few ps apart (ru
 Record
 ------
 
-The layout is the one of run 023, the outline of 1.6 to 1 of release 2.1, in the try that was
-kept (023f, commit eed6d3a). The rows of the layout come from its stage reports. The sign-off row
-comes from the sign-off run of 023f with ``--only`` for the layout, timing and power groups and
-``--record``.
+The layout of release 3.0 is run 025, try 025b: the 3.0 RTL at 0.800 ns on the floorplan of 2.1,
+built by commit 5515a2f. The rows of the layout come from its stage reports, and the sign-off row
+from the whole sign-off run of 025b with ``--record``.
 
 .. include:: margin_table.rst
 
-Synthesis is unchanged from 2.0 at +4.0 ps beyond its margin. Placement keeps +25.8 ps and the
-tree +38.5 ps, against +20.7 and +25.9 ps in 2.0. Sign-off reads 2.3 ps more setup than the
-flow's extraction and 1.9 ps less hold, so hold at sign-off (+5.9 ps) is the thinnest figure of
-the record.
+Synthesis keeps +6.0 ps beyond its margin, placement +18.0 ps and the tree +15.4 ps. The first
+layout at 0.800 ns, the 2.1 RTL on the same floorplan (try 025a), kept -7.0, +9.6 and +1.5 ps;
+the estimate's miss came from the tree that it counted against every output, and the thin
+figure after the tree from the fan-out of ``cmd_ready`` (run 025). At the end of the flow 025b
+has +53.0 ps against 2.1's +96.7 ps at a period 109 ps longer, so synthesis and repair at the
+new clock found about 65 ps of the difference.
 
-The figure after the tree moves with the tree's slew target as much as with the floorplan. The
-tries of run 023 on the same placement kept +20.9 ps after the tree with the target at 60 ps
-(023d), +1.2 ps at 45 ps (023e) and +38.5 ps at 50 ps (023f).
+Release 2.1 kept the following at 0.909 ns, in its layout of run 023 (023f, commit eed6d3a) and
+its sign-off run with ``--only`` for the layout, timing and power groups and ``--record``:
+
+.. include:: margin_table_2_1.rst
 
 Release 2.0 kept the following, in its layout of run 021 (021e, commit d6933c9) and the whole
 sign-off run on a clean checkout of commit 3f9c0be (SIGNOFF PASS, 28 checks):
 
 .. include:: margin_table_2_0.rst
 
-The shift mode, at 10 ns, keeps 4.28 ns of setup at SS at sign-off (run 023f), and is left out
+The shift mode, at 10 ns, keeps 4.25 ns of setup at SS at sign-off (run 025b), and is left out
 of the table.
 
 Refreshing the record
@@ -86,5 +89,5 @@ Not covered
 Only setup at SS is held to a margin. TT and FF are held to no setup margin, and hold to none
 before the ECO round. The synthesis figure is an estimate. The rows of the layout and the sign-off
 row come from two different extractions. The correlation between the flow's pre-route estimate and
-extraction stays open, with 5 of 46,067 endpoints differing by more than 5% of the period on run
-021, so the margin after the tree is a guide rather than a bound.
+extraction stays open (``signoff/pending``), so the margin after the tree is a guide rather than
+a bound.
