@@ -2,26 +2,26 @@ Kakariki-NQE integration notes
 ==============================
 
 ``nqe`` is the NVMe host queue engine of the RAID-on-chip adapter, delivered as one flat hard block
-on ASAP7 at 1.1 GHz, with 48 queue pairs and 23 SRAM macros. It sits between the PCIe controller on
-the west and the RAID core's command dispatcher on the east. Firmware reaches it over the register
-ring on the north edge. These notes are for the chip team that places the block. The ports and
-registers themselves are specified in the Kakariki-NQE interface. Figures of run 023, the layout of
-release 2.1, come from its kept layout, try 023f, unless they name the earlier try 023d. Both tries
-share the floorplan, outline, pins and macros and differ in the clock tree and the repair after
-it.
+on ASAP7 at 1.25 GHz, with 48 queue pairs and 23 SRAM macros. It sits between the PCIe controller
+on the west and the RAID core's command dispatcher on the east. Firmware reaches it over the
+register ring on the north edge. These notes are for the chip team that places the block. The
+ports and registers themselves are specified in the Kakariki-NQE interface. Release 3.0 is the
+block of release 2.1 at a core clock of 0.800 ns instead of 0.909 ns, on the same floorplan and
+with one change at the command output (below). The figures here are those of run 025, the layout
+of release 3.0, in the try that was kept, 025b.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 309.960 by 195.480 um with its long side east-west. The fetch buffer
+The block is a rectangle of 310.392 by 196.020 um with its long side east-west. The fetch buffer
 stands as one column of four SRAMs 20 um in from the west edge, the tag table runs along the south
 edge, and the coalescing state and cold queue context stand along the north edge. The AXI4 master,
 doorbell and interrupt pins are on the west edge, facing the PCIe controller, and reach the logic
 across the fetch buffer column. The command stream and the completion credit link are on the east
 edge, facing the dispatcher. The register ring with its clock and reset is on the north edge, from
-184.8 to 216.8 um, between the coalescing-state and queue-context SRAMs on its west and the tag
-context on its east. ``clk``, ``rst_n`` and the scan ports are on the south edge at 113.6 to
-117.0 um, in the gap between the fetch buffer column and the tag table. Signal pins are on M4 on
+184.5 to 216.8 um, between the coalescing-state and queue-context SRAMs on its west and the tag
+context on its east. ``clk``, ``rst_n`` and the scan ports are on the south edge at 114.6 to
+118.1 um, in the gap between the fetch buffer column and the tag table. Signal pins are on M4 on
 the west and east edges and on M5 on the north and south edges. Each interface has its own stretch
 of its edge, with a bus in bit order, so that it arrives as one block of pins next to the logic
 that takes it.
@@ -32,6 +32,15 @@ gives the M9 straps as the supply pins, with obstructions on M8 and M9 over the 
 Every functional port is driven or captured by a flop next to its pin, except ``cpl_credit`` and
 the ready outputs, which come from a flop through at most one gate. The partners are expected to
 do the same, since the budgets below leave little room for logic outside the block.
+
+From release 3.0 the command output register loads only while it is empty, so ``cmd_ready`` goes
+to its valid and count registers alone. After each transfer ``cmd_valid`` is low for at least one
+cycle, and the dispatcher sees at most one command every two cycles. That was already the
+sustained rate of 2.1, and the benches still give 2.0 cycles a command and 5 cycles of latency. A
+dispatcher that drops ``cmd_ready`` often loses a little more than before, for example 2.121
+against 2.112 cycles a command with ``cmd_ready`` high 90% of the time (design review, row 66).
+Cycles lost to ``cmd_ready`` are made up only once fetch delivers less than one entry every two
+cycles (interface, Latency).
 
 The tables below are generated from the final DEF and must be written again whenever the layout
 changes, with ``python3 scripts/pin_map.py --run <run> build/pnr/final.def > doc/pin_map.rst``.
@@ -51,32 +60,48 @@ x = 14 + 50i um, with VDD pads at y = 25 + 50j um and VSS pads at y = 50 + 50j u
 coordinates. Each pad is about 16 um square and feeds the straps of its net under it at five points
 along each strap.
 
-On the 309.96 um outline the columns from x = 14 to 264 um fall on the block, and the pad table
-above lists their pads. Two more sets of pads have their centres off the block and reach onto it.
-The column at x = 314 um reaches 4 um over the east edge. Its VSS pads (y = 50, 100 and 150 um)
-join the VSS strap at 307.16 um there, while its VDD pads cover no VDD strap (the last is at
-300.16 um), so VDD in the east 46 um of the block is fed from the column at 264 um in any case.
-The VSS row at y = 200 um reaches 3.5 um over the north edge and joins every VSS strap at its
-north end. The feed points of the IR analysis (``signoff/nqe.power.toml``, written by
-``scripts/power_sources.py`` from the final DEF) include these pads, and the chip must confirm that
-those bumps exist. Without the column at 314 um, VSS in the east 46 um (the east tag-table pair,
-the east tag context pair, staging, completion intake and the command output registers) is also
-fed from the column at 264 um alone (design review, row 60), and the drop given below no longer
-holds.
+On the 310.392 um outline the columns from x = 14 to 264 um fall on the block, and the pad table
+above lists their pads. Sign-off takes these pads alone. Its feed points
+(``signoff/nqe.power.toml``, 240 on VDD and 180 on VSS) are written from the final DEF by
+``python3 scripts/power_sources.py build/pnr/final.def --out signoff/nqe.power.toml``. The east
+46 um of the block (the east tag-table pair, the east tag context pair, staging, completion intake
+and the command output registers) is then fed on both rails from the column at 264 um alone
+(design review, row 60), and both worst drops lie there.
 
-With those bumps the block's own static drop is 1.63% (11.4 mV) on VDD and 1.29% (9.04 mV) on VSS
-against 3% (sign-off of try 023f). The worst drop on VDD lies in the east 46 um, near
-x = 296.7 um, y = 151.5 um, and the worst on VSS in the west of the block, near x = 57.6 um,
-y = 64.3 um. The chip's grid from the supply to the pads therefore has about 1.4% left on VDD,
-because the two drops add. A placement that puts the bumps elsewhere over the block needs the
-analysis again, since the drop grows with the distance from a cell to its nearest pad. The block's
-power in the same run is 96.8 mW on the workload bench (functional mode, TT), the specification's
-macro power of 52.5 mW included.
+Two more sets of pads have their centres off the block and reach onto it. The column at
+x = 314 um reaches 4.4 um over the east edge. Its VSS pads (y = 50, 100 and 150 um) join the VSS
+strap at 307.16 um there, while its VDD pads cover no VDD strap (the last is at 300.16 um), so VDD
+in the east 46 um is fed from the column at 264 um in any case. The VSS row at y = 200 um reaches
+4.0 um over the north edge and joins every VSS strap at its north end. With ``--edge-pads`` the
+script adds these pads (240 VDD and 208 VSS points). That case holds only if the chip confirms
+that those bumps exist, and it lowers the VSS figure alone.
+
+.. list-table:: Static IR drop of the block against 3% (sign-off of try 025b)
+   :header-rows: 1
+
+   * - Feed points
+     - VDD
+     - VSS
+   * - Pads whose centres lie on the die (signed off)
+     - 1.88% (13.2 mV) at x = 296.7, y = 150.9 um
+     - 1.95% (13.6 mV) at x = 296.7, y = 150.7 um
+   * - With the pads that reach onto the block (``--edge-pads``)
+     - 1.88% (13.2 mV) at x = 296.7, y = 150.9 um
+     - 1.62% (11.4 mV) at x = 57.6, y = 62.1 um
+
+The first row comes from the whole sign-off run of 025b, the second from a run of its ir group alone
+on the feed points of ``--edge-pads``. The chip's grid from the supply to the pads therefore has
+about 1.1% left on VDD and 1.0% on VSS, because the two drops add. If the chip confirms the bumps at
+x = 314 um and y = 200 um, VSS has about 1.4% left. A placement that puts the bumps elsewhere over
+the block needs the analysis again, since the drop grows with the distance from a cell to its
+nearest pad. The block's power in the same layout is 103.1 mW on the workload bench (functional
+mode, TT, ``clk`` at 0.800 ns), of which 57.7 mW is macro power with the specification's 52.5 mW
+included.
 
 Clocks
 ------
 
-.. list-table:: Clocks (insertion from the clock pin to the register clock pins, try 023f)
+.. list-table:: Clocks (insertion from the clock pin to the register clock pins, try 025b)
    :header-rows: 1
 
    * - Clock
@@ -85,21 +110,24 @@ Clocks
      - Mean late insertion SS / TT / FF
      - Skew at SS
    * - ``clk``
-     - 0.909 ns (1.1 GHz) functional, 10 ns in shift
+     - 0.800 ns (1.25 GHz) functional, 10 ns in shift
      - The adapter's core clock. It also clocks the PCIe controller's AXI slave, doorbell source
        and interrupt input, and the dispatcher.
-     - 343.7 / 260.2 / 212.9 ps over 20,984 registers; the 31 macro clock pins 337.0 ps at SS
-     - 74.3 ps
+     - 339.2 / 255.3 / 207.7 ps over 20,984 registers; the 31 macro clock pins 341.7 ps at SS
+     - 69.6 ps
    * - ``ring_clk``
      - 10 ns (100 MHz) in both modes
      - The register ring's clock, with no phase relation to ``clk``
-     - 121.3 / 89.2 / 71.5 ps over 225 registers
-     - 5.5 ps
+     - 111.3 / 81.4 / 64.6 ps over 225 registers
+     - 8.2 ps
 
-The chip's ``clk`` tree must bring the partners' port registers to the block's mean register
-arrival, since the port budgets count from it (see below). The constraints add 25 ps of setup and
-8 ps of hold uncertainty on both clocks, and 5% on-chip variation on cells and nets (10% on the
-macros, which have a typical view only).
+At SS the register clock pins of ``clk`` see 327.1 to 396.8 ps and its macro clock pins 324.0 to
+359.4 ps. Sign-off holds the block's own 1,976 port registers of ``clk`` within 40 ps of the
+mean clock arrival, and in 025b the farthest of them, ``u_tags.write_data[390]``, arrives 25.5 ps
+after it at SS. The chip's ``clk`` tree must bring the partners' port registers to the block's
+mean register arrival, since the port budgets count from it (see below). The constraints add 25 ps
+of setup and 8 ps of hold uncertainty on both clocks, and 5% on-chip variation on cells and nets
+(10% on the macros, which have a typical view only).
 
 The only path between the clocks is the ring crossing inside the block, a four-phase handshake
 through two-flop synchronizers, so the chip needs no crossing constraint of its own for ``nqe``.
@@ -151,12 +179,15 @@ a minimum of 0 ps on both sides, so an input must not change before the mean arr
 path outside the block is taken to cover the partner's hold.
 
 For example, a west input must be at its pin 365 ps after the mean arrival of ``clk``, which is
-318.6 ps after the clock edge at SS in try 023f (on the hand-off SPEF, with the BUFx2 driving cell
+315.0 ps after the clock edge at SS in try 025b (on the hand-off SPEF, with the BUFx2 driving cell
 that the SDC puts on ``clk``). If the chip clocks the PCIe controller's launching register at that
 same moment, the controller has 365 ps for its clock-to-output and the wire, and the block keeps
-909 - 365 - 25 = 519 ps, less the capture flop's setup, for the path to its first register. With
-the 5% derates the block's own timing launches that input at the reference register's late
-arrival (344.0 ps) in the setup check and at its early arrival (293.2 ps) in the hold check.
+800 - 365 - 25 = 410 ps for the path to its first register. An east port keeps
+800 - 455 - 25 = 320 ps. With the 5% derates the block's own timing launches that input at the
+reference register's late arrival (339.2 ps) in the setup check and at its early arrival
+(290.8 ps) in the hold check, while the capture flop is clocked at its early arrival in the setup
+check. About 40 ps of each budget go to that difference, so a west input has about 370 ps and an
+east port about 280 ps before the capture flop's setup (implementation plan, Timing budgets).
 
 .. list-table:: Port budgets, maximum external delay (the minimum is 0 everywhere)
    :header-rows: 1
@@ -212,10 +243,10 @@ Timing views
 ------------
 
 ``make gds views`` writes the views of the signed-off layout: GDS, the abstract LEF, Liberty and
-SPEF for each corner below, the netlist with and without supply pins, and the SDC of each mode.
-How the views are made and what each holds is described in *Kakariki-NQE hand-off views*.
+SPEF for each corner below, the netlist with and without supply pins, and the SDC of each mode. How
+the views are made and what each holds is described in *Kakariki-NQE hand-off views*.
 
-.. list-table:: Corners of the views (slack on the hand-off SPEF, functional mode, try 023f)
+.. list-table:: Corners of the views (slack on the hand-off SPEF, functional mode, try 025b)
    :header-rows: 1
 
    * - Corner
@@ -225,30 +256,32 @@ How the views are made and what each holds is described in *Kakariki-NQE hand-of
      - Hold
    * - SS
      - 0.63 V, 100 C
-     - Setup at 1.1 GHz and the port budgets
-     - +105.6 ps
-     - +23.5 ps
+     - Setup at 1.25 GHz and the port budgets
+     - +63.8 ps
+     - +17.9 ps
    * - TT
      - 0.70 V, 25 C
      - Typical delays; the 3% drop is counted from its 0.7 V
-     - +206.9 ps
-     - +18.6 ps
+     - +146.2 ps
+     - +11.4 ps
    * - FF
      - 0.77 V, 0 C
      - Hold
-     - +254.9 ps
-     - +6.1 ps
+     - +186.8 ps
+     - +6.5 ps
 
 There are two modes, each with its own SDC. The functional mode holds ``scan_en`` at 0 and runs
-``clk`` at 0.909 ns. The shift mode is described below. Sign-off of try 023f timed both
-modes, with +99.0 ps of setup at SS and +5.9 ps of hold at FF on its own extraction. The worst hold
-path ends at a queue-context SRAM, so the hold figure is an estimate (see Estimates and open items).
+``clk`` at 0.800 ns. The shift mode is described below. The whole sign-off run of try 025b timed
+both modes on its own extraction, with +61.4 ps of setup at SS and +8.1 ps of hold at FF. At TT
+and FF it found +147.1 and +187.6 ps of setup, and at SS and TT +29.7 and +18.1 ps of hold. The
+worst setup path ends at a coalescing-state SRAM and the worst hold path at a fetch buffer SRAM, so
+both figures are estimates (see Estimates and open items).
 
 Scan and the shift mode
 -----------------------
 
 Every flop is a scan flop. There are 17 chains: chains 0 to 15 on ``clk`` with 1,311 or 1,312 flops
-each, and chain 16 on ``ring_clk`` with 225 flops (try 023f). A chain holds flops of one clock only,
+each, and chain 16 on ``ring_clk`` with 225 flops (try 025b). A chain holds flops of one clock only,
 the stages of a synchronizer stay next to each other, and no chain ends on a first synchronizer
 stage. The chains are stitched by location and stitched again along the clock tree once it is built,
 so their order changes with the layout.
@@ -302,29 +335,36 @@ Estimates and open items
 
 The macros have a typical Liberty view only. Their timing is derated by 10% at every corner, and
 the specification's macro power is added to their own, so figures that rest on them are estimates.
+In 025b both worst paths of sign-off end at an SRAM. The setup path at SS runs from
+``u_interrupts.tick_now[0]`` through the coalescing expiry test to the pin ``wdata_in[29]`` of the
+coalescing-state SRAM ``u_interrupts.u_coalescing.u_bank1_slice0`` (+61.4 ps). The hold path at
+FF runs from ``u_fetch.first_beat[76]`` to the pin ``wd_in[76]`` of the fetch buffer SRAM
+``u_fetch_buffer.u_memory.u_bank1_slice0`` (+8.1 ps).
 
-The whole sign-off run of try 023d failed on one check. Its clock slew at TT reached 64.96 ps
-against the sign-off limit of 60 ps, at ``u_axi_write.queue[1245]$_DFF_P_/CLK``, with 6 of the
-21,209 register clock pins over the limit. The net of a clock gate of the write unit's queue crossed
-the fetch buffer column there. The other 27 checks that applied passed. As the record of run 023
-describes, the clock tree builder now aims the register clock pins at 50 ps of slew at SS instead
-of 60 ps, and that gave try 023f. The block's SDC sets no clock-path slew limit, so the flow's own
-clock reports list the slews without judging them, and the limit is the sign-off's own.
+Sign-off limits the clock slew at the register clock pins to 60 ps at TT. Its worst in 025b is
+37.2 ps, at ``u_post.stage5_base[43]$_DFF_P_/CLK``, and none of the 21,209 register clock pins is
+over the limit in either mode. The flow's clock reports on the hand-off SPEF give 34.8 ps at worst
+at TT and 47.8 ps at SS, both at ``u_arbiter.request_registered[122]``, so the tree also meets its
+own aim of 50 ps at SS. Inside the tree the input of ``clkbuf_5_7_0_clk`` reaches 72.1 ps at TT
+and 79.3 ps at SS. The block's SDC sets no clock-path slew limit, so the flow's clock reports list
+these slews without judging them, and the sign-off limit applies to the register clock pins alone.
 
-Sign-off of 023f ran only the groups bench, size, placement, slack, power, routing, clocks, ir,
-electrical and goals, and every one of them passed (verdict PARTIAL, as for any run of selected
-groups). Its worst register clock slew at TT is 45.2 ps, at ``u_axi_write.queue[1146]$_DFF_P_/CLK``,
-and none of the 21,209 register clock pins is over the limit in either mode. The project's own checks ran on 023f as
-well: the equivalence check of the final netlist, scan shift on all 17 chains, the four-state
-simulation and the floorplan check passed. The release run on a clean checkout (run 024) then
-rebuilt 023f byte for byte and gave SIGNOFF PASS with every check that applies, 29 in all, with the
-same figures.
+The whole sign-off run of 025b with ``--record`` gave SIGNOFF PASS with 28 checks passed. The checks
+frozen, antenna, rebuilt, levels and faults do not apply, and record wrote its 17 figures without
+comparing them. The sign-off figures of these notes come from that run, and an earlier run of the
+groups slack, electrical, power and ir alone gave the same. The project's own checks followed on the
+same layout. The unit tests and their injected faults, the views check and read-back, the stage
+margins, the floorplan check, the four-state simulation, the equivalence check of the final netlist
+and scan shift on all 17 chains passed, and the correlation check failed (below). Release 3.0 has no
+release run on a clean checkout yet.
 
-The design-rule deck of sign-off runs on a sample of the die's windows (124 of 620 on 023d) and
-found no violation (97,383 markers in 14 rules that stock blocks also break are not judged). The
-router's own check found no violation on the whole block. The chip's check of the merged layout is
-therefore the first one with the deck over all of the block.
+The design-rule deck of sign-off runs on a sample of the die's windows (128 of 640 in the whole
+run of 025b) and found no violation (101,489 markers in 14 rules that stock blocks also break are
+not judged). The router's own check found no violation on the whole block. The chip's check of the
+merged layout is therefore the first one with the deck over all of the block.
 
-The correlation between the flow's pre-route estimate and extraction stays open (61.8% of nets
-within 10% against 90%, try 023f). It affects the flow's estimates only, since sign-off and the
-views use extraction.
+The correlation between the flow's pre-route estimate and extraction stays open. On 025b, 61.7% of
+the 15,748 nets over 20 um have an estimated wire capacitance within 10% of extraction, against
+90%, and 12 of 46,067 endpoints differ in setup slack by more than 40 ps (5% of the period), the
+most by 77.7 ps at ``u_registers.diag_word[6]``. It affects the flow's estimates only, since
+sign-off and the views use extraction.
