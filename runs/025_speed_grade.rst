@@ -194,9 +194,9 @@ Results
      - 1.63%, 1.29%, with the pads that reach onto the block
      - 1.88%, 1.95% on the pads whose centres lie on the die; 1.88%, 1.62% with the pads that
        reach onto the block
-   * - Power on the workload bench (TT)
-     - 96.8 mW, 52.5 mW of it macros
-     - 103.1 mW, 57.7 mW of it macros
+   * - Power on the workload bench (TT), and in the macros with the specification's 52.5 mW
+     - 96.8 mW, 57.5 mW
+     - 103.1 mW, 57.7 mW
    * - Wire length
      - 1.141 m
      - 1.160 m
