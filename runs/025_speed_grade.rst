@@ -97,6 +97,14 @@ after the tree of 025a fall in these classes, the latest first (``path_classes.p
      - +74.8 ps
      - ``u_post.stage3_cq[6]`` to ``u_queue_pointers.update_tail_next[5]``
 
+At placement, with ideal clocks and repair aimed at the 64 ps margin, 1,198 endpoints of 025a
+are below 96 ps. ``cmd_ready`` (976 endpoints) and ``m_axi_wready`` (154) both reach +73.6 ps,
+the tag search +75.8 ps (3), the tag table's address pins from the dispatch read pointer
++83.0 ps (the three slices of bank 1, 7 endpoints), the cycle-3 CQ read +85.5 ps (9), the
+posting unit's write credits from completion intake +88.8 ps (9), ``m_axi_awready`` +89.1 ps
+(15), the coalescing write +90.3 ps (2) and ``m_axi_arready`` +91.7 ps (2). Every other class
+has at most seven endpoints and +86.0 ps or more.
+
 No endpoint of the cycle-4 CQ update loop, no scan pin and only four clock-gate enables are
 below 96 ps. The macro read paths have more than 96 ps. The register reads (``u_registers`` into
 the status word and the arbiter's class limits, 21 endpoints) have +69.4 ps and more.
