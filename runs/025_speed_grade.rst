@@ -103,7 +103,7 @@ the tag search +75.8 ps (3), the tag table's address pins from the dispatch read
 +83.0 ps (the three slices of bank 1, 7 endpoints), the cycle-3 CQ read +85.5 ps (9), the
 posting unit's write credits from completion intake +88.8 ps (9), ``m_axi_awready`` +89.1 ps
 (15), the coalescing write +90.3 ps (2) and ``m_axi_arready`` +91.7 ps (2). Every other class
-has at most seven endpoints and +86.0 ps or more.
+has at most seven endpoints and +83.4 ps or more.
 
 No endpoint of the cycle-4 CQ update loop, no scan pin and only four clock-gate enables are
 below 96 ps. The macro read paths have more than 96 ps. The register reads (``u_registers`` into
