@@ -798,7 +798,7 @@ hold.
    * - 74
      - The synthesis change sets ``set_clock_latency 150`` on ``clk``. Its comment says that it
        makes port paths count from the register clock, but the layout's insertion at SS is
-       about 340 ps, and nothing shows how gatesyn applies the latency to input ports measured
+       about 340 ps, and nothing shows how synthesis applies the latency to input ports measured
        from ``at_mean_arrival``. If the latency reaches capture flops and not the input
        reference, every input path gains 150 ps at synthesis. Neither this nor the plan's
        Targets table, which still gives only 0.909 ns with no line for the release's 0.800 ns
