@@ -6,6 +6,11 @@
   logic scan_en = 1'b0;
   logic next_scan_en = 1'b0;
 
+  // The shift phase runs only with +shift. It opens every macro clock gate by its test enable,
+  // which the macro models flag as a pulse without an access, so such a run also needs
+  // +no_clock_gating_check. Without +shift the models check their clock pins all the way.
+  bit shift_mode = $test$plusargs("shift");
+
   always_ff @(posedge clk)
     scan_en <= next_scan_en;
 

@@ -61,17 +61,50 @@ def liberty_pins(path, cell):
     return pins
 
 
+def port_width(type_name):
+    match = re.fullmatch(r"(?:logic|bit|reg|wire)?(?:\[(\d+):(\d+)\])?", type_name)
+    if not match:
+        return None
+    if match[1] is None:
+        return 1
+    return abs(int(match[1]) - int(match[2])) + 1
+
+
 def model_ports(path, cell):
+    # The models carry checks that only a simulator runs, so the netlist step of read_slang
+    # stops on them. The syntax tree after elaboration still holds each port with its type.
+    directions = {"In": "input", "Out": "output", "InOut": "inout"}
     with tempfile.TemporaryDirectory() as scratch:
-        netlist = Path(scratch) / "model.json"
-        run = subprocess.run(["yosys", "-q", "-p", f"read_slang {path}; write_json {netlist}"],
-                             capture_output=True, text=True)
+        log = Path(scratch) / "read.log"
+        command = ["yosys", "-q", "-l", str(log), "-p",
+                   f"read_slang --ast-compilation-only --dump-ast --top {cell} {path}"]
+        try:
+            run = subprocess.run(command, capture_output=True, text=True)
+        except OSError as error:
+            sys.exit(f"yosys could not run: {error}")
         if run.returncode != 0:
-            sys.exit(f"yosys could not read {path}:\n{run.stdout}{run.stderr}")
-        module = json.loads(netlist.read_text())["modules"].get(cell)
-    if module is None:
-        sys.exit(f"{path} has no module {cell}")
-    return {name: (len(port["bits"]), {port["direction"]}) for name, port in module["ports"].items()}
+            messages = log.read_text().partition("Executing SLANG frontend.")[2] if log.exists() else ""
+            sys.exit(f"yosys could not read {path}:{messages}{run.stderr}")
+    try:
+        tree = json.loads(run.stdout)
+    except json.JSONDecodeError as error:
+        sys.exit(f"{path}: syntax tree not readable ({error})")
+
+    ports = {}
+    for member in tree["members"]:
+        if member["kind"] != "Instance" or member["name"] != cell:
+            continue
+        for port in member["body"]["members"]:
+            if port["kind"] != "Port":
+                continue
+            width = port_width(port["type"].replace(" ", ""))
+            if width is None or port["direction"] not in directions:
+                sys.exit(f"{path}: port {port['name']} of type {port['type']}, "
+                         f"direction {port['direction']} is not read")
+            ports[port["name"]] = (width, {directions[port["direction"]]})
+    if not ports:
+        sys.exit(f"{path} has no module {cell} with ports")
+    return ports
 
 
 def main():

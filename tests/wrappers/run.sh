@@ -125,6 +125,19 @@ simulate() {
   timeout 120 "$binary" +verilator+rand+reset+2 "$@" > "$log" 2>&1
 }
 
+# A run that must pass ends on the bench's verdict
+expect_pass() {
+  local name=$1 binary=$2 log=$3 status
+  shift 3
+  simulate "$binary" "$log" "$@"
+  status=$?
+  [ $status -eq 0 ] && [ "$(grep -v '^- ' $log | tail -1)" = "BENCH PASS" ] || status=1
+  report "$name" $status "$log"
+}
+
+# The shift phase opens every macro clock gate by its test enable, which the models would flag
+shift_mode="+shift +no_clock_gating_check"
+
 for unit in $wrappers sync clock_gate; do
   case $unit in
     sync | clock_gate) bench=tb_$unit files="rtl/nqe_$unit.sv models/ICGx2_ASAP7_75t_L.sv" ;;
@@ -137,16 +150,22 @@ for unit in $wrappers sync clock_gate; do
   fi
 
   for seed in 1 2; do
-    log=$dir/seed$seed.log
-    simulate $dir/V$bench $log +verilator+seed+$seed +seed=$seed
-    status=$?
-    [ $status -eq 0 ] && [ "$(grep -v '^- ' $log | tail -1)" = "BENCH PASS" ] || status=1
-    report "$bench seed=$seed" $status "$log"
+    expect_pass "$bench seed=$seed" $dir/V$bench $dir/seed$seed.log +verilator+seed+$seed +seed=$seed
   done
+
+  # Shift mode
+  if [[ " $(checks $unit) " == *" scan "* ]]; then
+    for seed in 1 2; do
+      expect_pass "$bench seed=$seed shift" $dir/V$bench $dir/shift_seed$seed.log \
+        +verilator+seed+$seed +seed=$seed $shift_mode
+    done
+  fi
 
   for check in $(checks $unit); do
     log=$dir/break_$check.log
-    simulate $dir/V$bench $log +seed=1 +break=$check
+    flags=
+    [ $check = scan ] && flags=$shift_mode
+    simulate $dir/V$bench $log +seed=1 +break=$check $flags
     expect_fault "$bench break=$check" $? "$log" "BENCH ERROR $check"
   done
 done
@@ -157,7 +176,12 @@ for unit in $wrappers; do
   dir=$out/faults/tb_sram_${unit}_free_clock
   if build tb_sram_$unit $dir $(sources $unit) $out/faults/nqe_clock_gate.sv models/ICGx2_ASAP7_75t_L.sv; then
     simulate $dir/Vtb_sram_$unit $dir/run.log +seed=1
-    expect_fault "tb_sram_$unit fault: free-running clock" $? "$dir/run.log" "BENCH ERROR gating"
+    expect_fault "tb_sram_$unit fault: free-running clock" $? "$dir/run.log" "pulsed in a cycle without"
+
+    # The models stop the run at the first stray pulse, so run again without them to see
+    # that the bench's own gating check finds the fault as well.
+    simulate $dir/Vtb_sram_$unit $dir/bench_check.log +seed=1 +no_clock_gating_check
+    expect_fault "tb_sram_$unit fault: free-running clock, bench check" $? "$dir/bench_check.log" "BENCH ERROR gating"
   else
     report "build tb_sram_$unit with a free-running clock" 1 "$dir.log"
   fi

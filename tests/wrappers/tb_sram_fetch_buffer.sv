@@ -93,16 +93,18 @@ module tb_sram_fetch_buffer;
     end
 
     // Shift mode runs every macro clock
-    next_scan_en = 1'b1;
-    repeat (2)
-      step();
-    clock_check = "scan";
-    repeat (20)
-      step();
-    next_scan_en = 1'b0;
-    repeat (2)
-      step();
-    clock_check = "gating";
+    if (shift_mode) begin
+      next_scan_en = 1'b1;
+      repeat (2)
+        step();
+      clock_check = "scan";
+      repeat (20)
+        step();
+      next_scan_en = 1'b0;
+      repeat (2)
+        step();
+      clock_check = "gating";
+    end
 
     // Read back every row
     for (int row = 0; row < 64; row++) begin
@@ -115,7 +117,10 @@ module tb_sram_fetch_buffer;
     repeat (3)
       step();
 
-    finish('{"data", "hold", "gating", "scan"});
+    if (shift_mode)
+      finish('{"data", "hold", "gating", "scan"});
+    else
+      finish('{"data", "hold", "gating"});
   end
 
 endmodule

@@ -94,16 +94,18 @@ module tb_sram_staging;
     end
 
     // Shift mode runs every macro clock
-    next_scan_en = 1'b1;
-    repeat (2)
-      step();
-    clock_check = "scan";
-    repeat (20)
-      step();
-    next_scan_en = 1'b0;
-    repeat (2)
-      step();
-    clock_check = "gating";
+    if (shift_mode) begin
+      next_scan_en = 1'b1;
+      repeat (2)
+        step();
+      clock_check = "scan";
+      repeat (20)
+        step();
+      next_scan_en = 1'b0;
+      repeat (2)
+        step();
+      clock_check = "gating";
+    end
 
     // Read back every slot
     for (int slot = 0; slot < 64; slot++) begin
@@ -115,7 +117,10 @@ module tb_sram_staging;
     repeat (3)
       step();
 
-    finish('{"data", "collision", "hold", "gating", "scan"});
+    if (shift_mode)
+      finish('{"data", "collision", "hold", "gating", "scan"});
+    else
+      finish('{"data", "collision", "hold", "gating"});
   end
 
 endmodule

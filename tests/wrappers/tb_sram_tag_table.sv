@@ -105,16 +105,18 @@ module tb_sram_tag_table;
     end
 
     // Shift mode runs every macro clock
-    next_scan_en = 1'b1;
-    repeat (2)
-      step();
-    clock_check = "scan";
-    repeat (20)
-      step();
-    next_scan_en = 1'b0;
-    repeat (2)
-      step();
-    clock_check = "gating";
+    if (shift_mode) begin
+      next_scan_en = 1'b1;
+      repeat (2)
+        step();
+      clock_check = "scan";
+      repeat (20)
+        step();
+      next_scan_en = 1'b0;
+      repeat (2)
+        step();
+      clock_check = "gating";
+    end
 
     // Read back every row
     for (int row = 0; row < 256; row++) begin
@@ -128,7 +130,10 @@ module tb_sram_tag_table;
     repeat (3)
       step();
 
-    finish('{"data", "hold", "gating", "scan"});
+    if (shift_mode)
+      finish('{"data", "hold", "gating", "scan"});
+    else
+      finish('{"data", "hold", "gating"});
   end
 
 endmodule
