@@ -52,7 +52,9 @@ module tb_queue_fetch;
   logic        post_request_release = 1'b0;
   logic        cq_write_error_valid = 1'b0;
   logic [6:0]  cq_write_error_cq = '0;
-  logic        writes_outstanding = 1'b0;
+  logic [QP-1:0] cq_writes_held = '0;
+  logic [QP-1:0] cq_flushing = '0;
+  logic [1:0]  cq_write_busy;
   logic        entry_ready = 1'b0;
   logic [1:0]      tag_return_valid;
   logic [1:0][6:0] tag_return_sq;
@@ -171,6 +173,7 @@ module tb_queue_fetch;
   ) u_queue_pointers (
     .clk                   (clk),
     .reset                 (core_reset[1]),
+    .scan_en               (scan_en),
     .config_valid          (config_valid),
     .config_is_cq          (config_is_cq),
     .config_queue          (config_queue),
@@ -206,7 +209,8 @@ module tb_queue_fetch;
     .cq_flush_cq           (cq_flush_cq),
     .cq_write_error_valid  (cq_write_error_valid),
     .cq_write_error_cq     (cq_write_error_cq),
-    .writes_outstanding    (writes_outstanding),
+    .cq_write_busy         (cq_write_busy),
+    .cq_flushing           (cq_flushing),
     .sq_enabled            (sq_enabled),
     .cq_enabled            (cq_enabled),
     .sq_active             (sq_active),
@@ -252,6 +256,7 @@ module tb_queue_fetch;
   ) u_fetch (
     .clk                   (clk),
     .reset                 (core_reset[3]),
+    .scan_en               (scan_en),
     .core_ready            (core_ready),
     .grant_valid           (grant_valid),
     .grant_queue           (grant_queue),
@@ -316,6 +321,9 @@ module tb_queue_fetch;
     .entry_cq       (entry_cq),
     .entry_discard  (entry_discard)
   );
+
+  // Busy query of the write unit, for the configured queue and the status queue
+  assign cq_write_busy = {cq_writes_held[status_queue], cq_writes_held[config_queue]};
 
   // Cold context read, one cycle
   function automatic logic [63:0] sq_base_of(int queue);
@@ -593,6 +601,7 @@ module tb_queue_fetch;
   // Tests
   task automatic test_cq_update();
     int post_cycles[$];
+    int refusals_before;
     configure(1'b1, 3, 4, 0, 1'b1);
     configure(1'b1, 4, 8, 0, 1'b1);
 
@@ -658,15 +667,40 @@ module tb_queue_fetch;
     read_status(4);
     check("cq_update", status_flags[3], "CQ not faulted");
 
-    // Enable refused while a write is outstanding
-    writes_outstanding = 1'b1;
-    configure(1'b1, 3, 4, 0, 1'b1);
-    writes_outstanding = 1'b0;
-    @(negedge clk);
-    check("refusal", refusals == 1 && !cq_enabled[3], "CQ enable not refused");
-    configure(1'b1, 3, 4, 0, 1'b1);
+    // Enable refused while a write of the CQ itself is held
+    cq_writes_held[3] = 1'b1;
     read_status(3);
-    check("refusal", refusals == 1 && cq_enabled[3] && status_cq_pointers == 32'h8000_0000,
+    check("refusal", status_flags[1], "CQ 3 not busy with its write held");
+    refusals_before = refusals;
+    configure(1'b1, 3, 4, 0, 1'b1);
+    cq_writes_held[3] = 1'b0;
+    @(negedge clk);
+    check("refusal", refusals == refusals_before + 1 && !cq_enabled[3],
+          "CQ enable not refused with its write held");
+
+    // Enable refused while posting still empties the park list
+    cq_flushing[3] = 1'b1;
+    read_status(3);
+    check("refusal", status_flags[1], "CQ 3 not busy while flushing");
+    refusals_before = refusals;
+    configure(1'b1, 3, 4, 0, 1'b1);
+    cq_flushing[3] = 1'b0;
+    @(negedge clk);
+    check("refusal", refusals == refusals_before + 1 && !cq_enabled[3],
+          "CQ enable not refused while flushing");
+
+    // A write or flush of another CQ counts for that CQ alone
+    cq_writes_held[4] = 1'b1;
+    cq_flushing[4]    = 1'b1;
+    read_status(3);
+    check("refusal", !status_flags[1], "CQ 3 busy with CQ 4 writing and flushing");
+    refusals_before = refusals;
+    configure(1'b1, 3, 4, 0, 1'b1);
+    cq_writes_held[4] = 1'b0;
+    cq_flushing[4]    = 1'b0;
+    read_status(3);
+    check("refusal", refusals == refusals_before && cq_enabled[3]
+                     && status_cq_pointers == 32'h8000_0000,
           "CQ enable after refusal");
     check("cq_update", expected_results.size() == 0, "results missing");
   endtask
@@ -760,6 +794,7 @@ module tb_queue_fetch;
   endtask
 
   task automatic test_read_error();
+    int refusals_before;
     // Second burst of SQ 9 returns SLVERR
     error_sq    = 9;
     error_burst = bursts_of_sq[9] + 1;
@@ -779,12 +814,14 @@ module tb_queue_fetch;
     hold_tags = 1'b1;
     submit(8, 10);
     repeat (100) @(negedge clk);
+    refusals_before = refusals;
     configure(1'b0, 8, 37, 3, 1'b0);
     configure(1'b0, 8, 37, 3, 1'b1);
     @(negedge clk);
-    check("refusal", refusals == 2 && !sq_enabled[8], "SQ enable not refused");
+    check("refusal", refusals == refusals_before + 1 && !sq_enabled[8], "SQ enable not refused");
     hold_tags = 1'b0;
     wait_idle(4000);
+    refusals_before = refusals;
     configure(1'b0, 8, 37, 3, 1'b1);
     configure(1'b0, 9, 37, 3, 1'b0);
     configure(1'b0, 9, 37, 3, 1'b1);
@@ -795,7 +832,7 @@ module tb_queue_fetch;
       discarded[queue]    = 0;
     end
     read_status(9);
-    check("refusal", refusals == 2 && sq_enabled[8] && sq_enabled[9] && !status_flags[2],
+    check("refusal", refusals == refusals_before && sq_enabled[8] && sq_enabled[9] && !status_flags[2],
           "SQ enable after refusal");
     submit(9, 12);
     wait_idle(4000);
@@ -843,6 +880,14 @@ module tb_queue_fetch;
       $display("check %-18s %6d evaluated, %0d failed", name, check_count[name], check_errors[name]);
       if (check_errors[name] == 0) passed++;
       else failed++;
+    end
+    if (check_count.size() != 9) begin
+      $display("FAIL %0d of 9 checks ran", check_count.size());
+      failed++;
+    end
+    if (break_check != "" && !check_count.exists(break_check)) begin
+      $display("FAIL no check named %s to break", break_check);
+      failed++;
     end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "queue and fetch unit test failed");

@@ -77,7 +77,9 @@ module tb_tags_post;
   logic [6:0]   cq_flush_cq = '0;
   logic         cq_write_error_valid;
   logic [6:0]   cq_write_error_cq;
-  logic         writes_outstanding;
+  logic [1:0][6:0] busy_query_cq = '0;
+  logic [1:0]   busy_query_held;
+  logic [QP-1:0] cq_flushing;
   logic         context_cq_read_valid;
   logic [6:0]   context_cq_read_queue;
   logic [63:0]  context_cq_word = '0;
@@ -297,7 +299,8 @@ module tb_tags_post;
     .write_vector          (completion_write_vector),
     .write_irq_enable      (completion_write_irq_enable),
     .write_dequeue         (completion_write_dequeue),
-    .count_dropped         (count_dropped)
+    .count_dropped         (count_dropped),
+    .cq_flushing           (cq_flushing)
   );
 
   nqe_axi_write #(
@@ -305,6 +308,7 @@ module tb_tags_post;
   ) u_axi_write (
     .clk                  (clk),
     .reset                (core_reset[9]),
+    .scan_en              (scan_en),
     .core_ready           (core_ready),
     .write_valid          (completion_write_valid),
     .write_cq             (completion_write_cq),
@@ -330,7 +334,8 @@ module tb_tags_post;
     .count_completion     (count_completion),
     .cq_write_error_valid (cq_write_error_valid),
     .cq_write_error_cq    (cq_write_error_cq),
-    .writes_outstanding   (writes_outstanding)
+    .busy_query_cq        (busy_query_cq),
+    .busy_query_held      (busy_query_held)
   );
 
   // Queue set-up of the stand-ins
@@ -599,6 +604,27 @@ module tb_tags_post;
     check("credit", 128'(credits < 0 || credits > 64), 128'(0));
   end
 
+  // Command handshake
+  // cmd_valid stays low for a cycle after every transfer, and a waiting command holds its data.
+  bit           command_taken = 1'b0;
+  bit           command_waiting = 1'b0;
+  logic [511:0] command_held;
+  int           commands_waited = 0;
+
+  always @(posedge clk) begin
+    if (command_taken)
+      check("dispatch", 128'(cmd_valid), 128'(0));
+    if (command_waiting) begin
+      check("dispatch", 128'(cmd_valid), 128'(1));
+      check("dispatch", 128'(cmd_data == command_held), 128'(1));
+    end
+    if (cmd_valid && cmd_ready && command_waiting)
+      commands_waited++;
+    command_taken   = cmd_valid && cmd_ready;
+    command_waiting = cmd_valid && !cmd_ready;
+    command_held    = cmd_data;
+  end
+
   // AXI slave: independent AW and W, in-order B after a random delay
   logic [63:0]  aw_queue [$];
   logic [255:0] w_queue [$];
@@ -699,6 +725,13 @@ module tb_tags_post;
     end
   end
 
+  // Park list flush of CQ 3
+  bit flushing_seen = 1'b0;
+
+  always @(posedge clk)
+    if (cq_flushing[3])
+      flushing_seen = 1'b1;
+
   // Counter pulses and tag returns
   int commands_counted = 0;
   int validation_errors = 0;
@@ -723,6 +756,15 @@ module tb_tags_post;
       end
     end
   end
+
+  // Tags free or waiting in a head register, whose held bits are already set
+  function automatic int free_tags();
+    int count;
+    count = $countones(~u_tags.tag_held);
+    for (int head = 0; head < int'(u_tags.free_head_count); head++)
+      count += int'(u_tags.tag_held[u_tags.free_head[head]]);
+    return count;
+  endfunction
 
   // Run
   int waited;
@@ -756,7 +798,7 @@ module tb_tags_post;
     waited = 0;
     while (waited < 200000 && (entries_sent < COMMANDS || passed.size() != 0 || east_tags.size() != 0
                                || posted + cq_parked[3] < entries_sent - entries_discarded
-                               || writes_outstanding)) begin
+                               || b_due.size() != 0)) begin
       @(posedge clk);
       waited++;
     end
@@ -768,10 +810,14 @@ module tb_tags_post;
     repeat (2000) @(posedge clk);
 
     check("flush", 128'(dropped), 128'(flushed_expected));
+    check("flush", 128'(flushing_seen), 128'(1));
+    check("flush", 128'(cq_flushing), 128'(0));
     check("complete", 128'(posted + dropped), 128'(entries_sent - entries_discarded));
     check("return", 128'(returns), 128'(entries_sent));
-    check("free", 128'(u_tags.free_total), 128'(512));
+    check("free", 128'(free_tags()), 128'(512));
+    check("free", 128'(u_tags.free_head_count), 128'(2));
     check("unknown", 128'(unknown_counted), 128'(unknown_sent));
+    check("dispatch", 128'(commands_waited > 20), 128'(1));
     check("credit", 128'(credits), 128'(64));
     check("counter", 128'(commands_counted), 128'(entries_sent - entries_discarded - entries_failed));
     check("counter", 128'(validation_errors), 128'(entries_failed));
@@ -781,11 +827,16 @@ module tb_tags_post;
 
     $display("entries %0d, failed %0d, discarded %0d, posted %0d, dropped %0d, unknown %0d, cycles %0d",
              entries_sent, entries_failed, entries_discarded, posted, dropped, unknown_sent, cycle);
+    $display("commands taken after waiting for cmd_ready %0d", commands_waited);
     foreach (checked[name])
       $display("check %s: %0d comparisons", name, checked[name]);
-    if (checked.size() != 15) begin
+    if (checked.size() != 16) begin
       errors++;
-      $display("BENCH ERROR %0d of 15 checks ran", checked.size());
+      $display("BENCH ERROR %0d of 16 checks ran", checked.size());
+    end
+    if (broken != "" && !broken_done) begin
+      errors++;
+      $display("BENCH ERROR no check named %s to break", broken);
     end
     if (errors != 0)
       $fatal(1, "BENCH FAIL %0d errors", errors);
