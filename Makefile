@@ -170,15 +170,22 @@ checks: unit-tests unit-tests-faults
 	$(MAKE) scan-shift SCAN_DB=$(PNR_DIR)/final.odb
 	$(MAKE) correlation
 
-# Unit testbenches of tag allocation, the CQ enable rule, the write unit's busy query and the SQ busy rule
+# Unit testbenches of tag allocation, the CQ enable rule, the write unit's busy query, the SQ busy rule,
+# the tags-and-posting and queue-and-fetch groups, the control units and the memory wrappers
 TAG_ALLOC_FAULTS := double_return no_wrap mask_off refill_after_pop never_freed held_not_set
 SQ_BUSY_FAULTS := busy-22 busy-0 refuse-off status-off busy-any enable-busy
+TAGS_POST_BREAKS := free dispatch flush
+QUEUE_FETCH_BREAKS := refusal arbitration completion
 
 unit-tests:
 	tests/tag_alloc/run.sh rtl
 	tests/cq_enable/run.sh rtl
 	tests/write_busy/run.sh rtl
 	tests/sq_busy/run.sh rtl
+	tests/tags_post/run.sh
+	tests/queue_fetch/run.sh
+	tests/control/run
+	tests/wrappers/run.sh
 
 # Every planted fault must make its test fail
 unit-tests-faults:
@@ -188,6 +195,19 @@ unit-tests-faults:
 			echo "unit-tests-faults: tag_alloc fault $$fault was not caught"; exit 1; \
 		fi; \
 		echo "unit-tests-faults: tag_alloc fault $$fault caught"; \
+	done
+	@mkdir -p $(BUILD)/tags_post $(BUILD)/queue_fetch
+	@for name in $(TAGS_POST_BREAKS); do \
+		if tests/tags_post/run.sh +break=$$name > $(BUILD)/tags_post/break_$$name.log 2>&1; then \
+			echo "unit-tests-faults: tags_post break $$name was not caught"; exit 1; \
+		fi; \
+		echo "unit-tests-faults: tags_post break $$name caught"; \
+	done
+	@for name in $(QUEUE_FETCH_BREAKS); do \
+		if tests/queue_fetch/run.sh $$name > $(BUILD)/queue_fetch/break_$$name.log 2>&1; then \
+			echo "unit-tests-faults: queue_fetch break $$name was not caught"; exit 1; \
+		fi; \
+		echo "unit-tests-faults: queue_fetch break $$name caught"; \
 	done
 	@mkdir -p $(BUILD)/sq_busy
 	@for fault in $(SQ_BUSY_FAULTS); do \

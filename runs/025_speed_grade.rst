@@ -256,10 +256,14 @@ Not run or not kept
 - The split AW and W handshakes, the registered AR handshake and a region for the W port
   registers (design review row 70) were not tried.
 - The coalescing write and the tag search were not changed; both hold their margins.
-- The unit benches ``tests/wrappers``, ``tests/queue_fetch`` and ``tests/tags_post`` are not
-  part of ``make unit-tests`` or CI, and fail as they stand. The wrapper pin checks cannot read
-  the macro models, whose clock-gating checks use plusargs, and the wrapper benches stop on those
-  checks (30 of 73 items fail). The queue-fetch and tags-post benches connect ports of the 1.0
-  RTL. They fail on the 2.1 RTL alike, since 3.0 changes only ``nqe_tags``, which only the
-  tags-post bench reads. The control bench stopped in the simulator's build on a newer warning
-  about the models' delay controls; with that warning off it passes 118 of 118 checks.
+- The unit benches ``tests/wrappers``, ``tests/queue_fetch``, ``tests/tags_post`` and
+  ``tests/control`` were not part of ``make unit-tests`` or CI and had gone stale before 3.0: the
+  wrapper pin checks could not read the macro models, whose clock-gating checks use plusargs,
+  the wrapper benches stopped on those checks in their shift phase (30 of 73 items failed), the
+  queue-fetch and tags-post benches connected ports of the 1.0 RTL, and the control bench stopped
+  in the simulator's build on a newer warning. After the release run they were brought up to the
+  current RTL without a change to the RTL or the models, and now run in ``make unit-tests``:
+  wrappers 91 of 91, control 118 of 118, queue-fetch 9 of 9 checks and tags-post ``BENCH PASS``
+  with a new check of the idle cycle after each command. Each named break of the two group
+  benches (16 and 9) makes its run fail, and ``make unit-tests-faults`` runs three of each. No
+  RTL fault turned up.
