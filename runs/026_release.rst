@@ -132,5 +132,6 @@ Against the README
 
 Every figure of the README's targets table for 3.0 equals the release run's. The README's
 release table now gives 3.0 with commit f762642, which rebuilds and signs it off; 5515a2f first
-built the layout. The commits after f762642 change records and documents only (the run records,
-the integration and hand-off notes, the README), so they rebuild the same layout.
+built the layout. The commits after f762642 change the run records, the integration and hand-off
+notes, the README, four unit benches and the ``unit-tests`` target, none of which the layout or
+the sign-off command reads, so they rebuild the same layout.
