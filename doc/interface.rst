@@ -155,7 +155,8 @@ command latency. The fault is cleared by disabling the SQ.
 An entry is discarded when its SQ is disabled or faulted in the cycle in which validation takes it
 from the fetch buffer. An entry already taken is sent east or gets its error completion.
 
-The SQ head advances by a burst's entry count when the burst's last beat has arrived without error.
+The SQ head advances by a burst's entry count, wrapping at the end of the queue, when the burst's
+last beat has arrived without error, also for bursts of a faulted SQ.
 
 Completion writes
 ~~~~~~~~~~~~~~~~~
@@ -358,9 +359,10 @@ completion or an unknown tag, and the command's own completion then counts as th
 a reset tags are given out in the order 0, 1, 2 and on. Later the next tag is the lowest free one
 at or after the tag last given out, wrapping at 511, so a returned tag can be given out again as
 soon as the cycle after its return, and a repeated completion of it is then the new command's. Tags and
-buffer space are reserved when the burst is queued for AR, two cycles after its grant, and the next
-grant is sized with that reservation counted. A grant whose SQ has been disabled or faulted by then
-is dropped without a reservation.
+buffer space are reserved when the burst is queued for AR, two cycles after its grant, and each
+grant is sized with the reservations before it counted. A grant whose SQ has been disabled or
+faulted by then, or whose entries or tag room a tail doorbell or a ``TAG_LIMIT`` write has taken
+back, is dropped without a reservation, and counts as a turn of its SQ and its class.
 
 - The admin SQ may use every free tag. Any other SQ is granted a burst only if 16 tags stay
   free afterwards, so the admin queue is never starved by a CQ that the host stops reading.
@@ -375,7 +377,8 @@ Arbitration
 -----------
 
 An SQ takes part when it is enabled, not faulted, has entries that are not yet fetched, and the
-buffer and the tag rules above allow at least one entry. One grant is made every two cycles, in
+buffer and the tag rules above allow at least one entry with eight entries set aside for each grant
+that is not yet reserved, so that every grant fetches at least one entry. One grant is made every two cycles, in
 this order: the admin SQ, then the urgent class, then weighted round-robin over the high, medium
 and low classes. In a weighted round, a class with weight ``w`` (the register field plus one) gets
 up to ``w`` grants before the next class in turn. Within a class, queues are served round-robin.

@@ -169,6 +169,7 @@ module nqe #(
   logic                         search_enable;
   logic [9:0]                   free_tags;
   logic [7:0]                   buffer_free;
+  logic [1:0]                   grants_sizing;
   logic                         assemble_valid;
   logic [511:0]                 assemble_data;
   logic [6:0]                   oldest_sq;
@@ -275,6 +276,7 @@ module nqe #(
     .tag_limit         (tag_limit),
     .free_tags         (free_tags),
     .buffer_free       (buffer_free),
+    .grants_sizing     (grants_sizing),
     .arb_weight_high   (arb_weight_high),
     .arb_weight_medium (arb_weight_medium),
     .arb_weight_low    (arb_weight_low),
@@ -298,6 +300,7 @@ module nqe #(
     .search_enable         (search_enable),
     .free_tags             (free_tags),
     .buffer_free           (buffer_free),
+    .grants_sizing         (grants_sizing),
     .sq_active             (sq_active),
     .sq_tail               (sq_tail),
     .sq_fetch_pointer      (sq_fetch_pointer),

@@ -2,7 +2,11 @@
 // Eligibility is registered every cycle. A search takes two cycles, so one grant is made at most
 // every two cycles: the first picks the class and registers its request vector, the second finds
 // the next queue after the class's round-robin pointer. A granted queue stays masked until fetch
-// has moved its fetch pointer or dropped the grant.
+// has moved its fetch pointer or dropped the grant. Buffer and tag room are judged with eight
+// entries set aside for each grant that is still on its way to fetch's reservation, so that fetch
+// sizes every grant to at least one entry, and a turn is spent on a burst that fetches nothing only
+// where the SQ is disabled or faulted, or a doorbell or TAG_LIMIT write takes its room back, after
+// the grant.
 module nqe_arbiter #(
   parameter int QUEUE_PAIRS = 128
 ) (
@@ -18,6 +22,7 @@ module nqe_arbiter #(
   input  logic [9:0]                   tag_limit,
   input  logic [9:0]                   free_tags,
   input  logic [7:0]                   buffer_free,
+  input  logic [1:0]                   grants_sizing,
   input  logic [7:0]                   arb_weight_high,
   input  logic [7:0]                   arb_weight_medium,
   input  logic [7:0]                   arb_weight_low,
@@ -60,6 +65,7 @@ module nqe_arbiter #(
   endfunction
 
   // Eligibility
+  logic                   search_valid;
   logic [QUEUE_PAIRS-1:0] mask;
   logic [QUEUE_PAIRS-1:0] eligible;
   logic [3:0][127:0]      class_request;
@@ -67,9 +73,21 @@ module nqe_arbiter #(
   logic                   admin_tag_room;
   logic                   other_tag_room;
 
-  assign buffer_room    = buffer_free != 8'd0;
-  assign admin_tag_room = free_tags != 10'd0;
-  assign other_tag_room = free_tags > 10'd16;
+  // Room. An eligibility of this cycle becomes a grant three cycles on, which fetch sizes in the
+  // cycle after from its free counts of that cycle. Those counts lack the reservations of the
+  // grants in the search, grant, sizing and apply stages now, each at most eight entries. Returns
+  // only add room, and a queue's own tags held move only by its own grants, which the mask keeps
+  // out until they are applied. So a grant made here finds a free buffer entry and a tag above the
+  // admin reserve (any tag for the admin queue) when it is sized.
+  logic [2:0] grants_in_flight;
+  logic [5:0] room_set_aside;
+
+  assign grants_in_flight = 3'(search_valid) + 3'(grant_valid) + 3'(grants_sizing[0])
+                            + 3'(grants_sizing[1]);
+  assign room_set_aside   = {grants_in_flight, 3'd0};
+  assign buffer_room      = buffer_free > {2'd0, room_set_aside};
+  assign admin_tag_room   = free_tags > {4'd0, room_set_aside};
+  assign other_tag_room   = free_tags > {4'd0, room_set_aside} + 10'd16;
 
   for (genvar queue = 0; queue < QUEUE_PAIRS; queue++) begin : g_eligible
     logic tag_room;
@@ -160,7 +178,6 @@ module nqe_arbiter #(
     end
   end
 
-  logic         search_valid;
   logic [2:0]   search_class;
   logic [127:0] search_request;
   logic [6:0]   search_pointer;

@@ -18,6 +18,7 @@ module nqe_fetch #(
   output logic                         search_enable,
   output logic [9:0]                   free_tags,
   output logic [7:0]                   buffer_free,
+  output logic [1:0]                   grants_sizing,
 
   input  logic [QUEUE_PAIRS-1:0]       sq_active,
   input  logic [QUEUE_PAIRS-1:0][11:0] sq_tail,
@@ -186,7 +187,9 @@ module nqe_fetch #(
 
   // Apply: move the fetch pointer, reserve, queue the descriptor and the read
   // A burst of an SQ that was disabled or faulted since the grant is dropped here, so no
-  // reservation is taken for it.
+  // reservation is taken for it. So is a burst that sizing found no entry for, which the
+  // arbiter's room rule leaves only to a TAG_LIMIT lowered or a tail doorbell moved back since
+  // the grant. The arbiter has counted each of these grants as the queue's and class's turn.
   logic        apply_ok;
   logic [12:0] fetch_sum;
   logic [63:0] apply_address;
@@ -195,8 +198,12 @@ module nqe_fetch #(
                      && !(sq_fault_valid && sq_fault_queue == apply_queue);
   assign fetch_sum = {1'b0, apply_fetch} + {9'd0, apply_count};
 
+  // Grants in the sizing and apply stages, whose reservations the free counts do not hold yet
+  assign grants_sizing = {apply_valid, size_valid};
+
   assign fetch_advance_valid   = apply_ok;
   assign fetch_advance_queue   = apply_queue;
+  // A burst stops at the end of the queue (to_end), so the sum reaches the size at most.
   assign fetch_advance_pointer = (fetch_sum == apply_size) ? 12'd0 : fetch_sum[11:0];
   assign fetch_advance_count   = apply_count;
   assign grant_done_valid      = apply_valid;
@@ -470,6 +477,8 @@ module nqe_fetch #(
     if (!reset) begin
       burst_within_page: assert (!apply_ok || ({1'b0, apply_fetch[5:0]} + {3'd0, apply_count} <= 7'd64));
       burst_at_most_eight: assert (!apply_ok || (apply_count <= 4'd8));
+      fetch_within_queue: assert (!apply_ok || (fetch_sum <= apply_size));
+      grant_has_room: assert (!size_valid || (buffer_free != 8'd0 && {3'd0, free_tags} > tag_reserve));
       descriptors_bounded: assert (8'(descriptor_write - descriptor_out) <= 8'd128);
       tags_bounded: assert (free_tags <= 10'd512);
       buffer_bounded: assert (buffer_free <= 8'd128);

@@ -197,7 +197,11 @@ module nqe_queue_pointers #(
 
   // SQ head advance, two stages
   // The head advance is read in one cycle and written in the next. Bursts take at least two
-  // beats, so the next advance of the same SQ reads the head only after it was written.
+  // beats, so the next advance of the same SQ reads the head only after it was written. A burst
+  // that ends in a read error leaves the head where it is, so the bursts after it start ahead of
+  // the head, and head plus count can pass the end of the queue by up to a burst. The sum is
+  // reduced by the queue size: the head is below the size and a burst is shorter than the queue,
+  // so one subtraction is enough.
   logic        head_read_valid;
   logic [6:0]  head_read_queue;
   logic [3:0]  head_read_count;
@@ -226,7 +230,8 @@ module nqe_queue_pointers #(
     head_write_size  <= {1'b0, sq_last_slot_all[head_read_queue]} + 13'd1;
   end
 
-  assign head_write_value = (head_write_sum == head_write_size) ? 12'd0 : head_write_sum[11:0];
+  assign head_write_value = (head_write_sum >= head_write_size)
+                            ? 12'(head_write_sum - head_write_size) : head_write_sum[11:0];
 
   // Posting, cycle 3: read the CQ state
   logic        update_valid;
@@ -681,6 +686,7 @@ module nqe_queue_pointers #(
     if (!reset) begin
       head_within_fetched: assert (!(head_write_valid && sq_enabled_all[head_write_queue])
                                    || (fetched_ahead >= 13'(head_write_sum - {1'b0, rule_head})));
+      head_within_queue: assert (!head_write_valid || ({1'b0, head_write_value} < head_write_size));
       fetch_within_tail: assert (!fetch_advance_valid || (fetch_room >= {9'd0, fetch_advance_count}));
       full_cq_takes_nothing: assert (!do_post || (!cq_full));
       release_has_parked: assert (!(update_valid && update_release && cq_usable) || (parked_current != 10'd0));

@@ -129,6 +129,7 @@ module tb_queue_fetch;
   logic                  search_enable;
   logic [9:0]            free_tags;
   logic [7:0]            buffer_free;
+  logic [1:0]            grants_sizing;
   logic                  assemble_valid;
   logic [511:0]          assemble_data;
   logic [6:0]            oldest_sq;
@@ -242,6 +243,7 @@ module tb_queue_fetch;
     .tag_limit         (tag_limit),
     .free_tags         (free_tags),
     .buffer_free       (buffer_free),
+    .grants_sizing     (grants_sizing),
     .arb_weight_high   (arb_weight_high),
     .arb_weight_medium (arb_weight_medium),
     .arb_weight_low    (arb_weight_low),
@@ -265,6 +267,7 @@ module tb_queue_fetch;
     .search_enable         (search_enable),
     .free_tags             (free_tags),
     .buffer_free           (buffer_free),
+    .grants_sizing         (grants_sizing),
     .sq_active             (sq_active),
     .sq_tail               (sq_tail),
     .sq_fetch_pointer      (sq_fetch_pointer),
@@ -363,6 +366,10 @@ module tb_queue_fetch;
 
   read_t reads[$];
   int    host_latency = 20;
+  int    host_latency_spread = 0;
+  int    error_beat = 1;
+  logic  ar_log_on = 1'b0;
+  int    ar_log[$];
   int    arready_percent = 100;
   int    error_sq = -1;
   int    error_burst = 0;
@@ -401,7 +408,9 @@ module tb_queue_fetch;
       ar_index[queue] = (ar_index[queue] + entries) % sq_size[queue];
       request.address     = m_axi_araddr;
       request.beats       = int'(m_axi_arlen) + 1;
-      request.ready_cycle = cycle + host_latency;
+      request.ready_cycle = cycle + host_latency
+                            + ((host_latency_spread != 0) ? int'($urandom_range(host_latency_spread)) : 0);
+      if (ar_log_on) ar_log.push_back(queue);
       request.error       = (queue == error_sq) && (bursts_of_sq[queue] == error_burst);
       bursts_of_sq[queue] = bursts_of_sq[queue] + 1;
       reads.push_back(request);
@@ -422,7 +431,7 @@ module tb_queue_fetch;
     if (reads.size() != 0 && reads[0].ready_cycle <= cycle) begin
       m_axi_rvalid <= 1'b1;
       m_axi_rdata  <= beat_at(reads[0].address + 64'(32 * beat_number));
-      m_axi_rresp  <= (reads[0].error && beat_number == 1) ? 2'b10 : 2'b00;
+      m_axi_rresp  <= (reads[0].error && beat_number == error_beat) ? 2'b10 : 2'b00;
       m_axi_rlast  <= beat_number == reads[0].beats - 1;
     end
     else begin
@@ -491,6 +500,28 @@ module tb_queue_fetch;
       end
       else begin
         grants_of_class[sq_class[grant_queue]] = grants_of_class[sq_class[grant_queue]] + 1;
+      end
+    end
+  end
+
+  // Grants and the bursts that fetch applies for them
+  int grants_made = 0;
+  int grants_applied = 0;
+
+  always @(posedge clk) begin
+    if (grant_valid) grants_made = grants_made + 1;
+    if (fetch_advance_valid) grants_applied = grants_applied + 1;
+  end
+
+  // Every SQ head stays a slot of its queue
+  always @(posedge clk) begin
+    if (!reset) begin
+      for (int queue = 0; queue <= 10; queue++) begin
+        if (sq_enabled[queue]) begin
+          check("head_wrap", u_queue_pointers.sq_head[queue] <= sq_last_slot[queue],
+                $sformatf("SQ %0d head %0d past its last slot %0d", queue,
+                          u_queue_pointers.sq_head[queue], sq_last_slot[queue]));
+        end
       end
     end
   end
@@ -839,6 +870,150 @@ module tb_queue_fetch;
     check("read_error", discarded[9] == 0 && received[9] == 12, "SQ 9 after re-enable");
   endtask
 
+
+  // Weighted round-robin while the buffer and the tags run out: one class after another in the
+  // order high, medium, low (each weight 1), the queues of a class in turn, and no grant that
+  // fetches nothing
+  function automatic int class_of_queue(int queue);
+    return (queue - 3) / 2;
+  endfunction
+
+  task automatic check_turns(string phase, int count);
+    int checked;
+    checked = 0;
+    for (int index = 1; index < ar_log.size() && index < count; index++) begin
+      int previous;
+      int current;
+      previous = ar_log[index - 1];
+      current  = ar_log[index];
+      checked++;
+      check("grant_turns", class_of_queue(current) == (class_of_queue(previous) + 1) % 3,
+            $sformatf("%s: read %0d of SQ %0d (class %0d) after SQ %0d (class %0d)", phase, index,
+                      current, class_of_queue(current), previous, class_of_queue(previous)));
+      if (index >= 3) begin
+        check("grant_turns", current != ar_log[index - 3],
+              $sformatf("%s: read %0d of SQ %0d, and its class's read before was SQ %0d too",
+                        phase, index, current, ar_log[index - 3]));
+      end
+    end
+    check("grant_turns", checked == count - 1,
+          $sformatf("%s: %0d reads, expected at least %0d", phase, ar_log.size(), count));
+  endtask
+
+  task automatic test_grant_turns();
+    int made_before;
+    int applied_before;
+    wait_idle(4000);
+    for (int queue = 0; queue <= 10; queue++) begin
+      if (sq_enabled[queue]) configure(1'b0, queue, sq_size[queue], 0, 1'b0);
+    end
+    arb_weight_high     = 8'd0;
+    arb_weight_medium   = 8'd0;
+    arb_weight_low      = 8'd0;
+    tag_limit           = 10'd0;
+    host_latency        = 150;
+    host_latency_spread = 100;
+    arready_percent     = 100;
+    for (int queue = 3; queue <= 8; queue++) begin
+      configure(1'b0, queue, 1024, 1 + class_of_queue(queue), 1'b1);
+      sq_host_tail[queue] = 0;
+      submitted[queue]    = 0;
+      received[queue]     = 0;
+      discarded[queue]    = 0;
+    end
+    for (int queue = 3; queue <= 8; queue++) submit(queue, 100);
+
+    // The buffer fills: 600 entries against 128 places, reads answered 150 to 250 cycles on
+    made_before    = grants_made;
+    applied_before = grants_applied;
+    ar_log.delete();
+    ar_log_on = 1'b1;
+    @(negedge clk);
+    tag_limit = 10'd128;
+    wait_idle(40000);
+    ar_log_on = 1'b0;
+    $display("grant turns, buffer: %0d reads, %0d grants, %0d applied", ar_log.size(),
+             grants_made - made_before, grants_applied - applied_before);
+    check_turns("buffer", 60);
+    check("grant_turns", grants_made - made_before == grants_applied - applied_before,
+          $sformatf("buffer: %0d grants and %0d bursts", grants_made - made_before,
+                    grants_applied - applied_before));
+
+    // The tags run out: none comes back until 496 are held and the admin reserve is reached
+    made_before    = grants_made;
+    applied_before = grants_applied;
+    ar_log.delete();
+    hold_tags = 1'b1;
+    tag_limit = 10'd0;
+    for (int queue = 3; queue <= 8; queue++) submit(queue, 100);
+    ar_log_on = 1'b1;
+    @(negedge clk);
+    tag_limit = 10'd128;
+    repeat (4000) @(negedge clk);
+    ar_log_on = 1'b0;
+    check("grant_turns", free_tags == 10'd16,
+          $sformatf("tags: %0d free with none returned, expected the 16 of the admin reserve",
+                    free_tags));
+    $display("grant turns, tags: %0d reads, %0d grants, %0d applied", ar_log.size(),
+             grants_made - made_before, grants_applied - applied_before);
+    check_turns("tags", 48);
+    check("grant_turns", grants_made - made_before == grants_applied - applied_before,
+          $sformatf("tags: %0d grants and %0d bursts", grants_made - made_before,
+                    grants_applied - applied_before));
+    hold_tags = 1'b0;
+    wait_idle(40000);
+    host_latency_spread = 0;
+    for (int queue = 3; queue <= 8; queue++) begin
+      check("grant_turns", received[queue] == 200 && discarded[queue] == 0,
+            $sformatf("SQ %0d received %0d of 200, %0d discarded", queue, received[queue],
+                      discarded[queue]));
+    end
+  endtask
+
+  // SQ head after a read error: bursts issued behind the failing one advance the head past the
+  // end of the queue unless their sum wraps
+  task automatic test_head_wrap();
+    configure(1'b0, 1, 17, 0, 1'b1);
+    sq_host_tail[1] = 0;
+    submitted[1]    = 0;
+    received[1]     = 0;
+    discarded[1]    = 0;
+    host_latency    = 6;
+    submit(1, 10);
+    wait_idle(4000);
+    read_status(1);
+    check("head_wrap", status_sq_pointers[27:16] == 12'd10 && status_sq_pointers[11:0] == 12'd10,
+          $sformatf("SQ 1 head %0d tail %0d, expected 10 and 10", status_sq_pointers[27:16],
+                    status_sq_pointers[11:0]));
+
+    // Entries 10 to 14 in one burst, then 15 and 16 and 0 to 7 in two more, all issued before
+    // the first returns; the first burst fails on its fifth beat, the first of entry 12
+    host_latency = 120;
+    error_sq     = 1;
+    error_burst  = bursts_of_sq[1];
+    error_beat   = 4;
+    submit(1, 5);
+    repeat (12) @(negedge clk);
+    check("head_wrap", bursts_of_sq[1] == error_burst + 1, "first burst of SQ 1 not issued");
+    submit(1, 10);
+    wait_idle(4000);
+    read_status(1);
+    check("head_wrap", status_flags[2], "SQ 1 not faulted");
+    check("head_wrap", bursts_of_sq[1] == error_burst + 3,
+          $sformatf("SQ 1 read in %0d bursts, expected 3", bursts_of_sq[1] - error_burst));
+    check("head_wrap", status_sq_pointers[27:16] == 12'd3,
+          $sformatf("SQ 1 head %0d, expected 3 (10 and the clean bursts of 2 and 8, wrapped at 17)",
+                    status_sq_pointers[27:16]));
+    check("head_wrap", received[1] - discarded[1] == 12,
+          $sformatf("%0d entries of SQ 1 went on, expected 12 (10 before, then 10 and 11)",
+                    received[1] - discarded[1]));
+    error_sq   = -1;
+    error_beat = 1;
+    configure(1'b0, 1, 17, 0, 1'b0);
+    check("head_wrap", free_tags == 10'd512 && buffer_free == 8'd128,
+          $sformatf("free tags %0d, buffer %0d", free_tags, buffer_free));
+  endtask
+
   task automatic final_checks();
     for (int queue = 0; queue <= 10; queue++) begin
       read_status(queue);
@@ -873,6 +1048,8 @@ module tb_queue_fetch;
     test_fetch();
     test_read_error();
     final_checks();
+    test_grant_turns();
+    test_head_wrap();
 
     passed = 0;
     failed = 0;
@@ -881,8 +1058,8 @@ module tb_queue_fetch;
       if (check_errors[name] == 0) passed++;
       else failed++;
     end
-    if (check_count.size() != 9) begin
-      $display("FAIL %0d of 9 checks ran", check_count.size());
+    if (check_count.size() != 11) begin
+      $display("FAIL %0d of 11 checks ran", check_count.size());
       failed++;
     end
     if (break_check != "" && !check_count.exists(break_check)) begin
