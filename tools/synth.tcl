@@ -14,6 +14,9 @@ read_liberty {*}$tech(macro_libs)
 read_lef $tech(tech_lef) {*}$tech(cell_lefs) {*}$tech(macro_lefs)
 flow_source $tech(rc)
 
+# Constants come from the set-up's tie cells
+set_tie_cells -high $tech(tie_high) -low $tech(tie_low)
+
 # Registers
 # Registers stay as written, with their own polarity, so that the RTL check and
 # the equivalence check pair them by name.
