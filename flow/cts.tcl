@@ -311,7 +311,7 @@ estimate_parasitics -placement
 set setup_margin [expr {0.05 * $period}]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement
 

@@ -73,7 +73,7 @@ if {[llength $misses]} {
     repair_design -slew_margin 20
     scan_enable_case 1
     repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold -hold_margin $hold_margin
 
     # Legalization moves only the new and the resized cells, so every other
     # cell is locked around it.

@@ -46,6 +46,21 @@ proc read_routed_stage {name spef} {
     }
 }
 
+# Hold repair with the hold-fix cells of the set-up. The delay cells among them
+# fall under the don't-use list, which every stage applies when it reads its
+# database, so they are freed for this repair alone and barred again after it;
+# the other stages can't pick them as buffers or sizes.
+proc repair_hold {args} {
+    global tech
+    set barred [lmap cell $tech(hold_cells) {
+        if {$cell ni $tech(dont_use)} continue
+        set cell
+    }]
+    if {[llength $barred]} { unset_dont_use $barred }
+    repair_timing -hold {*}$args
+    if {[llength $barred]} { set_dont_use $barred }
+}
+
 proc write_stage {name} {
     global pnr_dir
     write_db $pnr_dir/$name.odb

@@ -45,13 +45,15 @@ DONT_USE = [
 # and clock gates only where the RTL instantiates them.
 SYNTH_DONT_USE = ["SDF*_ASAP7*", "ICG*_ASAP7*"]
 
+# The clock tree is built from buffers alone.
 CLOCK_BUFFERS = ["BUFx4_ASAP7_75t_L", "BUFx8_ASAP7_75t_L", "BUFx12_ASAP7_75t_L", "BUFx16f_ASAP7_75t_L"]
-CLOCK_INVERTERS = ["INVx4_ASAP7_75t_L", "INVx8_ASAP7_75t_L", "INVx13_ASAP7_75t_L"]
 
-# The HB delay cells fall under *xp*. Hold repair frees them again.
+# Hold repair picks from these. The HB delay cells fall under *xp*, so the
+# layout's hold repair frees them for its own call and bars them again after it.
 HOLD_CELLS = ["HB1xp67_ASAP7_75t_L", "HB2xp67_ASAP7_75t_L", "HB3xp67_ASAP7_75t_L", "HB4xp67_ASAP7_75t_L",
               "BUFx2_ASAP7_75t_L"]
 
+# Synthesis ties constants to these.
 TIE_HIGH = ("TIEHIx1_ASAP7_75t_L", "H")
 TIE_LOW = ("TIELOx1_ASAP7_75t_L", "L")
 TAP_CELL = "TAPCELL_ASAP7_75t_L"
@@ -176,7 +178,7 @@ def main():
     dont_use = expand(DONT_USE, cells, "don't-use")
     synth_dont_use = dont_use + [cell for cell in expand(SYNTH_DONT_USE, cells, "synthesis don't-use")
                                  if cell not in dont_use]
-    named = CLOCK_BUFFERS + CLOCK_INVERTERS + HOLD_CELLS + [TIE_HIGH[0], TIE_LOW[0], PORT_DRIVER]
+    named = CLOCK_BUFFERS + HOLD_CELLS + [TIE_HIGH[0], TIE_LOW[0], PORT_DRIVER]
     named += [f"{cell}_ASAP7_75t_L" for pair in SCAN_TWINS.items() for cell in pair]
     for cell in named:
         if cell not in cells:
@@ -185,7 +187,7 @@ def main():
     for cell in [TAP_CELL] + FILLERS:
         if cell not in physical:
             fail(f"cell {cell} is not in {cell_lefs[0]}")
-    for cell in CLOCK_BUFFERS + CLOCK_INVERTERS + [TIE_HIGH[0], TIE_LOW[0]]:
+    for cell in CLOCK_BUFFERS + [TIE_HIGH[0], TIE_LOW[0]]:
         if cell in dont_use:
             fail(f"{cell} is both named for use and barred")
     slvt_share_cells = sorted(cell for cell in cells if cell.endswith("_SL"))
@@ -220,7 +222,6 @@ def main():
         f"set tech(dont_use) {tcl_list(dont_use)}",
         f"set tech(synth_dont_use) {tcl_list(synth_dont_use)}",
         f"set tech(clock_buffers) {tcl_list(CLOCK_BUFFERS)}",
-        f"set tech(clock_inverters) {tcl_list(CLOCK_INVERTERS)}",
         f"set tech(hold_cells) {tcl_list(HOLD_CELLS)}",
         f"set tech(tie_high) {tcl_list(TIE_HIGH)}",
         f"set tech(tie_low) {tcl_list(TIE_LOW)}",
