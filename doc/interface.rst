@@ -145,12 +145,12 @@ A read fetches 1 to 8 consecutive entries of one SQ. A burst never passes the en
 The engine fetches only what it has buffer space and tags for, so it never stalls R. Several bursts
 of one SQ can be outstanding, and each starts where the previous one ended.
 
-A read that returns ``RRESP`` other than OKAY on any beat faults its SQ: every entry of that SQ
-that has not yet gone on to validation is discarded with its tag, no later burst of that SQ is
-issued (bursts already queued for AR are issued and their entries discarded), and the SQ's
-faulted status bit is set. Entries of the same burst whose two beats arrived before the error beat
-may already be on their way east, because holding them for the burst's last beat would break the
-command latency. The fault is cleared by disabling the SQ.
+A read that returns ``RRESP`` other than OKAY on any beat faults its SQ: every entry of that SQ that
+has not yet gone on to validation is discarded with its tag, no later burst of that SQ is issued
+(bursts already queued for AR are issued and their entries discarded), the SQ's faulted status bit
+is set, and the read error bit of ``STATUS`` is set. Entries of the same burst whose two beats
+arrived before the error beat may already be on their way east, because holding them for the burst's
+last beat would break the command latency. The fault is cleared by disabling the SQ.
 
 An entry is discarded when its SQ is disabled or faulted in the cycle in which validation takes it
 from the fetch buffer. An entry already taken is sent east or gets its error completion.
@@ -167,8 +167,8 @@ Each posted completion is a 16-byte entry written to its CQ slot. One write beat
 accepts both. Writes to one CQ are issued in slot order, and their B responses come back in order.
 
 A write whose ``BRESP`` is not OKAY faults its CQ: its park list is emptied (tags returned, the
-completions counted as dropped), later completions to it are dropped and counted, and the CQ's
-faulted status bit is set. Cleared by disabling the CQ.
+completions counted as dropped), later completions to it are dropped and counted, the CQ's faulted
+status bit is set, and the write error bit of ``STATUS`` is set. Cleared by disabling the CQ.
 
 A read or write error on a queue that is already disabled sets the read or write error status bit
 but does not fault the queue, and enabling a queue clears its faulted bit.
@@ -248,10 +248,10 @@ Completions (east)
      - One credit per pulse. 64 pulses when the core becomes ready, then one for each staging
        slot freed.
 
-A completion whose tag is not in use (unknown, or a repeat of one already received) is dropped,
-counted as an unknown tag, and sets the unknown tag status bit. Its credit is returned. A
-completion to a CQ that is disabled or faulted is dropped and counted as dropped, and its tag is
-released.
+A completion whose tag is not in use (unknown, a repeat of one already received, or the tag of a
+command that failed validation) is dropped, counted as an unknown tag, and sets the unknown tag
+status bit. Its credit is returned. A completion to a CQ that is disabled or faulted is dropped and
+counted as dropped, and its tag is released.
 
 Completion queue entry
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -351,18 +351,17 @@ discarded with no completion, and their tags are released.
 Tags
 ----
 
-There are 512 tags. Each fetched entry owns one from its fetch until its completion is posted or
-dropped. The tag is reserved when the burst is issued, so a fetched entry never waits for one, and
-its number is chosen when validation takes the entry. A completion whose tag is not in use that
-arrives while the command given that tag is on its way east may be taken as either that command's
-completion or an unknown tag, and the command's own completion then counts as the other. After
-a reset tags are given out in the order 0, 1, 2 and on. Later the next tag is the lowest free one
-at or after the tag last given out, wrapping at 511, so a returned tag can be given out again as
-soon as the cycle after its return, and a repeated completion of it is then the new command's. Tags and
-buffer space are reserved when the burst is queued for AR, two cycles after its grant, and each
-grant is sized with the reservations before it counted. A grant whose SQ has been disabled or
-faulted by then, or whose entries or tag room a tail doorbell or a ``TAG_LIMIT`` write has taken
-back, is dropped without a reservation, and counts as a turn of its SQ and its class.
+There are 512 tags. Each fetched entry owns one from its fetch until its completion is posted (given
+its CQ slot, before its write is issued) or dropped. The tag is reserved when the burst is issued,
+so a fetched entry never waits for one, and its number is chosen when validation takes the entry. A
+completion whose tag is not in use that arrives while the command given that tag is on its way east
+may be taken as either that command's completion or an unknown tag, and the command's own completion
+then counts as the other. After a reset tags are given out in the order 0, 1, 2 and on; after that
+the order is free. A repeated completion of a tag that has been given out again is the new
+command's. Tags and buffer space are reserved when the burst is queued for AR, two cycles after its
+grant, and each grant is sized with the reservations before it counted. A grant whose SQ has been
+disabled or faulted by then, or whose entries or tag room a tail doorbell or a ``TAG_LIMIT`` write
+has taken back, is dropped without a reservation, and counts as a turn of its SQ and its class.
 
 - The admin SQ may use every free tag. Any other SQ is granted a burst only if 16 tags stay
   free afterwards, so the admin queue is never starved by a CQ that the host stops reading.
@@ -378,11 +377,11 @@ Arbitration
 
 An SQ takes part when it is enabled, not faulted, has entries that are not yet fetched, and the
 buffer and the tag rules above allow at least one entry with eight entries set aside for each grant
-that is not yet reserved, so that every grant fetches at least one entry. One grant is made every two cycles, in
-this order: the admin SQ, then the urgent class, then weighted round-robin over the high, medium
-and low classes. In a weighted round, a class with weight ``w`` (the register field plus one) gets
-up to ``w`` grants before the next class in turn. Within a class, queues are served round-robin.
-A granted SQ is not granted again until its fetch pointer has moved.
+that is not yet reserved, so that every grant fetches at least one entry. One grant is made every
+two cycles, in this order: the admin SQ, then the urgent class, then weighted round-robin over the
+high, medium and low classes. In a weighted round, a class with weight ``w`` (the register field
+plus one) gets up to ``w`` grants before the next class in turn. Within a class, queues are served
+round-robin. A granted SQ is not granted again until its fetch pointer has moved.
 
 Interrupts (west)
 -----------------
@@ -400,15 +399,16 @@ Interrupts (west)
      - out
      - MSI-X vector number.
 
-A posted entry counts towards the interrupt vector of its CQ once the B response of its write has
-arrived, if the CQ's interrupt enable is set. The vector and enable are those that the CQ had when
-the entry was posted. A vector is requested when its count exceeds the aggregation threshold, also
-when two entries count together or the threshold is lowered below the count, or when it has a
-count and the aggregation time has passed since its first counted entry. A request clears the
-count. A vector has at most one request waiting; a further trigger while one waits is merged into
-it. Waiting requests are presented lowest vector first, and ``irq_vector`` holds while
-``irq_valid`` waits, so a high vector can wait while lower vectors trigger faster than
-``irq_ready`` accepts.
+A posted entry counts towards the interrupt vector of its CQ once an OKAY B response of its write
+has arrived, if the CQ's interrupt enable is set. An entry whose write gets an error response counts
+neither there nor in ``COMPLETIONS``. The vector and enable are those that the CQ had when the entry
+was posted. A vector is requested when its count exceeds the aggregation threshold, also when two
+entries count together or the threshold is lowered below the count, or when it has a count and the
+aggregation time has run out, counted in whole ticks, so between time - 1 and time ticks after its
+first counted entry. A request clears the count. A vector has at most one request waiting; a further
+trigger while one waits is merged into it. Waiting requests are presented lowest vector first, and
+``irq_vector`` holds while ``irq_valid`` waits, so a high vector can wait while lower vectors
+trigger faster than ``irq_ready`` accepts.
 
 Time is counted in ticks of ``TICK_CYCLES`` cycles (100 us at 1.1 GHz by default). An aggregation
 time of 0 requests at the next check of the vector, which comes at most 128 cycles later while
@@ -458,8 +458,7 @@ except in these cases, where the response goes out in the same slot at once:
 
 The response of an accepted access goes into the first empty slot that passes the node once the
 access has finished (a write response has data 0). A read of an unused field returns 0. The
-access stays in progress until its response has left, so the master must leave empty slots, and
-must not send node 1 another request while an access that it started there has had no response.
+access stays in progress until its response has left, so the master must leave empty slots.
 
 An access to ``CQ_BASE_LO``, ``CQ_BASE_HI`` or ``CQ_CONFIG`` waits while completions post on
 consecutive cycles, at most about 1,000 cycles, and other requests get busy responses meanwhile.
@@ -531,7 +530,7 @@ Registers are 32 bits wide, at word addresses. Reset values are 0 unless given.
    * - 0x00E
      - ``COMPLETIONS``
      - RO
-     - Completions posted (written and answered by B)
+     - Entries whose write had an OKAY B response
    * - 0x010
      - ``DIAG_TAG``
      - RW
@@ -539,7 +538,9 @@ Registers are 32 bits wide, at word addresses. Reset values are 0 unless given.
    * - 0x020 to 0x02F
      - ``DIAG_DATA``
      - RO
-     - Word i of the row captured by the last ``DIAG_TAG`` write
+     - Word i of the row of the tag of the last ``DIAG_TAG`` write: the last command given the
+       tag, as sent east with the tag in its identifier field; while a completion of the tag is
+       parked, words 0 to 3 hold that completion
    * - 0x100 + 16q + 0
      - ``SQ_BASE_LO``
      - RW
@@ -585,11 +586,11 @@ ignored. Sizes run from 2 to 4096 entries (size minus one from 1 to 4095).
 Queue set-up
 ~~~~~~~~~~~~
 
-A queue's base, size, class, CQ, vector and interrupt enable can be written only while the queue
-is disabled. Writes to them while it is enabled are ignored, except that a write with the enable
-bit clear disables the queue. A write with the enable bit set to a queue that is already enabled
-changes nothing, not even the pointers, and does not set the enable refused status bit. Enabling an SQ sets its tail, fetch pointer and head to 0. Enabling a CQ sets its tail and
-head to 0 and its phase to 1.
+A queue's base, size, class, CQ, vector and interrupt enable can be written only while the queue is
+disabled. Writes to them while it is enabled are ignored, except that a write with the enable bit
+clear disables the queue. A write with the enable bit set to a queue that is already enabled changes
+nothing, not even the pointers, and does not set the enable refused status bit. Enabling an SQ sets
+its tail, fetch pointer and head to 0. Enabling a CQ sets its tail and head to 0 and its phase to 1.
 
 Enabling is refused while the queue is busy:
 
@@ -609,16 +610,16 @@ The CQ busy bit of ``QUEUE_STATUS`` reports the same state for that queue alone.
 counted a CQ as busy while a completion write of any CQ awaited its B response, and every CQ as
 busy for the two cycles in which a disable or a write error of any CQ waited to reach posting.
 
-A refused enable leaves the queue disabled and sets the enable refused status bit. Firmware
-disables the SQs that map to a CQ, and waits for them to go idle, before it disables the CQ, as
-NVMe asks of a host. An SQ is idle once its last completion is posted, which can be before that
-completion's write has its B response. Firmware therefore enables an SQ again only once the CQ
-that took its completions is no longer busy and the host has read those completions, so that the
-host never reads an old SQ head as the head of the new queue. Note that on a CQ shared with other
-active SQs the busy bit clears only between their writes, and under steady traffic it can stay
-set for as long as that traffic lasts. A tail doorbell that was sent before the disable and arrives after the
-enable is taken as a doorbell of the new queue; the host sends no doorbell to a queue that it is
-deleting.
+A refused enable leaves the queue disabled, stores the other fields of the write, and sets the
+enable refused status bit. Firmware disables the SQs that map to a CQ, and waits for them to go
+idle, before it disables the CQ, as NVMe asks of a host. An SQ is idle once its last completion is
+posted, which can be before that completion's write has its B response. Firmware therefore enables
+an SQ again only once the CQ that took its completions is no longer busy and the host has read those
+completions, so that the host never reads an old SQ head as the head of the new queue. Note that on
+a CQ shared with other active SQs the busy bit clears only between their writes, and under steady
+traffic it can stay set for as long as that traffic lasts. A tail doorbell that was sent before the
+disable and arrives after the enable is taken as a doorbell of the new queue; the host sends no
+doorbell to a queue that it is deleting.
 
 Requests on one resource
 ------------------------
