@@ -41,18 +41,24 @@ extraction, because sign-off reads hold on its own extraction a few ps apart (ru
 Record
 ------
 
-The layout of release 3.0 is run 025, try 025b: the 3.0 RTL at 0.800 ns on the floorplan of 2.1,
-built by commit 5515a2f. The rows of the layout come from its stage reports, and the sign-off row
-from the whole sign-off run of 025b with ``--record``.
+The current layout is run 027: the RTL of release 3.0 with the arbiter's room rule and the SQ
+head wrap repaired, and hold repair with the delay cells of the set-up, on the floorplan of 2.1,
+built by commit 441882e. The rows of the layout come from its stage reports, and the sign-off row
+from the whole sign-off run of 027 with ``--record``.
 
 .. include:: margin_table.rst
 
-Synthesis keeps +6.0 ps beyond its margin, placement +18.0 ps and the tree +15.4 ps. The first
-layout at 0.800 ns, the 2.1 RTL on the same floorplan (try 025a), kept -7.0, +9.6 and +1.5 ps;
-the estimate's miss came from the tree that it counted against every output, and the thin
-figure after the tree from the fan-out of ``cmd_ready`` (run 025). At the end of the flow 025b
-has +53.0 ps against 2.1's +96.7 ps at a period 109 ps longer, so synthesis and repair at the
-new clock found about 65 ps of the difference.
+Synthesis keeps +20.0 ps beyond its margin, placement +9.2 ps and the tree +4.5 ps. Hold repair
+after the tree keeps the 40 ps setup margin, and with the delay cells it pads up to it: the
+input ``cmd_ready`` ends 4.5 ps beyond the margin with an ``HB1xp67`` cell on its path, and the
+coalescing write 5.5 ps beyond it with an ``HB2xp67`` and an ``HB3xp67``, where the plain buffers
+of run 025b left +15.4 ps (run 027). At the end of the flow 027 has +39.6 ps
+and sign-off +43.9 ps, against +53.0 and +61.4 ps in 025b.
+
+Release 3.0 kept the following, in its layout of run 025 (025b, commit 5515a2f) and the whole
+sign-off run of 025b with ``--record``:
+
+.. include:: margin_table_3_0.rst
 
 Release 2.1 kept the following at 0.909 ns, in its layout of run 023 (023f, commit eed6d3a) and
 its sign-off run with ``--only`` for the layout, timing and power groups and ``--record``:
@@ -64,7 +70,7 @@ sign-off run on a clean checkout of commit 3f9c0be (SIGNOFF PASS, 28 checks):
 
 .. include:: margin_table_2_0.rst
 
-The shift mode, at 10 ns, keeps 4.25 ns of setup at SS at sign-off (run 025b), and is left out
+The shift mode, at 10 ns, keeps 4.22 ns of setup at SS at sign-off (run 027), and is left out
 of the table.
 
 Refreshing the record

@@ -635,40 +635,47 @@ The 2.1 RTL was synthesized at 0.800 ns and laid out on the 2.1 floorplan (run 0
 classes them by unit and cause. The run record gives the classes below 96 ps at placement and
 after the clock tree. After the tree the fan-out of ``cmd_ready`` to the 1,024 data registers of
 the command output came first (1,030 endpoints, +42.8 ps). It is removed at its cause in the RTL
-(Pipelines), and on the 3.0 RTL (try 025b) the latest classes after the tree are these.
+(Pipelines). On the current RTL and flow (run 027), where hold repair pads with delay cells up to
+the stage margin, the latest classes after the tree are these.
 
-.. list-table:: Latest classes after the tree at 0.800 ns, try 025b (margin 40 ps)
+.. list-table:: Latest classes after the tree at 0.800 ns, run 027 (margin 40 ps)
    :header-rows: 1
 
    * - Class
      - Endpoints below 96 ps
      - Worst slack
-   * - Input ``irq_ready``
-     - 11
-     - +51.6 ps
-   * - Input ``m_axi_arready``
-     - 121
-     - +55.4 ps
    * - Coalescing write, from ``tick_now`` through the expiry test to the memory's data pins
-     - 16
-     - +56.8 ps
+     - 35
+     - +45.5 ps
+   * - Input ``cmd_ready``
+     - 5
+     - +46.4 ps
+   * - Input ``m_axi_arready``
+     - 133
+     - +49.7 ps
+   * - Tag table writes, from the posting unit to the memories' data and address pins
+     - 49
+     - +50.3 ps
    * - Input ``m_axi_wready``
-     - 439
-     - +58.0 ps
+     - 332
+     - +51.8 ps
+   * - Input ``irq_ready``
+     - 8
+     - +64.3 ps
    * - Tag search
-     - 24
-     - +66.7 ps
+     - 19
+     - +65.1 ps
    * - Cycle-3 CQ read into the ``update_*`` registers
-     - 9
-     - +84.6 ps
+     - 2
+     - +79.7 ps
    * - Cycle-4 CQ update loop into ``last_*`` and the result registers
-     - 1
-     - +94.1 ps
+     - none below 96 ps
+     -
 
 The AXI ready inputs each select the next value of a port register group, several hundred flops
 in all, and the W group spreads east of the fetch buffer column. They hold the margin, so the
 RTL keeps them (design review, row 70). The CQ update loop of the specification's known risks
-keeps one cycle with 94 ps to spare.
+keeps one cycle with more than 96 ps to spare.
 
 The port budgets above count the tree as cancelling at the ports. With the 5% derate on the
 clock network it cancels only in part: at SS an input's reference is the late mean arrival and
