@@ -6,17 +6,16 @@ database of the layout by ``make views`` into ``$(BUILD)/handoff``. ``make views
 them back with the open tools and fails when a view does not load or its port timing disagrees
 with the block's own. ``make views-readback`` reads the GDS, the SPEF of each corner and the SDC
 of each mode back in sessions of their own and fails when one does not match the layout. The
-views are those of run 025, the layout of release 3.0, in the try that was kept, 025b, with 93,639
-cells. The figures here come from views-025, on the final database of 025b. A few statements rest
-on runs on the views of release 1.1 (run 019, whose final database lies in ``build/eco/pnr``) or
-of release 2.0 (run 021) that were not repeated on 3.0:
+views are those of run 027, the layout of release 3.1, with 89,767 cells. The figures here come
+from views-027, on the final database of 027. A few statements rest on runs on the views of
+release 1.1 (run 019, whose final database lies in ``build/eco/pnr``) or of release 2.0 (run 021)
+that were not repeated since:
 
-* **views-025**: the targets ``views``, ``views-check`` and ``views-readback`` in the build folder
-  of 025b. They rebuilt no stage of the layout, wrote every view, the GDS included, into its
-  ``handoff`` folder, and read them back. The check passed (12,576 figures compared, worst
-  difference 0.92 ps, 8 listed, 0 failures), and so did the read-back (6 read-backs, 0 failures).
-  The project's checks after the whole sign-off run of 025b repeated the check and the read-back
-  with the same result.
+* **views-027**: the targets ``views``, ``views-check`` and ``views-readback`` in the build folder
+  of 027, run by ``make checks`` after the whole sign-off run. They rebuilt no stage of the layout,
+  wrote every view, the GDS included, into its ``handoff`` folder, and read them back. The check
+  passed (12,576 figures compared, worst difference 1.02 ps, 8 listed, 0 failures), and so did the
+  read-back (6 read-backs, 0 failures).
 * **views-021**: the same targets on the final database of run 021 (release 2.0). Its first
   read-back failed on 467 endpoints of the shift mode, which the third rule under Views now
   accepts, and ``make views-readback-sdc-fault`` ran on its views.
@@ -34,7 +33,7 @@ of release 2.0 (run 021) that were not repeated on 3.0:
   A copy of the wrapper session without any change gave port timing files identical to those of
   views-019 at SS and FF.
 
-Every figure of views-025 is printed by ``make views`` (the ``views:`` lines of the model logs),
+Every figure of views-027 is printed by ``make views`` (the ``views:`` lines of the model logs),
 stands in the reports ``check.rpt`` and ``readback.rpt`` in the ``views`` folder of the build, or
 was read from the views, logs, port timing files and clock reports of that run, so it can be
 refreshed from there. The files of views-019-bad-arc and views-019-trials are not kept in the
@@ -50,22 +49,22 @@ Views
      - Content
      - Corner
      - Made by
-     - Read back by, and result (views-025)
+     - Read back by, and result (views-027)
    * - ``nqe.gds``
      - the layout, cells and SRAMs merged
      - none
      - a copy of the flow's final GDS
      - ``scripts/readback_gds.py`` with KLayout against ``final.def``: top cell ``nqe`` alone,
-       bounding box and outline on the die area of the DEF (310.392 by 196.020 um), all 23 SRAMs
+       bounding box and outline on the die area of the DEF (310.554 by 196.020 um), all 23 SRAMs
        placed as in the DEF, route shapes or vias on every router layer from M2 to M9. It also
        compares the standard cells and the routes with the DEF, as Not checked describes.
-       Passed in views-025
+       Passed in views-027
    * - ``nqe.lef``
      - abstract: outline, 1,583 signal pins (1,414 on M4, 169 on M5), VDD as 30 and VSS as 31
        M9 straps, obstructions on M1 to M9 and the threshold layers
      - none
      - ``write_abstract_lef`` on the final database
-     - fresh OpenROAD session: 310.392 by 196.020 um, 1,583 signal pins, supplies on M9 only,
+     - fresh OpenROAD session: 310.554 by 196.020 um, 1,583 signal pins, supplies on M9 only,
        no warning
    * - ``nqe_ss.lib``, ``nqe_tt.lib``, ``nqe_ff.lib``
      - timing model of the functional mode: setup and hold at each input, clock-to-output
@@ -74,24 +73,24 @@ Views
      - ``write_timing_model`` with the SPEF of the corner and the functional SDC without
        ``set_driving_cell``
      - fresh OpenROAD session: all three read, no warning. OpenSTA wrapper at SS and FF: within
-       0.92 ps of the flat block (table below)
+       1.02 ps of the flat block (table below)
    * - ``nqe.v``, ``nqe_power.v``
      - netlist without and with supply connections
      - none
      - ``write_verilog`` on the final database
      - ``nqe.v`` gives the wrapper its ports (1,581 data port bits, 547 inputs and 1,034
-       outputs, and two clocks) and is linked by the SPEF and SDC read-backs (653,593 instances,
-       97,901 nets). ``nqe_power.v`` was not read back
+       outputs, and two clocks) and is linked by the SPEF and SDC read-backs (661,113 instances,
+       94,062 nets). ``nqe_power.v`` was not read back
    * - ``nqe_ss.spef``, ``nqe_tt.spef``, ``nqe_ff.spef``
-     - parasitics of 97,718 signal nets. Of the 97,901 nets of the final DEF, 183 have no
+     - parasitics of 93,878 signal nets. Of the 94,062 nets of the final DEF, 184 have no
        entry, and none of them has a load
      - one extraction, named for each corner
      - OpenRCX on ``final.def``, as sign-off extracts
      - fresh OpenROAD session for each corner (``scripts/readback_timing.tcl``) on ``nqe.v``:
-       every driver with a load is annotated. The 183 drivers without parasitics drive no load:
+       every driver with a load is annotated. The 184 drivers without parasitics drive no load:
        178 read data outputs of the register files (100 of ``fakeregfile_128x64``, 78 of
-       ``fakeregfile_64x64``), 4 ``CON`` outputs of full adders and the unused input
-       ``m_axi_rlast``. The same at SS, TT and FF. The SPEF is also read by the
+       ``fakeregfile_64x64``), 4 ``CON`` outputs and one ``SN`` output of full adders and the
+       unused input ``m_axi_rlast``. The same at SS, TT and FF. The SPEF is also read by the
        sessions that write the models and the port timing, and by ``make clocks``
    * - ``nqe_func.sdc``, ``nqe_shift.sdc``
      - the constraints of each mode as timed after the tree
@@ -104,15 +103,15 @@ Views
        reference registers as described under Constraints
 
 In both modes ``check_setup`` also names the first stages of the two reset synchronizers as
-unconstrained, although ``set_max_delay`` bounds them (slack 758.6 ps from ``rst_n`` and
-9,957.8 ps from ``ring_rst_n`` in the functional mode), and the missing input delays of ``rst_n``
+unconstrained, although ``set_max_delay`` bounds them (slack 757.4 ps from ``rst_n`` and
+9,956.6 ps from ``ring_rst_n`` in the functional mode), and the missing input delays of ``rst_n``
 and ``ring_rst_n``. The read-back prints these and does not judge them (see Resets).
 
 In shift mode ``scan_en`` holds the SE pin of every clock gate at 1 by case analysis, and OpenSTA
 then passes no rising edge through the gate. Nothing behind a gate has a clocked arrival, so
-``check_setup`` names 7,792 endpoints in shift mode as unconstrained. The sign-off command times
+``check_setup`` names 8,259 endpoints in shift mode as unconstrained. The sign-off command times
 these gates itself, and its constrained and SDC checks passed in shift mode in the whole sign-off
-run of 025b. The read-back session therefore marks an open endpoint as gated when one of these
+run of 027. The read-back session therefore marks an open endpoint as gated when one of these
 holds:
 
 * the clock pin of its register or macro is driven from the GCLK of an open gate through buffers
@@ -122,15 +121,14 @@ holds:
   scan inputs and ``scan_out`` ports that follow a gated register in the chain, and the 119
   registers that take the read data of the queue-context SRAMs), or
 * it is an output port whose budget counts from a reference register behind an open gate, or every
-  startpoint of its fan-in is an input port of that kind or a register of the first rule. In 025b
-  this rule covers nothing, because the reference register of ``clk`` is clocked straight from the
-  tree (see Constraints). Where the reference sits behind a register gate, as in run 021e, it
-  covers the register pins that take only input ports of ``clk``: the data pins of the flops that
-  capture the data inputs and the scan inputs of the first flop of each ``clk`` chain, 467 pins
-  in 021e.
+  startpoint of its fan-in is an input port of that kind or a register of the first rule. In run
+  027 the reference register of ``clk`` sits behind a register gate (see Constraints), as in run
+  021e, so this rule covers the register pins that take only input ports of ``clk``: the data pins
+  of the flops that capture the data inputs and the scan inputs of the first flops of the ``clk``
+  chains, 466 pins (467 in 021e).
 
-In views-025, 7,547 of the endpoints meet the first rule and 245 the second, among them
-``scan_out[0]``, which follows ``u_fetch.first_beat[4]`` behind a gate of the fetch unit.
+In views-027, 7,548 of the endpoints meet the first rule, 245 the second and 466 the third. Those
+of the third include ``u_completion_in.port_data[0]``, which captures ``cpl_data[0]``.
 
 A gate counts as open only when its SE is 1, its CLK carries a clock and is not constant, and no
 ``set_disable_timing`` touches it or the buffers behind it, so that a clock cut anywhere else
@@ -144,10 +142,10 @@ empty. It is kept for endpoints that no rule covers.
 
    * - Endpoints named by ``check_setup``
      - before the rules (run 021)
-     - with the rules (025b)
+     - with the rules (027)
    * - gated, accepted
      - none
-     - 7,792 (behind 425 of the 451 gates)
+     - 8,259 (behind 425 of the 451 gates)
    * - listed, accepted
      - 119
      - none
@@ -159,18 +157,18 @@ empty. It is kept for endpoints that no rule covers.
      - 2
 
 The first column was read on an earlier try of run 021 with the check as it was then, and was not
-repeated on 3.0. In that try (021d) the reference register of ``clk`` was not gated either, and
-the read-back named 7,792 endpoints, as in 025b. The second column is that of views-025.
+repeated since. In that try (021d) the reference register of ``clk`` was not gated, and the
+read-back named 7,792 endpoints. The second column is that of views-027.
 
 ``make views-readback-sdc-fault`` also reads two broken copies of the shift SDC. Without the
 ``create_clock`` of ``ring_clk`` the registers of that clock fail as unconstrained, and with the
 clock arc of one gate (``u_axi_write.g_queue[0].g_slice[0]``) disabled the 32 registers of
 ``u_axi_write.queue`` behind it fail on their D and SI pins. This was seen on the views of run 021
-and was not repeated on 3.0.
+and was not repeated since.
 
 The ASAP7 extraction rules hold a single corner, so the three SPEF files are the same extraction. In
-views-025 the three files are identical byte for byte. Each model is written with only the libraries
-of its own corner loaded. In views-019-trials, which were not repeated on 3.0, a fast model written
+views-027 the three files are identical byte for byte. Each model is written with only the libraries
+of its own corner loaded. In views-019-trials, which were not repeated since, a fast model written
 with the libraries of all three corners loaded was wrong in every set-up we tried. With the three
 corners defined and the model written for FF, its arcs matched the hand-off fast model, but it took
 the slow corner's minimum periods (863.6 ps for ``clk`` and 572.3 ps for ``ring_clk``, against 505.7
@@ -189,34 +187,32 @@ The SRAMs have typical views only
 
 The 23 SRAM macros have a single typical Liberty view, which the SDC derates by 10% early and late
 in place of real SS and FF views. Every figure that includes an SRAM arc is therefore an estimate
-at SS and FF. In views-025 the following figures rest, or may rest, on them:
+at SS and FF. In views-027 the following figures rest, or may rest, on them:
 
-* the SS setup slack of the block on the hand-off SPEF, +63.8 ps, whose worst path runs from
-  ``u_interrupts.tick_now[0]`` through the coalescing expiry test to the pin ``wdata_in[29]`` of
-  the coalescing-state SRAM ``u_interrupts.u_coalescing.u_bank1_slice0``, against the typical
-  view's setup of 50 ps (estimate). The minimum period of ``clk`` in the slow model, 736.2 ps, is
+* the SS setup slack of the block on the hand-off SPEF, +48.7 ps, whose worst path runs from
+  ``u_interrupts.tick_now[3]`` through the coalescing expiry test to the pin ``wdata_in[20]`` of
+  the coalescing-state SRAM ``u_interrupts.u_coalescing.u_bank0_slice0``, against the typical
+  view's setup of 50 ps (estimate). The minimum period of ``clk`` in the slow model, 751.3 ps, is
   the period less that slack and rests on the same path (estimate)
-* the FF hold paths into the SRAMs, the nearest of them +8.0 ps from ``u_fetch.first_beat[76]``
-  to the pin ``wd_in[76]`` of the fetch buffer SRAM ``u_fetch_buffer.u_memory.u_bank1_slice0``
+* the FF hold paths into the SRAMs, the nearest of them +12.5 ps from ``u_fetch.first_beat[107]``
+  to the pin ``wd_in[107]`` of the fetch buffer SRAM ``u_fetch_buffer.u_memory.u_bank0_slice0``
   (estimates)
-* the minimum period of ``clk`` in the TT and FF models (568.1 ps and 505.5 ps). The setup groups
+* the minimum period of ``clk`` in the TT and FF models (553.8 ps and 496.0 ps). The setup groups
   of ``clk`` in ``nqe_tt.paths.rpt`` and ``nqe_ff.paths.rpt`` hold only output paths from
-  ``u_tags.cmd_data``, so the internal paths behind these periods are not in the reports and may
-  end at an SRAM (estimates)
-* the models' clock tree delays of ``clk`` (365 to 440 ps late at SS, over both edges and the
+  ``u_tags.cmd_data`` and the input ``cmd_ready`` into ``u_tags.output_count``, so the internal
+  paths behind these periods are not in the reports and may end at an SRAM (estimates)
+* the models' clock tree delays of ``clk`` (365 to 442 ps late at SS, over both edges and the
   clock slews of the table), to the extent that they include the SRAMs' clock pins, which were
   not separated (estimates)
 
-The other four paths of the setup group of ``clk`` in ``nqe_ss.paths.rpt`` (+68.0 to +68.9 ps) touch
-no SRAM. Three run from ``u_tags.cmd_data`` registers to their outputs, and one is the tag search
-from ``u_tags.tag_held[312]`` to ``u_tags.search_group[0]``. The coalescing write has +63.8 ps on
+The other four paths of the setup group of ``clk`` in ``nqe_ss.paths.rpt`` (+53.8 to +56.4 ps) are
+the same coalescing write into other data pins of that SRAM. The coalescing write has +48.7 ps on
 the derated typical view, but its margin on a real slow view is not known. The FF hold slack of the
-block on the hand-off SPEF, +6.5 ps, touches no SRAM. Its worst path runs from the input
-``cmd_ready`` to ``u_tags.output_count[0]``, one of the few registers that ``cmd_ready`` still
-reaches in 3.0.
+block on the hand-off SPEF, +12.3 ps, touches no SRAM. Its worst path is a scan shift path from
+``u_fetch.apply_count[1]`` to the scan input of ``u_fetch.apply_count[0]``.
 
 No port path passes an SRAM. The port timing table, which marks every path that touches a macro
-pin, has none at SS or FF in views-025, so the setup, hold and clock-to-output arcs of the models
+pin, has none at SS or FF in views-027, so the setup, hold and clock-to-output arcs of the models
 do not rest on the typical views. The mark itself was seen set in views-019-trials, in a session
 at FF with the model's constraints. The block's worst hold path there (+9.4 ps, from
 ``u_fetch.beat_data[140]`` to the pin ``wd_in[140]`` of the fetch buffer's SRAM
@@ -228,13 +224,13 @@ Warnings
 --------
 
 The fresh OpenROAD session (``openroad -no_init -threads 4``) that reads the technology LEF,
-``nqe.lef`` and the three models printed no warning and no error in views-025, only the note on
+``nqe.lef`` and the three models printed no warning and no error in views-027, only the note on
 the thread count and the two notes on the LEF files read. The check fails on any warning or error
 in that log, so a warning that appears with a later layout must be read and explained here before
 the check passes again.
 
 The OpenSTA session of the wrapper prints twenty warnings (1212, "timing group from output
-port") at each corner in views-025: ten for each of the kit's LVT and SLVT SIMPLE libraries of
+port") at each corner in views-027: ten for each of the kit's LVT and SLVT SIMPLE libraries of
 the corner, at lines 13156, 13189, 13222, 13255, 13288, 13321, 13354, 14748, 14781 and 14814.
 They come from the ASAP7 library itself, not from a hand-off view, and are the same in every
 session that reads it. The SPEF and SDC read-back sessions print the same twenty, and five
@@ -266,7 +262,7 @@ that no clock reconvergence credit enters an input's figure. The uncertainty is 
 both. Each flat input is driven by the same flop as in the wrapper and each output is loaded
 with the flop's data pin, so both see the same slews and loads. The wrapper's clocks are
 propagated, because with ideal clocks OpenSTA takes the model's clock tree delay for ideal network
-latency and leaves it out. In views-019-trials (not repeated on 3.0), with ideal clocks in the
+latency and leaves it out. In views-019-trials (not repeated since), with ideal clocks in the
 wrapper, the latest outputs came out 285 ps early on average at SS (173 ps at FF), and at SS the
 inputs' setup figures rose by 217 ps and their hold figures fell by 271 ps on average.
 
@@ -281,13 +277,13 @@ the 0.52 ps that views-019 shows for the same figure.
 
 The tolerance is 2 ps. The model's tables are linear between their index points, while the flat
 timing interpolates each cell's own tables, so a small residual is expected. In the SS and FF
-models of views-025 each clock-to-output table has its own load axis of three to six points, from
-the output pin's own capacitance (0.17 to 24.78 fF) to 92.16 fF, and an axis of five to seven clock
-slews from 0 to 320 ps. The largest difference, +0.92 ps, is on the latest clock-to-output figure
-of ``m_axi_wdata[28]`` for a falling edge at SS. Two picoseconds is a quarter of the hold
-uncertainty, and a wrong arc shows far above it.
+models of views-027 each clock-to-output table has its own load axis of three to six points, from
+the output pin's own capacitance (0.15 to 22.20 fF) to 92.16 fF (23.04 fF on seven bits of
+``cmd_data``), and an axis of five to seven clock slews from 0 to 320 ps. The largest difference,
+-1.02 ps, is on the setup figure of ``m_axi_wready`` for a rising edge at SS. Two picoseconds is a
+quarter of the hold uncertainty, and a wrong arc shows far above it.
 
-.. list-table:: Model in the wrapper against the flat block (views-025)
+.. list-table:: Model in the wrapper against the flat block (views-027)
    :header-rows: 1
 
    * - Corner
@@ -298,50 +294,50 @@ uncertainty, and a wrong arc shows far above it.
    * - SS
      - setup
      - 1,086
-     - -0.83 ps
-     - ``cmd_ready`` rise
+     - -1.02 ps
+     - ``m_axi_wready`` rise
    * - SS
      - hold
      - 1,086
-     - +0.76 ps
-     - ``cmd_ready`` rise
+     - +0.88 ps
+     - ``m_axi_wready`` rise
    * - SS
      - latest output
      - 2,058
-     - +0.92 ps
-     - ``m_axi_wdata[28]`` fall
+     - +0.96 ps
+     - ``scan_out[12]`` fall
    * - SS
      - earliest output
      - 2,058
-     - -0.45 ps
-     - ``cmd_data[437]`` fall
+     - -0.85 ps
+     - ``cmd_data[358]`` rise
    * - FF
      - setup
      - 1,086
-     - -0.74 ps
-     - ``cmd_ready`` rise
+     - -0.96 ps
+     - ``m_axi_wready`` rise
    * - FF
      - hold
      - 1,086
-     - +0.65 ps
-     - ``cmd_ready`` rise
+     - +0.82 ps
+     - ``m_axi_wready`` rise
    * - FF
      - latest output
      - 2,058
-     - +0.49 ps
-     - ``m_axi_wdata[55]`` rise
+     - +0.54 ps
+     - ``cmd_data[235]`` fall
    * - FF
      - earliest output
      - 2,058
-     - -0.28 ps
-     - ``m_axi_wdata[156]`` rise
+     - -0.42 ps
+     - ``cmd_data[405]`` rise
 
-The worst difference of the 12,576 figures compared is 0.92 ps, with no failure. Five outputs
+The worst difference of the 12,576 figures compared is 1.02 ps, with no failure. Five outputs
 (``m_axi_arlen[0]`` and ``[7:4]``) are constant and have no arc in either view, and
 ``m_axi_rlast`` and ``scan_en`` have none either, since the first is unused and the second is held
 at 0 in this mode. The check fails where a port is timed in one view only.
 
-With the bad arc of views-019-bad-arc, which was not repeated on 3.0, the check failed as it should
+With the bad arc of views-019-bad-arc, which was not repeated since, the check failed as it should
 (``scripts/check_views.py`` exited with status 1, which stops ``make``)::
 
     ss     late      2058    +21.52  cmd_valid rise
@@ -357,7 +353,7 @@ Liberty arc cannot express. The model turns the bound into an ordinary setup arc
 pin, which includes the clock tree delay to the synchronizer and so is looser than the block's
 bound by that delay. Neither view times hold on a reset, since the block does not check it.
 
-.. list-table:: Reset inputs, setup for a rising edge (views-025)
+.. list-table:: Reset inputs, setup for a rising edge (views-027)
    :header-rows: 1
 
    * - Port
@@ -366,20 +362,20 @@ bound by that delay. Neither view times hold on a reset, since the block does no
      - Model setup arc
    * - ``rst_n``
      - SS
-     - 94.8 ps
-     - -189.3 ps
+     - 44.1 ps
+     - -240.2 ps
    * - ``rst_n``
      - FF
-     - 51.7 ps
-     - -122.0 ps
+     - 23.5 ps
+     - -153.9 ps
    * - ``ring_rst_n``
      - SS
-     - 45.5 ps
-     - -30.5 ps
+     - 45.4 ps
+     - -31.3 ps
 
 The chip should not rely on the model for the resets. It should bound its own wire to each reset
 pin with ``set_max_delay -ignore_clock_latency`` at the period less the flat figure at SS (800
-minus 95 ps for ``rst_n``, 10,000 minus 46 ps for ``ring_rst_n``), with ``set_false_path -hold``.
+minus 44 ps for ``rst_n``, 10,000 minus 45 ps for ``ring_rst_n``), with ``set_false_path -hold``.
 
 Constraints
 -----------
@@ -387,28 +383,29 @@ Constraints
 The project's SDC sources the sign-off SDC procedures and takes each port budget from the mean
 clock arrival of all registers of the clock (``at_mean_arrival``), not of the port registers. Each
 register's arrival is taken midway between its early and late arrival, macros and clock gates are
-left out, and the register nearest the mean becomes the reference. For ``clk`` at SS in 025b the
-mean is 315.0 ps, on the hand-off SPEF and with the SDC as written. ``write_sdc`` resolves that
+left out, and the register nearest the mean becomes the reference. For ``clk`` at SS in run 027
+the mean is 319.6 ps, on the hand-off SPEF and with the SDC as written. ``write_sdc`` resolves that
 into plain ``set_input_delay`` and ``set_output_delay`` lines with ``-reference_pin`` on one
 register's clock pin, so the written SDC sources nothing and needs no file outside the hand-off.
 The budget values (365, 455, 5,000 and 3,000 ps, 0 for hold) stay as they were. What is frozen is
 the choice of the reference register, made at SS on the hand-off SPEF, and the mean itself is lost.
-In views-025 both hand-off SDC files name the two reference registers of the table below. The
-choice changes with every clock tree. In run 021 they were ``u_fetch.descriptor_sq[880]$_DFF_P_``
+In views-027 both hand-off SDC files name the two reference registers of the table below. The
+choice changes with every clock tree. In run 025b they were ``u_interrupts.pending[99]$_DFF_P_``
+and ``u_ring_node.ring_out_data[30]$_DFF_P_``, in run 021 ``u_fetch.descriptor_sq[880]$_DFF_P_``
 and ``u_ring_node.ring_out_data[17]$_DFF_P_``, and in run 019
 ``u_fetch.descriptor_cq[183]$_DFFE_PP_`` and ``u_ring_node.ring_out_data[35]$_DFF_P_``.
 
-In 025b the reference of ``clk`` is clocked from a leaf buffer of the tree (``clknet_leaf_355_clk``)
-and not from a register clock gate, so in shift mode the inputs of ``clk`` have a clocked arrival.
-In run 021e it sat behind a gate of the fetch unit. The gate passes the clock in the functional
-mode, but in shift mode OpenSTA then has no clock at the reference, and the inputs of ``clk`` have
-no clocked arrival there. A later layout may put the reference behind a gate again, so a chip that
-times scan shift flat with ``nqe_shift.sdc`` must check for that, as the read-back does with its
-third rule. The figures of the table are taken midway between early and late arrival from the
-sink lines of the clock reports of 025b (``clock_func_*.rpt`` of ``make clocks`` in the ``pnr``
-folder of the build), which read the functional SDC and the hand-off SPEF.
+In run 027 the reference of ``clk`` is clocked from the tail gate of one SQ
+(``u_queue_pointers.g_sq[23].u_tail_gate``), a register clock gate, as it was clocked from a gate
+of the fetch unit in run 021e. The gate passes the clock in the functional mode, but in shift mode
+OpenSTA then has no clock at the reference, and the inputs of ``clk`` have no clocked arrival
+there. Whether the reference sits behind a gate changes with the layout, so a chip that times scan
+shift flat with ``nqe_shift.sdc`` must check for that, as the read-back does with its third rule.
+The figures of the table are taken midway between early and late arrival from the sink lines of
+the clock reports of 027 (``clock_func_*.rpt`` of ``make clocks`` in the ``pnr`` folder of the
+build), which read the functional SDC and the hand-off SPEF.
 
-.. list-table:: Reference registers against the mean register arrival (try 025b)
+.. list-table:: Reference registers against the mean register arrival (run 027)
    :header-rows: 1
 
    * - Clock
@@ -417,23 +414,22 @@ folder of the build), which read the functional SDC and the hand-off SPEF.
      - TT
      - FF
    * - ``clk``
-     - ``u_interrupts.pending[99]$_DFF_P_``
-     - 315.0 ps, mean 315.0 ps
-     - 237.5 ps, mean 237.4 ps
-     - 193.8 ps, mean 193.5 ps
+     - ``u_queue_pointers.sq_tail[280]$_SDFF_PP0_``
+     - 319.6 ps, mean 319.6 ps
+     - 241.0 ps, mean 242.1 ps
+     - 196.6 ps, mean 198.5 ps
    * - ``ring_clk``
-     - ``u_ring_node.ring_out_data[30]$_DFF_P_``
-     - 102.6 ps, mean 102.6 ps
-     - 75.2 ps, mean 75.3 ps
-     - 59.8 ps, mean 59.9 ps
+     - ``u_ring_crossing.payload_data[7]$_DFFE_PP_``
+     - 106.7 ps, mean 106.7 ps
+     - 78.7 ps, mean 78.8 ps
+     - 63.4 ps, mean 63.6 ps
 
-The frozen reference is therefore at most 0.4 ps late against the mean (``clk`` at FF) and at
-most 0.1 ps early (``ring_clk`` at FF). The model logs print lower figures (303.0 ps for ``clk``
-at SS), because the model sessions read a copy of the SDC without ``set_driving_cell`` and so
-leave out the BUFx2 in front of the clock pin. The reference pins are inner pins of the flat
-netlist, so the hand-off SDC serves only where the block is timed flat with ``nqe.v`` and the
-SPEF. With the Liberty models the pins do not exist, and the chip's SDC must not take the block's
-port lines over.
+The frozen reference is therefore at most 1.9 ps early against the mean (``clk`` at FF) and
+nowhere late by more than 0.1 ps. The model logs print lower figures (306.8 ps for ``clk`` at SS),
+because the model sessions read a copy of the SDC without ``set_driving_cell`` and so leave out
+the BUFx2 in front of the clock pin. The reference pins are inner pins of the flat netlist, so the
+hand-off SDC serves only where the block is timed flat with ``nqe.v`` and the SPEF. With the
+Liberty models the pins do not exist, and the chip's SDC must not take the block's port lines over.
 
 In the chip, the block's ports need no budget of their own when the neighbours are timed together
 with the model: the model's arcs already hold the block's part, counted from its ``clk`` pin, and
@@ -452,11 +448,11 @@ could not tell two layouts of the ECO apart and passed on the GDS of run 018. It
 every standard cell of the DEF, fillers and taps included, to be a reference of its master at the
 DEF's origin and orientation, and each metal layer and each via to have as many shapes or references
 in the GDS as the DEF has wire segments and patches or vias. It still compares counts, not the
-shapes. In views-025 it passed on the GDS of 025b. On run 019's ``final.def`` it passes with
+shapes. In views-027 it passed on the GDS of 027. On run 019's ``final.def`` it passes with
 run 019's GDS and fails with the GDS of release 1.0, which lacks 3,736 of the DEF's cells at their
 placement and has other shape and via counts on M2 to M7. ``make views-readback-gds-fault`` shows
 that failure when ``READBACK_OTHER_GDS`` and ``READBACK_OTHER_DEF`` name another layout of the same
-outline. That target was not run on 3.0. The SPEF read-back checks which drivers are annotated, not
-the values. The shift mode has no model, since the models are of the functional mode and
-``scan_en`` is constant there, so scan shift across the block must be timed flat with the netlist,
-the SPEF and ``nqe_shift.sdc``.
+outline. That target was not run on 3.0 or 3.1. The SPEF read-back checks which drivers are
+annotated, not the values. The shift mode has no model, since the models are of the functional
+mode and ``scan_en`` is constant there, so scan shift across the block must be timed flat with the
+netlist, the SPEF and ``nqe_shift.sdc``.

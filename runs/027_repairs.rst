@@ -235,6 +235,10 @@ final netlist (EQUIVALENT) and the scan shift (17 of 17 chains). Correlation mis
    wire capacitance: 15962 nets over 20 um, 62.3% within 10% of extracted (needs 90%), median error -1.9%, summed capacitance -2.3%
    endpoint setup slack: 46067 endpoints, limit 40.00 ps, 20 beyond it, mean difference -1.6 ps, largest -88.8 ps at u_tags.u_tag_table.u_bank1_slice0/wd_in[79]
 
+The clock reports of ``make clocks`` on the hand-off SPEF give 52.8 ps at worst at SS, at
+``u_validate.command_data[407]``, over the tree's own aim of 50 ps, which it sets on placement's
+wire estimate (47.8 ps in 025b). Sign-off's limit, 60 ps at TT, holds with 45.3 ps.
+
 A run of the ir group alone with the pads that reach onto the block from past its edge
 (``scripts/power_sources.py --edge-pads``, 28 more VSS points, through an uncommitted copy of
 the configuration) gave 1.55% on VDD and 1.42% on VSS on the same layout, the case that the
