@@ -175,7 +175,7 @@ checks: unit-tests unit-tests-faults
 TAG_ALLOC_FAULTS := double_return no_wrap mask_off refill_after_pop never_freed held_not_set
 SQ_BUSY_FAULTS := busy-22 busy-0 refuse-off status-off busy-any enable-busy
 TAGS_POST_BREAKS := free dispatch flush
-QUEUE_FETCH_BREAKS := refusal arbitration completion grant_turns head_wrap
+QUEUE_FETCH_BREAKS := refusal arbitration completion grant_turns head_wrap fetch_rate
 
 unit-tests:
 	tests/tag_alloc/run.sh rtl

@@ -76,8 +76,11 @@ hold.
        command per 6.25 cycles instead of 2.
      - high
      - A descriptor FIFO as deep as the buffer (128). The rate holds up to about 240 cycles of
-       read latency.
-     - ``workload``: one-entry bursts, 200-cycle latency, ``cmd_cycles_per_command`` at most 2.0
+       read latency with one-entry bursts: the arbiter counts a grant not yet sized as one entry,
+       so the buffer fills to its last entry.
+     - ``workload``: one-entry bursts, 200-cycle latency, ``cmd_cycles_per_command`` at most 2.0;
+       queue-and-fetch unit bench ``fetch_rate``: one-entry bursts, 240-cycle latency, at least
+       1,960 entries taken in 4,000 cycles
    * - 2
      - The arbiter could grant a queue again before its fetch pointer moved, so entries were
        fetched twice and the SQ head passed slots never read.

@@ -359,9 +359,11 @@ may be taken as either that command's completion or an unknown tag, and the comm
 then counts as the other. After a reset tags are given out in the order 0, 1, 2 and on; after that
 the order is free. A repeated completion of a tag that has been given out again is the new
 command's. Tags and buffer space are reserved when the burst is queued for AR, two cycles after its
-grant, and each grant is sized with the reservations before it counted. A grant whose SQ has been
-disabled or faulted by then, or whose entries or tag room a tail doorbell or a ``TAG_LIMIT`` write
-has taken back, is dropped without a reservation, and counts as a turn of its SQ and its class.
+grant, and each grant is sized with the reservations before it counted. A grant leaves one entry to
+the next grant if that one is already under way when it is sized, and one tag above the reserve
+below if that one is not the admin SQ's. A grant whose SQ has been disabled or faulted by then, or
+whose entries or tag room a tail doorbell or a ``TAG_LIMIT`` write has taken back, is dropped
+without a reservation, and counts as a turn of its SQ and its class.
 
 - The admin SQ may use every free tag. Any other SQ is granted a burst only if 16 tags stay
   free afterwards, so the admin queue is never starved by a CQ that the host stops reading.
@@ -376,12 +378,13 @@ Arbitration
 -----------
 
 An SQ takes part when it is enabled, not faulted, has entries that are not yet fetched, and the
-buffer and the tag rules above allow at least one entry with eight entries set aside for each grant
-that is not yet reserved, so that every grant fetches at least one entry. One grant is made every
-two cycles, in this order: the admin SQ, then the urgent class, then weighted round-robin over the
-high, medium and low classes. In a weighted round, a class with weight ``w`` (the register field
-plus one) gets up to ``w`` grants before the next class in turn. Within a class, queues are served
-round-robin. A granted SQ is not granted again until its fetch pointer has moved.
+buffer and the tag rules above allow at least one entry with the grants not yet reserved counted:
+a grant being sized by its size, and a grant not yet sized as one entry, which the sizing before it
+leaves. So every grant fetches at least one entry. One grant is made every two cycles, in this
+order: the admin SQ, then the urgent class, then weighted round-robin over the high, medium and low
+classes. In a weighted round, a class with weight ``w`` (the register field plus one) gets up to
+``w`` grants before the next class in turn. Within a class, queues are served round-robin. A granted
+SQ is not granted again until its fetch pointer has moved.
 
 Interrupts (west)
 -----------------

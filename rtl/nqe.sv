@@ -169,7 +169,9 @@ module nqe #(
   logic                         search_enable;
   logic [9:0]                   free_tags;
   logic [7:0]                   buffer_free;
-  logic [1:0]                   grants_sizing;
+  logic [7:0]                   grant_entries;
+  logic                         grant_coming;
+  logic                         grant_coming_io;
   logic                         assemble_valid;
   logic [511:0]                 assemble_data;
   logic [6:0]                   oldest_sq;
@@ -276,14 +278,16 @@ module nqe #(
     .tag_limit         (tag_limit),
     .free_tags         (free_tags),
     .buffer_free       (buffer_free),
-    .grants_sizing     (grants_sizing),
+    .grant_entries     (grant_entries),
     .arb_weight_high   (arb_weight_high),
     .arb_weight_medium (arb_weight_medium),
     .arb_weight_low    (arb_weight_low),
     .grant_done_valid  (grant_done_valid),
     .grant_done_queue  (grant_done_queue),
     .grant_valid       (grant_valid),
-    .grant_queue       (grant_queue)
+    .grant_queue       (grant_queue),
+    .grant_coming      (grant_coming),
+    .grant_coming_io   (grant_coming_io)
   );
 
   nqe_fetch #(
@@ -300,7 +304,9 @@ module nqe #(
     .search_enable         (search_enable),
     .free_tags             (free_tags),
     .buffer_free           (buffer_free),
-    .grants_sizing         (grants_sizing),
+    .grant_entries         (grant_entries),
+    .grant_coming          (grant_coming),
+    .grant_coming_io       (grant_coming_io),
     .sq_active             (sq_active),
     .sq_tail               (sq_tail),
     .sq_fetch_pointer      (sq_fetch_pointer),

@@ -2,11 +2,12 @@
 // Eligibility is registered every cycle. A search takes two cycles, so one grant is made at most
 // every two cycles: the first picks the class and registers its request vector, the second finds
 // the next queue after the class's round-robin pointer. A granted queue stays masked until fetch
-// has moved its fetch pointer or dropped the grant. Buffer and tag room are judged with eight
-// entries set aside for each grant that is still on its way to fetch's reservation, so that fetch
-// sizes every grant to at least one entry, and a turn is spent on a burst that fetches nothing only
-// where the SQ is disabled or faulted, or a doorbell or TAG_LIMIT write takes its room back, after
-// the grant.
+// has moved its fetch pointer or dropped the grant. Buffer and tag room are judged with the
+// entries of the grant in fetch's sizing or apply stage counted as sized, and one entry for a grant
+// in the search or grant stage, whose size is not known yet. Fetch sizes such a grant to leave one
+// entry for each grant that counted it so. So every grant is sized to at least one entry, and a
+// turn is spent on a burst that fetches nothing only where the SQ is disabled or faulted, or a
+// doorbell or TAG_LIMIT write takes its room back, after the grant.
 module nqe_arbiter #(
   parameter int QUEUE_PAIRS = 128
 ) (
@@ -22,7 +23,7 @@ module nqe_arbiter #(
   input  logic [9:0]                   tag_limit,
   input  logic [9:0]                   free_tags,
   input  logic [7:0]                   buffer_free,
-  input  logic [1:0]                   grants_sizing,
+  input  logic [7:0]                   grant_entries,
   input  logic [7:0]                   arb_weight_high,
   input  logic [7:0]                   arb_weight_medium,
   input  logic [7:0]                   arb_weight_low,
@@ -31,7 +32,9 @@ module nqe_arbiter #(
   input  logic [6:0]                   grant_done_queue,
 
   output logic                         grant_valid,
-  output logic [6:0]                   grant_queue
+  output logic [6:0]                   grant_queue,
+  output logic                         grant_coming,
+  output logic                         grant_coming_io
 );
 
   // Classes as searched; the SQ_CONFIG class field maps 0 to 3 onto urgent to low
@@ -73,21 +76,35 @@ module nqe_arbiter #(
   logic                   admin_tag_room;
   logic                   other_tag_room;
 
+  // Free count above an offset plus the entries of a thermometer code: free > offset + entries
+  function automatic logic room_above(input logic [9:0] free, input logic [4:0] offset,
+                                      input logic [7:0] entries);
+    logic result;
+    result = free > {5'd0, offset};
+    for (int step = 0; step < 8; step++) begin
+      result = result & (!entries[step] | (free > {5'd0, offset} + 10'(step + 1)));
+    end
+    return result;
+  endfunction
+
   // Room. An eligibility of this cycle becomes a grant three cycles on, which fetch sizes in the
   // cycle after from its free counts of that cycle. Those counts lack the reservations of the
-  // grants in the search, grant, sizing and apply stages now, each at most eight entries. Returns
-  // only add room, and a queue's own tags held move only by its own grants, which the mask keeps
-  // out until they are applied. So a grant made here finds a free buffer entry and a tag above the
-  // admin reserve (any tag for the admin queue) when it is sized.
-  logic [2:0] grants_in_flight;
-  logic [5:0] room_set_aside;
+  // grants in the search, grant, sizing and apply stages now. Grants are two cycles apart, so
+  // these are at most two: one in search or grant, counted as one entry, and one in sizing or
+  // apply, counted by its size (grant_entries). When fetch sizes the first of them, it leaves one
+  // entry for a grant whose class choice or search is then under way (grant_coming), and 17 tags
+  // where that grant is an I/O SQ's (grant_coming_io). Returns only add room, and a queue's own
+  // tags held move only by its own grants, which the mask keeps out until they are applied. So a
+  // grant made here finds a free buffer entry and a tag above the admin reserve (any tag for the
+  // admin queue) when it is sized.
+  logic       grant_pending;
+  logic [4:0] pending_offset;
 
-  assign grants_in_flight = 3'(search_valid) + 3'(grant_valid) + 3'(grants_sizing[0])
-                            + 3'(grants_sizing[1]);
-  assign room_set_aside   = {grants_in_flight, 3'd0};
-  assign buffer_room      = buffer_free > {2'd0, room_set_aside};
-  assign admin_tag_room   = free_tags > {4'd0, room_set_aside};
-  assign other_tag_room   = free_tags > {4'd0, room_set_aside} + 10'd16;
+  assign grant_pending   = search_valid | grant_valid;
+  assign pending_offset  = {4'd0, grant_pending};
+  assign buffer_room     = room_above({2'd0, buffer_free}, pending_offset, grant_entries);
+  assign admin_tag_room  = room_above(free_tags, pending_offset, grant_entries);
+  assign other_tag_room  = room_above(free_tags, pending_offset + 5'd16, grant_entries);
 
   for (genvar queue = 0; queue < QUEUE_PAIRS; queue++) begin : g_eligible
     logic tag_room;
@@ -120,6 +137,14 @@ module nqe_arbiter #(
   logic [3:0]        class_any;
   logic              admin_any;
 
+  // The class of a search that finds a queue is taken as requesting in the next choice, as that
+  // queue is not yet masked, whatever the room. If no other queue of the class is eligible, the
+  // search after it finds that queue masked and passes. So while a grant of the admin SQ or the
+  // urgent class is in flight, at most one grant of another class is made, unless a full read
+  // address queue holds that search back.
+  logic search_found;
+  logic [2:0] search_class;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       class_any <= '0;
@@ -127,9 +152,10 @@ module nqe_arbiter #(
     end
     else begin
       for (int class_number = 0; class_number < 4; class_number++) begin
-        class_any[class_number] <= |class_request[class_number];
+        class_any[class_number] <= |class_request[class_number]
+                                   || (search_found && search_class == 3'(class_number));
       end
-      admin_any <= eligible[0];
+      admin_any <= eligible[0] || (search_found && search_class == 3'(CLASS_ADMIN));
     end
   end
 
@@ -178,9 +204,9 @@ module nqe_arbiter #(
     end
   end
 
-  logic [2:0]   search_class;
   logic [127:0] search_request;
   logic [6:0]   search_pointer;
+  logic         search_any;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -197,12 +223,25 @@ module nqe_arbiter #(
       search_pointer <= round_robin[choice[1:0]];
       if (choice == 3'(CLASS_ADMIN)) begin
         search_request <= 128'd1;
+        search_any     <= !mask[0];
       end
       else begin
         search_request <= request_registered[choice[1:0]];
+        search_any     <= |(request_registered[choice[1:0]] & ~128'(mask));
       end
     end
   end
+
+  // A grant on its way, for fetch to size the grant of two searches before: a search under way that
+  // will find a queue, or a class chosen for a search in the next cycle. The search masks its
+  // request vector again, but no search sets a mask bit between the cycle that loads the vector
+  // and the search, so search_any, taken with the mask of the loading cycle, says whether it finds
+  // a queue. A class chosen while fetch sizes a grant finds one: no search was made in the cycle
+  // before, so its request vector was registered after the last grant was masked.
+  assign grant_coming    = search_valid ? search_any : (search_enable && choice_found);
+  assign grant_coming_io = search_valid ? (search_any && search_class != 3'(CLASS_ADMIN))
+                                        : (search_enable && choice_found
+                                           && choice != 3'(CLASS_ADMIN));
 
   // Round-robin search
   // The request vector was registered before the last grant was masked, so the mask is applied
@@ -211,7 +250,6 @@ module nqe_arbiter #(
   logic [127:0] above_pointer;
   logic [7:0]   first_above;
   logic [7:0]   first_any;
-  logic         search_found;
   logic [6:0]   search_winner;
 
   assign masked_request = search_request & ~128'(mask);
@@ -298,6 +336,8 @@ module nqe_arbiter #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       grant_only_eligible: assert (!search_found || (!mask_all[search_winner]));
+      grants_apart: assert (!(search_valid && grant_valid));
+      search_foreseen: assert (search_found == (search_valid && search_any));
     end
   end
 

@@ -18,7 +18,9 @@ module nqe_fetch #(
   output logic                         search_enable,
   output logic [9:0]                   free_tags,
   output logic [7:0]                   buffer_free,
-  output logic [1:0]                   grants_sizing,
+  output logic [7:0]                   grant_entries,
+  input  logic                         grant_coming,
+  input  logic                         grant_coming_io,
 
   input  logic [QUEUE_PAIRS-1:0]       sq_active,
   input  logic [QUEUE_PAIRS-1:0][11:0] sq_tail,
@@ -154,9 +156,17 @@ module nqe_fetch #(
   assign limit_room  = (tag_limit > size_held) ? {3'd0, tag_limit - size_held} : 13'd0;
   assign tag_reserve = (size_queue == 7'd0) ? 13'd0 : 13'd16;
 
+  // Room left for a grant on its way, which the arbiter judged with this one counted as one entry:
+  // one buffer entry, and the tag it needs above the admin reserve where it is an I/O SQ's
+  logic [12:0] buffer_keep;
+  logic [12:0] tag_keep;
+
+  assign buffer_keep = {12'd0, grant_coming};
+  assign tag_keep    = grant_coming_io ? 13'd17 : tag_reserve;
+
   assign burst_thermometer = above(queue_room, 13'd0) & above(to_page, 13'd0)
-                             & above(limit_room, 13'd0) & above({3'd0, free_tags}, tag_reserve)
-                             & above({5'd0, buffer_free}, 13'd0);
+                             & above(limit_room, 13'd0) & above({3'd0, free_tags}, tag_keep)
+                             & above({5'd0, buffer_free}, buffer_keep);
   assign burst_count       = count_of(burst_thermometer);
 
   logic        apply_valid;
@@ -164,6 +174,7 @@ module nqe_fetch #(
   logic [11:0] apply_fetch;
   logic [12:0] apply_size;
   logic [3:0]  apply_count;
+  logic [7:0]  apply_thermometer;
   logic [51:0] apply_base;
   logic [6:0]  apply_cq;
 
@@ -177,12 +188,13 @@ module nqe_fetch #(
   end
 
   always_ff @(posedge clk) begin
-    apply_queue <= size_queue;
-    apply_fetch <= size_fetch;
-    apply_size  <= queue_size;
-    apply_count <= burst_count;
-    apply_base  <= context_sq_base[63:12];
-    apply_cq    <= context_sq_attributes[6:0];
+    apply_queue       <= size_queue;
+    apply_fetch       <= size_fetch;
+    apply_size        <= queue_size;
+    apply_count       <= burst_count;
+    apply_thermometer <= burst_thermometer;
+    apply_base        <= context_sq_base[63:12];
+    apply_cq          <= context_sq_attributes[6:0];
   end
 
   // Apply: move the fetch pointer, reserve, queue the descriptor and the read
@@ -198,8 +210,10 @@ module nqe_fetch #(
                      && !(sq_fault_valid && sq_fault_queue == apply_queue);
   assign fetch_sum = {1'b0, apply_fetch} + {9'd0, apply_count};
 
-  // Grants in the sizing and apply stages, whose reservations the free counts do not hold yet
-  assign grants_sizing = {apply_valid, size_valid};
+  // Entries of the grant in the sizing or apply stage, whose reservation the free counts do not
+  // hold yet; grants are two cycles apart, so at most one of the two stages holds one
+  assign grant_entries = (burst_thermometer & {8{size_valid}})
+                         | (apply_thermometer & {8{apply_valid}});
 
   assign fetch_advance_valid   = apply_ok;
   assign fetch_advance_queue   = apply_queue;
@@ -478,7 +492,9 @@ module nqe_fetch #(
       burst_within_page: assert (!apply_ok || ({1'b0, apply_fetch[5:0]} + {3'd0, apply_count} <= 7'd64));
       burst_at_most_eight: assert (!apply_ok || (apply_count <= 4'd8));
       fetch_within_queue: assert (!apply_ok || (fetch_sum <= apply_size));
-      grant_has_room: assert (!size_valid || (buffer_free != 8'd0 && {3'd0, free_tags} > tag_reserve));
+      grant_has_room: assert (!size_valid || ({5'd0, buffer_free} > buffer_keep
+                                              && {3'd0, free_tags} > tag_keep));
+      grants_apart: assert (!(size_valid && apply_valid));
       descriptors_bounded: assert (8'(descriptor_write - descriptor_out) <= 8'd128);
       tags_bounded: assert (free_tags <= 10'd512);
       buffer_bounded: assert (buffer_free <= 8'd128);

@@ -129,7 +129,9 @@ module tb_queue_fetch;
   logic                  search_enable;
   logic [9:0]            free_tags;
   logic [7:0]            buffer_free;
-  logic [1:0]            grants_sizing;
+  logic [7:0]            grant_entries;
+  logic                  grant_coming;
+  logic                  grant_coming_io;
   logic                  assemble_valid;
   logic [511:0]          assemble_data;
   logic [6:0]            oldest_sq;
@@ -243,14 +245,16 @@ module tb_queue_fetch;
     .tag_limit         (tag_limit),
     .free_tags         (free_tags),
     .buffer_free       (buffer_free),
-    .grants_sizing     (grants_sizing),
+    .grant_entries     (grant_entries),
     .arb_weight_high   (arb_weight_high),
     .arb_weight_medium (arb_weight_medium),
     .arb_weight_low    (arb_weight_low),
     .grant_done_valid  (grant_done_valid),
     .grant_done_queue  (grant_done_queue),
     .grant_valid       (grant_valid),
-    .grant_queue       (grant_queue)
+    .grant_queue       (grant_queue),
+    .grant_coming      (grant_coming),
+    .grant_coming_io   (grant_coming_io)
   );
 
   nqe_fetch #(
@@ -267,7 +271,9 @@ module tb_queue_fetch;
     .search_enable         (search_enable),
     .free_tags             (free_tags),
     .buffer_free           (buffer_free),
-    .grants_sizing         (grants_sizing),
+    .grant_entries         (grant_entries),
+    .grant_coming          (grant_coming),
+    .grant_coming_io       (grant_coming_io),
     .sq_active             (sq_active),
     .sq_tail               (sq_tail),
     .sq_fetch_pointer      (sq_fetch_pointer),
@@ -450,8 +456,17 @@ module tb_queue_fetch;
   logic hold_tags = 1'b0;
   int   tag_returns[$];
 
+  // With take_alternate set, validation takes an entry every second cycle, the block's command rate
+  logic take_alternate = 1'b0;
+  int   entries_taken = 0;
+
   always @(negedge clk) begin
-    entry_ready <= core_ready && ($urandom_range(99) < ready_percent);
+    if (take_alternate) entry_ready <= core_ready && !entry_ready;
+    else entry_ready <= core_ready && ($urandom_range(99) < ready_percent);
+  end
+
+  always @(posedge clk) begin
+    if (entry_valid && entry_ready) entries_taken = entries_taken + 1;
   end
 
   always @(posedge clk) begin
@@ -1014,6 +1029,79 @@ module tb_queue_fetch;
           $sformatf("free tags %0d, buffer %0d", free_tags, buffer_free));
   endtask
 
+  // Command rate with one-entry bursts: SQs 1 to 16 of class high, each given one new entry as soon
+  // as its previous one is fetched, reads answered 240 cycles after the address. The buffer's 128
+  // entries cover the read latency only if every free entry is granted, so fetch must keep one
+  // entry every two cycles, the rate at which validation takes them.
+  task automatic test_fetch_rate();
+    int made_before;
+    int applied_before;
+    int taken_before;
+    int next_queue;
+    wait_idle(4000);
+    for (int queue = 0; queue <= 10; queue++) begin
+      if (sq_enabled[queue]) configure(1'b0, queue, sq_size[queue], 0, 1'b0);
+    end
+    arb_weight_high     = 8'd0;
+    arb_weight_medium   = 8'd0;
+    arb_weight_low      = 8'd0;
+    tag_limit           = 10'd128;
+    // +rate_latency=N measures at another read latency; the check below stays that of 240 cycles
+    if (!$value$plusargs("rate_latency=%d", host_latency)) host_latency = 240;
+    host_latency_spread = 0;
+    arready_percent     = 100;
+    take_alternate      = 1'b1;
+    for (int queue = 1; queue <= 16; queue++) begin
+      configure(1'b0, queue, 4096, 1, 1'b1);
+      sq_host_tail[queue] = 0;
+      submitted[queue]    = 0;
+      received[queue]     = 0;
+      discarded[queue]    = 0;
+    end
+    made_before    = grants_made;
+    applied_before = grants_applied;
+    next_queue     = 1;
+
+    // One doorbell a cycle at most, to the next SQ in turn whose entries are all fetched and whose
+    // last doorbell has reached its tail
+    for (int step = 0; step < 5500; step++) begin
+      if (step == 1500) taken_before = entries_taken;
+      db_valid = 1'b0;
+      for (int offset = 0; offset < 16; offset++) begin
+        int queue;
+        queue = 1 + (next_queue - 1 + offset) % 16;
+        if (!db_valid && db_ready && int'(sq_tail[queue]) == sq_host_tail[queue]
+            && sq_fetch_pointer[queue] == sq_tail[queue]) begin
+          sq_host_tail[queue] = (sq_host_tail[queue] + 1) % sq_size[queue];
+          submitted[queue]    = submitted[queue] + 1;
+          db_valid            = 1'b1;
+          db_data             = {32'(8 * queue), 32'(sq_host_tail[queue])};
+          next_queue          = 1 + queue % 16;
+        end
+      end
+      @(negedge clk);
+    end
+    db_valid = 1'b0;
+    $display("fetch rate: %0d entries taken in 4000 cycles with reads answered after %0d cycles",
+             entries_taken - taken_before, host_latency);
+    check("fetch_rate", entries_taken - taken_before >= 1960,
+          $sformatf("%0d entries taken in 4000 cycles, expected at least 1960 (0.49 a cycle)",
+                    entries_taken - taken_before));
+    wait_idle(40000);
+    check("fetch_rate", grants_made - made_before == grants_applied - applied_before,
+          $sformatf("%0d grants and %0d bursts", grants_made - made_before,
+                    grants_applied - applied_before));
+    for (int queue = 1; queue <= 16; queue++) begin
+      check("fetch_rate", received[queue] == submitted[queue] && discarded[queue] == 0,
+            $sformatf("SQ %0d received %0d of %0d, %0d discarded", queue, received[queue],
+                      submitted[queue], discarded[queue]));
+      configure(1'b0, queue, 4096, 1, 1'b0);
+    end
+    take_alternate = 1'b0;
+    check("fetch_rate", free_tags == 10'd512 && buffer_free == 8'd128,
+          $sformatf("free tags %0d, buffer %0d", free_tags, buffer_free));
+  endtask
+
   task automatic final_checks();
     for (int queue = 0; queue <= 10; queue++) begin
       read_status(queue);
@@ -1050,6 +1138,7 @@ module tb_queue_fetch;
     final_checks();
     test_grant_turns();
     test_head_wrap();
+    test_fetch_rate();
 
     passed = 0;
     failed = 0;
@@ -1058,8 +1147,8 @@ module tb_queue_fetch;
       if (check_errors[name] == 0) passed++;
       else failed++;
     end
-    if (check_count.size() != 11) begin
-      $display("FAIL %0d of 11 checks ran", check_count.size());
+    if (check_count.size() != 12) begin
+      $display("FAIL %0d of 12 checks ran", check_count.size());
       failed++;
     end
     if (break_check != "" && !check_count.exists(break_check)) begin
