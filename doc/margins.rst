@@ -41,19 +41,24 @@ extraction, because sign-off reads hold on its own extraction a few ps apart (ru
 Record
 ------
 
-The current layout is run 027: the RTL of release 3.0 with the arbiter's room rule and the SQ
-head wrap repaired, and hold repair with the delay cells of the set-up, on the floorplan of 2.1,
-built by commit 441882e. The rows of the layout come from its stage reports, and the sign-off row
-from the whole sign-off run of 027 with ``--record``.
+The current layout is run 029: the RTL of release 3.1 with the arbiter's room counted by what
+each grant in flight takes, on the floorplan of 2.1, built by commit ad26c55. The rows of the
+layout come from its stage reports, and the sign-off row from the whole sign-off run of 029 with
+``--record``.
 
 .. include:: margin_table.rst
 
-Synthesis keeps +20.0 ps beyond its margin, placement +9.2 ps and the tree +4.5 ps. Hold repair
+Synthesis keeps +20.0 ps beyond its margin, placement +9.9 ps and the tree +2.6 ps. Hold repair
 after the tree keeps the 40 ps setup margin, and with the delay cells it pads up to it: the
-input ``cmd_ready`` ends 4.5 ps beyond the margin with an ``HB1xp67`` cell on its path, and the
-coalescing write 5.5 ps beyond it with an ``HB2xp67`` and an ``HB3xp67``, where the plain buffers
-of run 025b left +15.4 ps (run 027). At the end of the flow 027 has +39.6 ps
-and sign-off +43.9 ps, against +53.0 and +61.4 ps in 025b.
+coalescing write ends 2.6 ps beyond the margin after the tree. The arbiter's room terms reach its
+class registers at +75.0 ps after the tree. At the end of the flow 029 has +33.6 ps and sign-off
++35.3 ps, against +39.6 and +43.9 ps in run 027, with the AXI write port's ready input the worst
+sign-off path.
+
+Release 3.1 kept the following, in its layout of run 027 (commit 441882e) and the whole sign-off
+run of 027 with ``--record``:
+
+.. include:: margin_table_3_1.rst
 
 Release 3.0 kept the following, in its layout of run 025 (025b, commit 5515a2f) and the whole
 sign-off run of 025b with ``--record``:
@@ -70,7 +75,7 @@ sign-off run on a clean checkout of commit 3f9c0be (SIGNOFF PASS, 28 checks):
 
 .. include:: margin_table_2_0.rst
 
-The shift mode, at 10 ns, keeps 4.22 ns of setup at SS at sign-off (run 027), and is left out
+The shift mode, at 10 ns, keeps 4.31 ns of setup at SS at sign-off (run 029), and is left out
 of the table.
 
 Refreshing the record

@@ -635,39 +635,48 @@ The 2.1 RTL was synthesized at 0.800 ns and laid out on the 2.1 floorplan (run 0
 classes them by unit and cause. The run record gives the classes below 96 ps at placement and
 after the clock tree. After the tree the fan-out of ``cmd_ready`` to the 1,024 data registers of
 the command output came first (1,030 endpoints, +42.8 ps). It is removed at its cause in the RTL
-(Pipelines). On the current RTL and flow (run 027), where hold repair pads with delay cells up to
+(Pipelines). On the current RTL and flow (run 029), where hold repair pads with delay cells up to
 the stage margin, the latest classes after the tree are these.
 
-.. list-table:: Latest classes after the tree at 0.800 ns, run 027 (margin 40 ps)
+.. list-table:: Latest classes after the tree at 0.800 ns, run 029 (margin 40 ps)
    :header-rows: 1
 
    * - Class
      - Endpoints below 96 ps
      - Worst slack
-   * - Coalescing write, from ``tick_now`` through the expiry test to the memory's data pins
-     - 35
-     - +45.5 ps
+   * - Coalescing write, from ``tick_now`` and the stage-3 registers to the memories' pins
+     - 30
+     - +42.6 ps
+   * - Interrupt unit logic into its stage-3 word
+     - 14
+     - +43.5 ps
+   * - Queue context writes from the posting unit
+     - 17
+     - +46.7 ps
    * - Input ``cmd_ready``
      - 5
-     - +46.4 ps
-   * - Input ``m_axi_arready``
-     - 133
-     - +49.7 ps
+     - +49.6 ps
    * - Tag table writes, from the posting unit to the memories' data and address pins
-     - 49
-     - +50.3 ps
-   * - Input ``m_axi_wready``
-     - 332
-     - +51.8 ps
+     - 23
+     - +59.7 ps
+   * - Input ``m_axi_arready``
+     - 33
+     - +64.0 ps
    * - Input ``irq_ready``
-     - 8
-     - +64.3 ps
+     - 10
+     - +74.9 ps
+   * - Arbiter room, from fetch's sizing registers into the class registers
+     - 6
+     - +75.0 ps
+   * - Input ``m_axi_wready``
+     - 101
+     - +75.4 ps
    * - Tag search
-     - 19
-     - +65.1 ps
+     - 22
+     - +76.2 ps
    * - Cycle-3 CQ read into the ``update_*`` registers
-     - 2
-     - +79.7 ps
+     - 1
+     - +95.8 ps
    * - Cycle-4 CQ update loop into ``last_*`` and the result registers
      - none below 96 ps
      -

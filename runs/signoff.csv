@@ -3,19 +3,19 @@ nqe,bench_cmd_cycles_per_command,2
 nqe,bench_cmd_latency_cycles,5
 nqe,bench_cpl_cycles_per_completion,1
 nqe,bench_cpl_latency_cycles,5
-nqe,cell_area_um2,15005.8
-nqe,core_area_um2,58705.1
-nqe,die_area_um2,60874.8
+nqe,cell_area_um2,14978.1
+nqe,core_area_um2,58477.8
+nqe,die_area_um2,60643.8
 nqe,excepted_endpoints,360
 nqe,exceptions,18
-nqe,hold_slack_ns,0.011788
+nqe,hold_slack_ns,0.011644
 nqe,max_delays_ns,10.8
 nqe,period_ns,0.8
-nqe,power_mw,101.332
-nqe,setup_slack_ns,0.043871
-nqe,synth_cells,80329
-nqe,timed_endpoints,93036
-nqe,wire_length_um,1.1618e+06
+nqe,power_mw,102.911
+nqe,setup_slack_ns,0.035335
+nqe,synth_cells,80049
+nqe,timed_endpoints,93072
+nqe,wire_length_um,1.11158e+06
 nqe_eco,bench_cmd_cycles_per_command,2
 nqe_eco,bench_cmd_latency_cycles,5
 nqe_eco,bench_cpl_cycles_per_completion,1
