@@ -6,15 +6,15 @@ database of the layout by ``make views`` into ``$(BUILD)/handoff``. ``make views
 them back with the open tools and fails when a view does not load or its port timing disagrees
 with the block's own. ``make views-readback`` reads the GDS, the SPEF of each corner and the SDC
 of each mode back in sessions of their own and fails when one does not match the layout. The
-views are those of run 027, the layout of release 3.1, with 89,767 cells. The figures here come
-from views-027, on the final database of 027. A few statements rest on runs on the views of
+views are those of run 029, the layout of release 3.2, with 90,284 cells. The figures here come
+from views-029, on the final database of 029. A few statements rest on runs on the views of
 release 1.1 (run 019, whose final database lies in ``build/eco/pnr``) or of release 2.0 (run 021)
 that were not repeated since:
 
-* **views-027**: the targets ``views``, ``views-check`` and ``views-readback`` in the build folder
-  of 027, run by ``make checks`` after the whole sign-off run. They rebuilt no stage of the layout,
+* **views-029**: the targets ``views``, ``views-check`` and ``views-readback`` in the build folder
+  of 029, run by ``make checks`` after the whole sign-off run. They rebuilt no stage of the layout,
   wrote every view, the GDS included, into its ``handoff`` folder, and read them back. The check
-  passed (12,576 figures compared, worst difference 1.02 ps, 8 listed, 0 failures), and so did the
+  passed (12,576 figures compared, worst difference 1.04 ps, 8 listed, 0 failures), and so did the
   read-back (6 read-backs, 0 failures).
 * **views-021**: the same targets on the final database of run 021 (release 2.0). Its first
   read-back failed on 467 endpoints of the shift mode, which the third rule under Views now
@@ -33,7 +33,7 @@ that were not repeated since:
   A copy of the wrapper session without any change gave port timing files identical to those of
   views-019 at SS and FF.
 
-Every figure of views-027 is printed by ``make views`` (the ``views:`` lines of the model logs),
+Every figure of views-029 is printed by ``make views`` (the ``views:`` lines of the model logs),
 stands in the reports ``check.rpt`` and ``readback.rpt`` in the ``views`` folder of the build, or
 was read from the views, logs, port timing files and clock reports of that run, so it can be
 refreshed from there. The files of views-019-bad-arc and views-019-trials are not kept in the
@@ -49,22 +49,22 @@ Views
      - Content
      - Corner
      - Made by
-     - Read back by, and result (views-027)
+     - Read back by, and result (views-029)
    * - ``nqe.gds``
      - the layout, cells and SRAMs merged
      - none
      - a copy of the flow's final GDS
      - ``scripts/readback_gds.py`` with KLayout against ``final.def``: top cell ``nqe`` alone,
-       bounding box and outline on the die area of the DEF (310.554 by 196.020 um), all 23 SRAMs
+       bounding box and outline on the die area of the DEF (310.230 by 195.480 um), all 23 SRAMs
        placed as in the DEF, route shapes or vias on every router layer from M2 to M9. It also
        compares the standard cells and the routes with the DEF, as Not checked describes.
-       Passed in views-027
+       Passed in views-029
    * - ``nqe.lef``
      - abstract: outline, 1,583 signal pins (1,414 on M4, 169 on M5), VDD as 30 and VSS as 31
        M9 straps, obstructions on M1 to M9 and the threshold layers
      - none
      - ``write_abstract_lef`` on the final database
-     - fresh OpenROAD session: 310.554 by 196.020 um, 1,583 signal pins, supplies on M9 only,
+     - fresh OpenROAD session: 310.230 by 195.480 um, 1,583 signal pins, supplies on M9 only,
        no warning
    * - ``nqe_ss.lib``, ``nqe_tt.lib``, ``nqe_ff.lib``
      - timing model of the functional mode: setup and hold at each input, clock-to-output
@@ -73,25 +73,25 @@ Views
      - ``write_timing_model`` with the SPEF of the corner and the functional SDC without
        ``set_driving_cell``
      - fresh OpenROAD session: all three read, no warning. OpenSTA wrapper at SS and FF: within
-       1.02 ps of the flat block (table below)
+       1.04 ps of the flat block (table below)
    * - ``nqe.v``, ``nqe_power.v``
      - netlist without and with supply connections
      - none
      - ``write_verilog`` on the final database
      - ``nqe.v`` gives the wrapper its ports (1,581 data port bits, 547 inputs and 1,034
-       outputs, and two clocks) and is linked by the SPEF and SDC read-backs (661,113 instances,
-       94,062 nets). ``nqe_power.v`` was not read back
+       outputs, and two clocks) and is linked by the SPEF and SDC read-backs (656,919 instances,
+       94,558 nets). ``nqe_power.v`` was not read back
    * - ``nqe_ss.spef``, ``nqe_tt.spef``, ``nqe_ff.spef``
-     - parasitics of 93,878 signal nets. Of the 94,062 nets of the final DEF, 184 have no
+     - parasitics of 94,375 signal nets. Of the 94,558 nets of the final DEF, 183 have no
        entry, and none of them has a load
      - one extraction, named for each corner
      - OpenRCX on ``final.def``, as sign-off extracts
      - fresh OpenROAD session for each corner (``scripts/readback_timing.tcl``) on ``nqe.v``:
-       every driver with a load is annotated. The 184 drivers without parasitics drive no load:
+       every driver with a load is annotated. The 183 drivers without parasitics drive no load:
        178 read data outputs of the register files (100 of ``fakeregfile_128x64``, 78 of
-       ``fakeregfile_64x64``), 4 ``CON`` outputs and one ``SN`` output of full adders and the
-       unused input ``m_axi_rlast``. The same at SS, TT and FF. The SPEF is also read by the
-       sessions that write the models and the port timing, and by ``make clocks``
+       ``fakeregfile_64x64``), 4 ``CON`` outputs of full adders and the unused input
+       ``m_axi_rlast``. The same at SS, TT and FF. The SPEF is also read by the sessions that
+       write the models and the port timing, and by ``make clocks``
    * - ``nqe_func.sdc``, ``nqe_shift.sdc``
      - the constraints of each mode as timed after the tree
      - written at SS
@@ -103,15 +103,15 @@ Views
        reference registers as described under Constraints
 
 In both modes ``check_setup`` also names the first stages of the two reset synchronizers as
-unconstrained, although ``set_max_delay`` bounds them (slack 757.4 ps from ``rst_n`` and
-9,956.6 ps from ``ring_rst_n`` in the functional mode), and the missing input delays of ``rst_n``
+unconstrained, although ``set_max_delay`` bounds them (slack 757.7 ps from ``rst_n`` and
+9,957.1 ps from ``ring_rst_n`` in the functional mode), and the missing input delays of ``rst_n``
 and ``ring_rst_n``. The read-back prints these and does not judge them (see Resets).
 
 In shift mode ``scan_en`` holds the SE pin of every clock gate at 1 by case analysis, and OpenSTA
 then passes no rising edge through the gate. Nothing behind a gate has a clocked arrival, so
-``check_setup`` names 8,259 endpoints in shift mode as unconstrained. The sign-off command times
+``check_setup`` names 7,792 endpoints in shift mode as unconstrained. The sign-off command times
 these gates itself, and its constrained and SDC checks passed in shift mode in the whole sign-off
-run of 027. The read-back session therefore marks an open endpoint as gated when one of these
+run of 029. The read-back session therefore marks an open endpoint as gated when one of these
 holds:
 
 * the clock pin of its register or macro is driven from the GCLK of an open gate through buffers
@@ -122,13 +122,14 @@ holds:
   registers that take the read data of the queue-context SRAMs), or
 * it is an output port whose budget counts from a reference register behind an open gate, or every
   startpoint of its fan-in is an input port of that kind or a register of the first rule. In run
-  027 the reference register of ``clk`` sits behind a register gate (see Constraints), as in run
-  021e, so this rule covers the register pins that take only input ports of ``clk``: the data pins
-  of the flops that capture the data inputs and the scan inputs of the first flops of the ``clk``
-  chains, 466 pins (467 in 021e).
+  029 this rule covers nothing, because the reference register of ``clk`` is clocked straight from
+  the tree (see Constraints). Where the reference sits behind a register gate, as in runs 021e and
+  027, it covers the register pins that take only input ports of ``clk``: the data pins of the
+  flops that capture the data inputs and the scan inputs of the first flops of the ``clk`` chains,
+  466 pins in 027 (467 in 021e).
 
-In views-027, 7,548 of the endpoints meet the first rule, 245 the second and 466 the third. Those
-of the third include ``u_completion_in.port_data[0]``, which captures ``cpl_data[0]``.
+In views-029, 7,554 of the endpoints meet the first rule and 238 the second, among them
+``scan_out[0]``, which follows ``u_fetch.first_beat[2]`` behind a gate of the fetch unit.
 
 A gate counts as open only when its SE is 1, its CLK carries a clock and is not constant, and no
 ``set_disable_timing`` touches it or the buffers behind it, so that a clock cut anywhere else
@@ -142,10 +143,10 @@ empty. It is kept for endpoints that no rule covers.
 
    * - Endpoints named by ``check_setup``
      - before the rules (run 021)
-     - with the rules (027)
+     - with the rules (029)
    * - gated, accepted
      - none
-     - 8,259 (behind 425 of the 451 gates)
+     - 7,792 (behind 425 of the 451 gates)
    * - listed, accepted
      - 119
      - none
@@ -158,7 +159,7 @@ empty. It is kept for endpoints that no rule covers.
 
 The first column was read on an earlier try of run 021 with the check as it was then, and was not
 repeated since. In that try (021d) the reference register of ``clk`` was not gated, and the
-read-back named 7,792 endpoints. The second column is that of views-027.
+read-back named 7,792 endpoints. The second column is that of views-029.
 
 ``make views-readback-sdc-fault`` also reads two broken copies of the shift SDC. Without the
 ``create_clock`` of ``ring_clk`` the registers of that clock fail as unconstrained, and with the
@@ -167,7 +168,7 @@ clock arc of one gate (``u_axi_write.g_queue[0].g_slice[0]``) disabled the 32 re
 and was not repeated since.
 
 The ASAP7 extraction rules hold a single corner, so the three SPEF files are the same extraction. In
-views-027 the three files are identical byte for byte. Each model is written with only the libraries
+views-029 the three files are identical byte for byte. Each model is written with only the libraries
 of its own corner loaded. In views-019-trials, which were not repeated since, a fast model written
 with the libraries of all three corners loaded was wrong in every set-up we tried. With the three
 corners defined and the model written for FF, its arcs matched the hand-off fast model, but it took
@@ -187,32 +188,37 @@ The SRAMs have typical views only
 
 The 23 SRAM macros have a single typical Liberty view, which the SDC derates by 10% early and late
 in place of real SS and FF views. Every figure that includes an SRAM arc is therefore an estimate
-at SS and FF. In views-027 the following figures rest, or may rest, on them:
+at SS and FF. In views-029 the following figures rest, or may rest, on them:
 
-* the SS setup slack of the block on the hand-off SPEF, +48.7 ps, whose worst path runs from
-  ``u_interrupts.tick_now[3]`` through the coalescing expiry test to the pin ``wdata_in[20]`` of
-  the coalescing-state SRAM ``u_interrupts.u_coalescing.u_bank0_slice0``, against the typical
-  view's setup of 50 ps (estimate). The minimum period of ``clk`` in the slow model, 751.3 ps, is
-  the period less that slack and rests on the same path (estimate)
-* the FF hold paths into the SRAMs, the nearest of them +12.5 ps from ``u_fetch.first_beat[107]``
-  to the pin ``wd_in[107]`` of the fetch buffer SRAM ``u_fetch_buffer.u_memory.u_bank0_slice0``
-  (estimates)
-* the minimum period of ``clk`` in the TT and FF models (553.8 ps and 496.0 ps). The setup groups
+* the FF hold slack of the block on the hand-off SPEF, +10.5 ps, whose worst path runs from
+  ``u_fetch.first_beat[117]`` to the pin ``wd_in[117]`` of the fetch buffer SRAM
+  ``u_fetch_buffer.u_memory.u_bank0_slice0``, against the typical view's hold of 50 ps
+  (estimate), and the other FF hold paths into the SRAMs (estimates)
+* the SS setup paths into the SRAMs, the nearest of them +45.9 ps from
+  ``u_interrupts.stage3_entries[2]`` through the coalescing threshold test to the pin
+  ``wdata_in[30]`` of the coalescing-state SRAM ``u_interrupts.u_coalescing.u_bank1_slice0``,
+  against the typical view's setup of 50 ps (estimates)
+* the minimum period of ``clk`` in the TT and FF models (553.8 ps and 462.0 ps). The setup groups
   of ``clk`` in ``nqe_tt.paths.rpt`` and ``nqe_ff.paths.rpt`` hold only output paths from
-  ``u_tags.cmd_data`` and the input ``cmd_ready`` into ``u_tags.output_count``, so the internal
-  paths behind these periods are not in the reports and may end at an SRAM (estimates)
-* the models' clock tree delays of ``clk`` (365 to 442 ps late at SS, over both edges and the
+  ``u_tags.cmd_data`` and, at FF, the input ``cmd_ready`` into ``u_tags.output_count`` and
+  ``u_tags.output_valid``, so the internal paths behind these periods are not in the reports and
+  may end at an SRAM (estimates)
+* the models' clock tree delays of ``clk`` (359 to 434 ps late at SS, over both edges and the
   clock slews of the table), to the extent that they include the SRAMs' clock pins, which were
   not separated (estimates)
 
-The other four paths of the setup group of ``clk`` in ``nqe_ss.paths.rpt`` (+53.8 to +56.4 ps) are
-the same coalescing write into other data pins of that SRAM. The coalescing write has +48.7 ps on
-the derated typical view, but its margin on a real slow view is not known. The FF hold slack of the
-block on the hand-off SPEF, +12.3 ps, touches no SRAM. Its worst path is a scan shift path from
-``u_fetch.apply_count[1]`` to the scan input of ``u_fetch.apply_count[0]``.
+The SS setup slack of the block on the hand-off SPEF, +44.2 ps, touches no SRAM. Its worst path
+runs from ``u_interrupts.stage3_entries[2]`` through the same threshold test to the register
+``u_interrupts.stage3_word[94]``, and the minimum period of ``clk`` in the slow model, 755.8 ps, is
+the period less that slack. Of the other four paths of the setup group of ``clk`` in
+``nqe_ss.paths.rpt``, two are coalescing writes into the SRAMs (+45.9 and +47.2 ps) and two start
+at the input ``m_axi_awready`` (+49.2 ps). The coalescing write has +45.9 ps on the derated typical
+view, but its margin on a real slow view is not known. The nearest FF hold path that touches no
+SRAM has +11.6 ps, from ``u_ring_crossing.answer_data[14]`` to the scan input of
+``u_ring_crossing.answer_data[2]``.
 
 No port path passes an SRAM. The port timing table, which marks every path that touches a macro
-pin, has none at SS or FF in views-027, so the setup, hold and clock-to-output arcs of the models
+pin, has none at SS or FF in views-029, so the setup, hold and clock-to-output arcs of the models
 do not rest on the typical views. The mark itself was seen set in views-019-trials, in a session
 at FF with the model's constraints. The block's worst hold path there (+9.4 ps, from
 ``u_fetch.beat_data[140]`` to the pin ``wd_in[140]`` of the fetch buffer's SRAM
@@ -224,13 +230,13 @@ Warnings
 --------
 
 The fresh OpenROAD session (``openroad -no_init -threads 4``) that reads the technology LEF,
-``nqe.lef`` and the three models printed no warning and no error in views-027, only the note on
+``nqe.lef`` and the three models printed no warning and no error in views-029, only the note on
 the thread count and the two notes on the LEF files read. The check fails on any warning or error
 in that log, so a warning that appears with a later layout must be read and explained here before
 the check passes again.
 
 The OpenSTA session of the wrapper prints twenty warnings (1212, "timing group from output
-port") at each corner in views-027: ten for each of the kit's LVT and SLVT SIMPLE libraries of
+port") at each corner in views-029: ten for each of the kit's LVT and SLVT SIMPLE libraries of
 the corner, at lines 13156, 13189, 13222, 13255, 13288, 13321, 13354, 14748, 14781 and 14814.
 They come from the ASAP7 library itself, not from a hand-off view, and are the same in every
 session that reads it. The SPEF and SDC read-back sessions print the same twenty, and five
@@ -277,13 +283,13 @@ the 0.52 ps that views-019 shows for the same figure.
 
 The tolerance is 2 ps. The model's tables are linear between their index points, while the flat
 timing interpolates each cell's own tables, so a small residual is expected. In the SS and FF
-models of views-027 each clock-to-output table has its own load axis of three to six points, from
-the output pin's own capacitance (0.15 to 22.20 fF) to 92.16 fF (23.04 fF on seven bits of
-``cmd_data``), and an axis of five to seven clock slews from 0 to 320 ps. The largest difference,
--1.02 ps, is on the setup figure of ``m_axi_wready`` for a rising edge at SS. Two picoseconds is a
-quarter of the hold uncertainty, and a wrong arc shows far above it.
+models of views-029 each clock-to-output table has its own load axis of three to six points, from
+the output pin's own capacitance (0.17 to 18.57 fF) to 92.16 fF, and an axis of five to seven clock
+slews from 0 to 320 ps. The largest difference, -1.04 ps, is on the setup figure of ``scan_in[0]``
+for a rising edge at SS. Two picoseconds is a quarter of the hold uncertainty, and a wrong arc
+shows far above it.
 
-.. list-table:: Model in the wrapper against the flat block (views-027)
+.. list-table:: Model in the wrapper against the flat block (views-029)
    :header-rows: 1
 
    * - Corner
@@ -294,45 +300,45 @@ quarter of the hold uncertainty, and a wrong arc shows far above it.
    * - SS
      - setup
      - 1,086
-     - -1.02 ps
-     - ``m_axi_wready`` rise
+     - -1.04 ps
+     - ``scan_in[0]`` rise
    * - SS
      - hold
      - 1,086
-     - +0.88 ps
-     - ``m_axi_wready`` rise
+     - +0.90 ps
+     - ``scan_in[0]`` rise
    * - SS
      - latest output
      - 2,058
-     - +0.96 ps
+     - +0.90 ps
      - ``scan_out[12]`` fall
    * - SS
      - earliest output
      - 2,058
-     - -0.85 ps
-     - ``cmd_data[358]`` rise
+     - -0.46 ps
+     - ``cmd_data[469]`` fall
    * - FF
      - setup
      - 1,086
-     - -0.96 ps
-     - ``m_axi_wready`` rise
+     - -1.01 ps
+     - ``scan_in[0]`` rise
    * - FF
      - hold
      - 1,086
-     - +0.82 ps
-     - ``m_axi_wready`` rise
+     - +0.88 ps
+     - ``scan_in[0]`` rise
    * - FF
      - latest output
      - 2,058
-     - +0.54 ps
-     - ``cmd_data[235]`` fall
+     - +0.51 ps
+     - ``scan_out[13]`` fall
    * - FF
      - earliest output
      - 2,058
-     - -0.42 ps
-     - ``cmd_data[405]`` rise
+     - -0.25 ps
+     - ``cmd_data[469]`` fall
 
-The worst difference of the 12,576 figures compared is 1.02 ps, with no failure. Five outputs
+The worst difference of the 12,576 figures compared is 1.04 ps, with no failure. Five outputs
 (``m_axi_arlen[0]`` and ``[7:4]``) are constant and have no arc in either view, and
 ``m_axi_rlast`` and ``scan_en`` have none either, since the first is unused and the second is held
 at 0 in this mode. The check fails where a port is timed in one view only.
@@ -353,7 +359,7 @@ Liberty arc cannot express. The model turns the bound into an ordinary setup arc
 pin, which includes the clock tree delay to the synchronizer and so is looser than the block's
 bound by that delay. Neither view times hold on a reset, since the block does not check it.
 
-.. list-table:: Reset inputs, setup for a rising edge (views-027)
+.. list-table:: Reset inputs, setup for a rising edge (views-029)
    :header-rows: 1
 
    * - Port
@@ -362,20 +368,20 @@ bound by that delay. Neither view times hold on a reset, since the block does no
      - Model setup arc
    * - ``rst_n``
      - SS
-     - 44.1 ps
-     - -240.2 ps
+     - 55.9 ps
+     - -218.2 ps
    * - ``rst_n``
      - FF
-     - 23.5 ps
-     - -153.9 ps
+     - 28.9 ps
+     - -144.9 ps
    * - ``ring_rst_n``
      - SS
-     - 45.4 ps
-     - -31.3 ps
+     - 47.2 ps
+     - -30.4 ps
 
 The chip should not rely on the model for the resets. It should bound its own wire to each reset
 pin with ``set_max_delay -ignore_clock_latency`` at the period less the flat figure at SS (800
-minus 44 ps for ``rst_n``, 10,000 minus 45 ps for ``ring_rst_n``), with ``set_false_path -hold``.
+minus 56 ps for ``rst_n``, 10,000 minus 47 ps for ``ring_rst_n``), with ``set_false_path -hold``.
 
 Constraints
 -----------
@@ -383,29 +389,32 @@ Constraints
 The project's SDC sources the sign-off SDC procedures and takes each port budget from the mean
 clock arrival of all registers of the clock (``at_mean_arrival``), not of the port registers. Each
 register's arrival is taken midway between its early and late arrival, macros and clock gates are
-left out, and the register nearest the mean becomes the reference. For ``clk`` at SS in run 027
-the mean is 319.6 ps, on the hand-off SPEF and with the SDC as written. ``write_sdc`` resolves that
+left out, and the register nearest the mean becomes the reference. For ``clk`` at SS in run 029
+the mean is 309.2 ps, on the hand-off SPEF and with the SDC as written. ``write_sdc`` resolves that
 into plain ``set_input_delay`` and ``set_output_delay`` lines with ``-reference_pin`` on one
 register's clock pin, so the written SDC sources nothing and needs no file outside the hand-off.
 The budget values (365, 455, 5,000 and 3,000 ps, 0 for hold) stay as they were. What is frozen is
 the choice of the reference register, made at SS on the hand-off SPEF, and the mean itself is lost.
-In views-027 both hand-off SDC files name the two reference registers of the table below. The
-choice changes with every clock tree. In run 025b they were ``u_interrupts.pending[99]$_DFF_P_``
-and ``u_ring_node.ring_out_data[30]$_DFF_P_``, in run 021 ``u_fetch.descriptor_sq[880]$_DFF_P_``
-and ``u_ring_node.ring_out_data[17]$_DFF_P_``, and in run 019
-``u_fetch.descriptor_cq[183]$_DFFE_PP_`` and ``u_ring_node.ring_out_data[35]$_DFF_P_``.
+In views-029 both hand-off SDC files name the two reference registers of the table below. The
+choice changes with every clock tree. In run 027 they were
+``u_queue_pointers.sq_tail[280]$_SDFF_PP0_`` and ``u_ring_crossing.payload_data[7]$_DFFE_PP_``, in
+run 025b ``u_interrupts.pending[99]$_DFF_P_`` and ``u_ring_node.ring_out_data[30]$_DFF_P_``, in
+run 021 ``u_fetch.descriptor_sq[880]$_DFF_P_`` and ``u_ring_node.ring_out_data[17]$_DFF_P_``, and
+in run 019 ``u_fetch.descriptor_cq[183]$_DFFE_PP_`` and ``u_ring_node.ring_out_data[35]$_DFF_P_``.
 
-In run 027 the reference of ``clk`` is clocked from the tail gate of one SQ
-(``u_queue_pointers.g_sq[23].u_tail_gate``), a register clock gate, as it was clocked from a gate
-of the fetch unit in run 021e. The gate passes the clock in the functional mode, but in shift mode
-OpenSTA then has no clock at the reference, and the inputs of ``clk`` have no clocked arrival
-there. Whether the reference sits behind a gate changes with the layout, so a chip that times scan
-shift flat with ``nqe_shift.sdc`` must check for that, as the read-back does with its third rule.
-The figures of the table are taken midway between early and late arrival from the sink lines of
-the clock reports of 027 (``clock_func_*.rpt`` of ``make clocks`` in the ``pnr`` folder of the
-build), which read the functional SDC and the hand-off SPEF.
+In run 029 the reference of ``clk`` is clocked from a leaf buffer of the tree
+(``clknet_leaf_173_clk``) and not from a register clock gate, so in shift mode the inputs of ``clk``
+have a clocked arrival. In run 027 it was clocked from the tail gate of one SQ
+(``u_queue_pointers.g_sq[23].u_tail_gate``), and in run 021e from a gate of the fetch unit. Such a
+gate passes the clock in the functional mode, but in shift mode OpenSTA then has no clock at the
+reference, and the inputs of ``clk`` have no clocked arrival there. Whether the reference sits
+behind a gate changes with the layout, so a chip that times scan shift flat with ``nqe_shift.sdc``
+must check for that, as the read-back does with its third rule. The figures of the table are taken
+midway between early and late arrival from the sink lines of the clock reports of 029
+(``clock_func_*.rpt`` of ``make clocks`` in the ``pnr`` folder of the build), which read the
+functional SDC and the hand-off SPEF.
 
-.. list-table:: Reference registers against the mean register arrival (run 027)
+.. list-table:: Reference registers against the mean register arrival (run 029)
    :header-rows: 1
 
    * - Clock
@@ -414,18 +423,18 @@ build), which read the functional SDC and the hand-off SPEF.
      - TT
      - FF
    * - ``clk``
-     - ``u_queue_pointers.sq_tail[280]$_SDFF_PP0_``
-     - 319.6 ps, mean 319.6 ps
-     - 241.0 ps, mean 242.1 ps
-     - 196.6 ps, mean 198.5 ps
+     - ``u_post.stage4_data[17]$_DFF_P_``
+     - 309.2 ps, mean 309.2 ps
+     - 232.4 ps, mean 233.7 ps
+     - 189.0 ps, mean 191.1 ps
    * - ``ring_clk``
-     - ``u_ring_crossing.payload_data[7]$_DFFE_PP_``
-     - 106.7 ps, mean 106.7 ps
-     - 78.7 ps, mean 78.8 ps
-     - 63.4 ps, mean 63.6 ps
+     - ``u_ring_crossing.payload_data[6]$_DFFE_PP_``
+     - 110.1 ps, mean 110.1 ps
+     - 80.8 ps, mean 80.9 ps
+     - 64.5 ps, mean 64.8 ps
 
-The frozen reference is therefore at most 1.9 ps early against the mean (``clk`` at FF) and
-nowhere late by more than 0.1 ps. The model logs print lower figures (306.8 ps for ``clk`` at SS),
+The frozen reference is therefore at most 2.1 ps early against the mean (``clk`` at FF) and
+nowhere late by more than 0.1 ps. The model logs print lower figures (297.0 ps for ``clk`` at SS),
 because the model sessions read a copy of the SDC without ``set_driving_cell`` and so leave out
 the BUFx2 in front of the clock pin. The reference pins are inner pins of the flat netlist, so the
 hand-off SDC serves only where the block is timed flat with ``nqe.v`` and the SPEF. With the
@@ -448,11 +457,11 @@ could not tell two layouts of the ECO apart and passed on the GDS of run 018. It
 every standard cell of the DEF, fillers and taps included, to be a reference of its master at the
 DEF's origin and orientation, and each metal layer and each via to have as many shapes or references
 in the GDS as the DEF has wire segments and patches or vias. It still compares counts, not the
-shapes. In views-027 it passed on the GDS of 027. On run 019's ``final.def`` it passes with
+shapes. In views-029 it passed on the GDS of 029. On run 019's ``final.def`` it passes with
 run 019's GDS and fails with the GDS of release 1.0, which lacks 3,736 of the DEF's cells at their
 placement and has other shape and via counts on M2 to M7. ``make views-readback-gds-fault`` shows
 that failure when ``READBACK_OTHER_GDS`` and ``READBACK_OTHER_DEF`` name another layout of the same
-outline. That target was not run on 3.0 or 3.1. The SPEF read-back checks which drivers are
+outline. That target was not run on 3.0, 3.1 or 3.2. The SPEF read-back checks which drivers are
 annotated, not the values. The shift mode has no model, since the models are of the functional
 mode and ``scan_en`` is constant there, so scan shift across the block must be timed flat with the
 netlist, the SPEF and ``nqe_shift.sdc``.

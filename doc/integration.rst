@@ -9,20 +9,22 @@ ports and registers themselves are specified in the Kakariki-NQE interface. Rele
 block of release 2.1 at a core clock of 0.800 ns instead of 0.909 ns, on the same floorplan and
 with one change at the command output (below). Release 3.1 is release 3.0 with two repairs in the
 RTL, to the arbiter's room for grants and to the wrap of the SQ head, and with hold repair done
-with delay cells. The figures here are those of run 027, the layout of release 3.1.
+with delay cells. Release 3.2 is release 3.1 on the same floorplan with a new room rule in the
+arbiter, which counts a grant not yet sized as one entry so that the fetch buffer fills again. The
+figures here are those of run 029, the layout of release 3.2.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 310.554 by 196.020 um with its long side east-west. The fetch buffer
+The block is a rectangle of 310.230 by 195.480 um with its long side east-west. The fetch buffer
 stands as one column of four SRAMs 20 um in from the west edge, the tag table runs along the south
 edge, and the coalescing state and cold queue context stand along the north edge. The AXI4 master,
 doorbell and interrupt pins are on the west edge, facing the PCIe controller, and reach the logic
 across the fetch buffer column. The command stream and the completion credit link are on the east
 edge, facing the dispatcher. The register ring with its clock and reset is on the north edge, from
-181.1 to 216.8 um, between the coalescing-state and queue-context SRAMs on its west and the tag
-context on its east. ``clk``, ``rst_n`` and the scan ports are on the south edge at 114.3 to
-117.8 um, in the gap between the fetch buffer column and the tag table. Signal pins are on M4 on
+182.2 to 216.8 um, between the coalescing-state and queue-context SRAMs on its west and the tag
+context on its east. ``clk``, ``rst_n`` and the scan ports are on the south edge at 113.8 to
+117.2 um, in the gap between the fetch buffer column and the tag table. Signal pins are on M4 on
 the west and east edges and on M5 on the north and south edges. Each interface has its own stretch
 of its edge, with a bus in bit order, so that it arrives as one block of pins next to the logic
 that takes it.
@@ -61,48 +63,48 @@ x = 14 + 50i um, with VDD pads at y = 25 + 50j um and VSS pads at y = 50 + 50j u
 coordinates. Each pad is about 16 um square and feeds the straps of its net under it at five points
 along each strap.
 
-On the 310.554 um outline the columns from x = 14 to 264 um fall on the block, and the pad table
+On the 310.230 um outline the columns from x = 14 to 264 um fall on the block, and the pad table
 above lists their pads. Sign-off takes these pads alone. Its feed points
 (``signoff/nqe.power.toml``, 240 on VDD and 180 on VSS) are written from the final DEF by
 ``python3 scripts/power_sources.py build/pnr/final.def --out signoff/nqe.power.toml``. The east
-46.6 um of the block (the east tag-table pair, the east tag context pair, staging, completion intake
+46.2 um of the block (the east tag-table pair, the east tag context pair, staging, completion intake
 and the command output registers) is then fed on both rails from the column at 264 um alone
 (design review, row 60), and both worst drops lie there.
 
 Two more sets of pads have their centres off the block and reach onto it. The column at
-x = 314 um reaches 4.6 um over the east edge. Its VSS pads (y = 50, 100 and 150 um) join the VSS
+x = 314 um reaches 4.2 um over the east edge. Its VSS pads (y = 50, 100 and 150 um) join the VSS
 strap at 307.16 um there, while its VDD pads cover no VDD strap (the last is at 300.16 um), so VDD
-in the east 46.6 um is fed from the column at 264 um in any case. The VSS row at y = 200 um reaches
-4.0 um over the north edge and joins every VSS strap at its north end. With ``--edge-pads`` the
+in the east 46.2 um is fed from the column at 264 um in any case. The VSS row at y = 200 um reaches
+3.5 um over the north edge and joins every VSS strap at its north end. With ``--edge-pads`` the
 script adds these pads (240 VDD and 208 VSS points). That case holds only if the chip confirms
 that those bumps exist, and it adds feed points on VSS alone.
 
-.. list-table:: Static IR drop of the block against 3% (sign-off of run 027)
+.. list-table:: Static IR drop of the block against 3% (sign-off of run 029)
    :header-rows: 1
 
    * - Feed points
      - VDD
      - VSS
    * - Pads whose centres lie on the die (signed off)
-     - 1.55% (10.8 mV) at x = 296.6, y = 154.7 um
-     - 1.68% (11.8 mV) at x = 296.7, y = 152.3 um
+     - 1.63% (11.4 mV) at x = 296.7, y = 150.9 um
+     - 1.76% (12.3 mV) at x = 296.8, y = 150.7 um
    * - With the pads that reach onto the block (``--edge-pads``)
-     - 1.55% (10.8 mV), the same point
-     - 1.42% (9.9 mV) at x = 57.6, y = 91.8 um
+     - 1.63% (11.4 mV), the same point
+     - 1.39% (9.7 mV) at x = 58.5, y = 72.4 um
 
-The first row comes from the whole sign-off run of 027, the second from a run of its ir group alone
+The first row comes from the whole sign-off run of 029, the second from a run of its ir group alone
 on the feed points of ``--edge-pads``. The chip's grid from the supply to the pads therefore has
-about 1.5% left on VDD and 1.3% on VSS, because the two drops add. If the chip confirms the bumps at
+about 1.4% left on VDD and 1.2% on VSS, because the two drops add. If the chip confirms the bumps at
 x = 314 um and y = 200 um, VSS has about 1.6% left. A placement that puts the bumps elsewhere over
 the block needs the analysis again, since the drop grows with the distance from a cell to its
-nearest pad. The block's power in the same layout is 101.3 mW on the workload bench (functional
+nearest pad. The block's power in the same layout is 102.9 mW on the workload bench (functional
 mode, TT, ``clk`` at 0.800 ns), of which 57.6 mW is macro power with the specification's 52.5 mW
 included.
 
 Clocks
 ------
 
-.. list-table:: Clocks (insertion from the clock pin to the register clock pins, run 027)
+.. list-table:: Clocks (insertion from the clock pin to the register clock pins, run 029)
    :header-rows: 1
 
    * - Clock
@@ -114,17 +116,17 @@ Clocks
      - 0.800 ns (1.25 GHz) functional, 10 ns in shift
      - The adapter's core clock. It also clocks the PCIe controller's AXI slave, doorbell source
        and interrupt input, and the dispatcher.
-     - 344.4 / 260.5 / 213.3 ps over 20,984 registers; the 31 macro clock pins 344.1 ps at SS
-     - 71.8 ps
+     - 332.8 / 251.1 / 205.0 ps over 20,993 registers; the 31 macro clock pins 333.4 ps at SS
+     - 75.2 ps
    * - ``ring_clk``
      - 10 ns (100 MHz) in both modes
      - The register ring's clock, with no phase relation to ``clk``
-     - 115.6 / 85.2 / 68.7 ps over 225 registers
-     - 2.8 ps
+     - 119.4 / 87.6 / 70.0 ps over 225 registers
+     - 6.6 ps
 
-At SS the register clock pins of ``clk`` see 326.7 to 398.5 ps and its macro clock pins 333.0 to
-355.8 ps. Sign-off holds the block's own 1,975 port registers of ``clk`` within 40 ps of the mean
-clock arrival, and in run 027 the farthest of them, ``u_registers.diag_data[50]``, arrives 17.4 ps
+At SS the register clock pins of ``clk`` see 316.3 to 391.5 ps and its macro clock pins 313.8 to
+354.3 ps. Sign-off holds the block's own 1,976 port registers of ``clk`` within 40 ps of the mean
+clock arrival, and in run 029 the farthest of them, ``u_fetch.address_queue[73]``, arrives 24.8 ps
 after it at SS. The chip's ``clk`` tree must bring the partners' port registers to the block's mean
 register arrival, since the port budgets count from it (see below). The constraints add 25 ps of
 setup and 8 ps of hold uncertainty on both clocks, and 5% on-chip variation on cells and nets (10%
@@ -180,13 +182,13 @@ a minimum of 0 ps on both sides, so an input must not change before the mean arr
 path outside the block is taken to cover the partner's hold.
 
 For example, a west input must be at its pin 365 ps after the mean arrival of ``clk``, which is
-319.6 ps after the clock edge at SS in run 027 (on the hand-off SPEF, with the BUFx2 driving cell
+309.2 ps after the clock edge at SS in run 029 (on the hand-off SPEF, with the BUFx2 driving cell
 that the SDC puts on ``clk``). If the chip clocks the PCIe controller's launching register at that
 same moment, the controller has 365 ps for its clock-to-output and the wire, and the block keeps
 800 - 365 - 25 = 410 ps for the path to its first register. An east port keeps
 800 - 455 - 25 = 320 ps. With the 5% derates the block's own timing launches that input at the
-reference register's late arrival (345.2 ps) in the setup check and at its early arrival
-(293.9 ps) in the hold check, while the capture flop is clocked at its early arrival in the setup
+reference register's late arrival (332.4 ps) in the setup check and at its early arrival
+(286.0 ps) in the hold check, while the capture flop is clocked at its early arrival in the setup
 check. About 40 ps of each budget go to that difference, so a west input has about 370 ps and an
 east port about 280 ps before the capture flop's setup (implementation plan, Timing budgets).
 
@@ -247,7 +249,7 @@ Timing views
 SPEF for each corner below, the netlist with and without supply pins, and the SDC of each mode. How
 the views are made and what each holds is described in *Kakariki-NQE hand-off views*.
 
-.. list-table:: Corners of the views (slack on the hand-off SPEF, functional mode, run 027)
+.. list-table:: Corners of the views (slack on the hand-off SPEF, functional mode, run 029)
    :header-rows: 1
 
    * - Corner
@@ -258,32 +260,32 @@ the views are made and what each holds is described in *Kakariki-NQE hand-off vi
    * - SS
      - 0.63 V, 100 C
      - Setup at 1.25 GHz and the port budgets
-     - +48.7 ps
-     - +30.4 ps
+     - +44.2 ps
+     - +29.3 ps
    * - TT
      - 0.70 V, 25 C
      - Typical delays; the 3% drop is counted from its 0.7 V
-     - +138.3 ps
-     - +18.6 ps
+     - +139.1 ps
+     - +17.2 ps
    * - FF
      - 0.77 V, 0 C
      - Hold
-     - +175.0 ps
-     - +12.3 ps
+     - +186.3 ps
+     - +10.5 ps
 
 There are two modes, each with its own SDC. The functional mode holds ``scan_en`` at 0 and runs
-``clk`` at 0.800 ns. The shift mode is described below. The whole sign-off run of 027 timed both
-modes on its own extraction, with +43.9 ps of setup at SS and +11.8 ps of hold at FF. At TT and FF
-it found +123.6 and +160.5 ps of setup, and at SS and TT +30.3 and +18.6 ps of hold. Its worst
+``clk`` at 0.800 ns. The shift mode is described below. The whole sign-off run of 029 timed both
+modes on its own extraction, with +35.3 ps of setup at SS and +11.6 ps of hold at FF. At TT and FF
+it found +137.6 and +175.0 ps of setup, and at SS and TT +29.5 and +17.4 ps of hold. Its worst
 setup path starts at an input and its worst hold path ends at a scan input, and neither touches an
-SRAM. The SS setup figure of the table does, since its path ends at a coalescing-state SRAM (see
+SRAM. The FF hold figure of the table does, since its path ends at a fetch buffer SRAM (see
 Estimates and open items).
 
 Scan and the shift mode
 -----------------------
 
-Every flop is a scan flop. There are 17 chains: chains 0 to 15 on ``clk`` with 1,311 or 1,312 flops
-each, and chain 16 on ``ring_clk`` with 225 flops (run 027). A chain holds flops of one clock only,
+Every flop is a scan flop. There are 17 chains: chains 0 to 15 on ``clk`` with 1,312 or 1,313 flops
+each, and chain 16 on ``ring_clk`` with 225 flops (run 029). A chain holds flops of one clock only,
 the stages of a synchronizer stay next to each other, and no chain ends on a first synchronizer
 stage. The chains are stitched by location and stitched again along the clock tree once it is built,
 so their order changes with the layout.
@@ -337,39 +339,41 @@ Estimates and open items
 
 The macros have a typical Liberty view only. Their timing is derated by 10% at every corner, and
 the specification's macro power is added to their own, so figures that rest on them are estimates.
-In run 027 neither worst path of sign-off touches an SRAM. The setup path at SS runs from the input
-``cpl_data[19]`` to its port register ``u_completion_in.port_data[19]`` (+43.9 ps), and the hold
-path at FF from ``u_fetch.address_queue[187]`` to the scan input of ``u_fetch.address_queue[46]``
-(+11.8 ps). The latest path into an SRAM is the coalescing write at SS, from
-``u_interrupts.tick_now[3]`` through the coalescing expiry test to the pin ``wdata_in[20]`` of the
-coalescing-state SRAM ``u_interrupts.u_coalescing.u_bank0_slice0`` (+48.7 ps on the hand-off SPEF).
+In run 029 neither worst path of sign-off touches an SRAM. The setup path at SS runs from the input
+``m_axi_awready`` to the register ``u_axi_write.m_axi_wdata[179]`` (+35.3 ps), and the hold path
+at FF from ``u_ring_crossing.answer_data[14]`` to the scan input of
+``u_ring_crossing.answer_data[2]`` (+11.6 ps). The latest path into an SRAM is the coalescing write
+at SS, from ``u_interrupts.stage3_entries[2]`` through the coalescing threshold test to the pin
+``wdata_in[30]`` of the coalescing-state SRAM ``u_interrupts.u_coalescing.u_bank1_slice0`` (+45.9 ps
+on the hand-off SPEF). The nearest hold path into an SRAM is the fetch buffer write at FF, from
+``u_fetch.first_beat[117]`` to the pin ``wd_in[117]`` of ``u_fetch_buffer.u_memory.u_bank0_slice0``
+(+10.5 ps on the hand-off SPEF).
 
-Sign-off limits the clock slew at the register clock pins to 60 ps at TT. Its worst in run 027 is
-45.3 ps, at ``u_axi_write.queue[1231]$_DFF_P_/CLK``, and none of the 21,209 register clock pins is
-over the limit in either mode. The flow's clock reports on the hand-off SPEF give 38.6 ps at worst
-at TT, at the same pin, and 52.8 ps at SS, at ``u_validate.command_data[407]$_DFFE_PP_/CLK``. That
-is 2.8 ps over the tree's own aim of 50 ps at SS, which is set on placement's wire estimate. Inside
-the tree the clock input of the gate ``u_queue_pointers.g_sq[28].u_tail_gate`` reaches 45.5 ps at
-TT, and that of ``u_axi_write.g_queue[2].g_slice[0].u_clock_gate`` 55.2 ps at SS. The block's SDC
-sets no clock-path slew limit, so the flow's clock reports list these slews without judging them,
-and the sign-off limit applies to the register clock pins alone.
+Sign-off limits the clock slew at the register clock pins to 60 ps at TT. Its worst in run 029 is
+38.5 ps, at ``u_axi_write.queue[960]$_DFF_P_/CLK``, and none of the 21,218 register clock pins is
+over the limit in either mode. The flow's clock reports on the hand-off SPEF give 34.9 ps at worst
+at TT, at ``u_axi_write.queue[1286]$_DFF_P_/CLK``, and 45.2 ps at SS, at
+``u_queue_pointers.sq_head[280]$_SDFF_PP0_/CLK``, so the tree meets its own aim of 50 ps at SS,
+which is set on placement's wire estimate. Inside the tree the input of ``clkbuf_5_9_0_clk``
+reaches 46.1 ps at TT and 53.1 ps at SS. The block's SDC sets no clock-path slew limit, so the
+flow's clock reports list these slews without judging them, and the sign-off limit applies to the
+register clock pins alone.
 
-The whole sign-off run of 027 with ``--record`` gave SIGNOFF PASS with 28 checks passed. The checks
+The whole sign-off run of 029 with ``--record`` gave SIGNOFF PASS with 28 checks passed. The checks
 frozen, antenna, rebuilt, levels and faults do not apply, and record wrote its 17 figures without
 comparing them. The sign-off figures of these notes come from that run. The project's own checks
 followed on the same layout. The unit tests and their injected faults, the views check and
 read-back, the stage margins, the floorplan check, the four-state simulation, the equivalence check
 of the final netlist and scan shift on all 17 chains passed, and the correlation check failed
-(below). The release run on a clean checkout of a135cd2 (run 028) rebuilt the same DEF and gave
-SIGNOFF PASS with every check that applies, 29 in all, with the same figures.
+(below).
 
 The design-rule deck of sign-off runs on a sample of the die's windows (128 of 640 in the whole
-run of 027) and found no violation (99,514 markers in 14 rules that stock blocks also break are
+run of 029) and found no violation (95,939 markers in 15 rules that stock blocks also break are
 not judged). The router's own check found no violation on the whole block. The chip's check of the
 merged layout is therefore the first one with the deck over all of the block.
 
-The correlation between the flow's pre-route estimate and extraction stays open. On run 027, 62.3%
-of the 15,962 nets over 20 um have an estimated wire capacitance within 10% of extraction, against
-90%, and 20 of 46,067 endpoints differ in setup slack by more than 40 ps (5% of the period), the
-most by 88.8 ps at ``u_tags.u_tag_table.u_bank1_slice0/wd_in[79]``. It affects the flow's estimates
+The correlation between the flow's pre-route estimate and extraction stays open. On run 029, 61.0%
+of the 14,993 nets over 20 um have an estimated wire capacitance within 10% of extraction, against
+90%, and 2 of 46,085 endpoints differ in setup slack by more than 40 ps (5% of the period), the
+most by 61.3 ps at ``u_tags.u_tag_table.u_bank0_slice0/wd_in[18]``. It affects the flow's estimates
 only, since sign-off and the views use extraction.
