@@ -243,8 +243,9 @@ misses as before:
    wire capacitance: 14993 nets over 20 um, 61.0% within 10% of extracted (needs 90%), median error -2.2%, summed capacitance -2.5%
    endpoint setup slack: 46085 endpoints, limit 40.00 ps, 2 beyond it, mean difference -0.9 ps, largest -61.3 ps at u_tags.u_tag_table.u_bank0_slice0/wd_in[18]
 
-The clock reports of ``make clocks`` on the hand-off SPEF give 53.1 ps at worst at SS, over the
-tree's own aim of 50 ps (52.8 ps in 027). Sign-off's limit, 60 ps at TT, holds with 38.5 ps.
+The clock reports of ``make clocks`` on the hand-off SPEF give 45.2 ps at worst at a register clock
+pin at SS, within the tree's own aim of 50 ps (52.8 ps in 027), and 53.1 ps at the input of a tree
+buffer (``clkbuf_5_9_0_clk``). Sign-off's limit, 60 ps at TT, holds with 38.5 ps.
 
 A run of the ir group alone with the pads that reach onto the block from past its edge
 (``scripts/power_sources.py --edge-pads``, 28 more VSS points, through an uncommitted copy of the
