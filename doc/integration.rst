@@ -365,7 +365,8 @@ comparing them. The sign-off figures of these notes come from that run. The proj
 followed on the same layout. The unit tests and their injected faults, the views check and
 read-back, the stage margins, the floorplan check, the four-state simulation, the equivalence check
 of the final netlist and scan shift on all 17 chains passed, and the correlation check failed
-(below).
+(below). The release run on a clean checkout of fb22899 (run 030) rebuilt the same DEF and gave
+SIGNOFF PASS with every check that applies, 29 in all, with the same figures.
 
 The design-rule deck of sign-off runs on a sample of the die's windows (128 of 640 in the whole
 run of 029) and found no violation (95,939 markers in 15 rules that stock blocks also break are
