@@ -176,6 +176,8 @@ TAG_ALLOC_FAULTS := double_return no_wrap mask_off refill_after_pop never_freed 
 SQ_BUSY_FAULTS := busy-22 busy-0 refuse-off status-off busy-any enable-busy
 TAGS_POST_BREAKS := free dispatch flush
 QUEUE_FETCH_BREAKS := refusal arbitration completion grant_turns head_wrap fetch_rate
+# Control faults as FAULT:CHECK, where CHECK is the bench check that must report the fault
+CONTROL_FAULTS := group_top:irq_every_vector
 
 unit-tests:
 	tests/tag_alloc/run.sh rtl
@@ -208,6 +210,17 @@ unit-tests-faults:
 			echo "unit-tests-faults: queue_fetch break $$name was not caught"; exit 1; \
 		fi; \
 		echo "unit-tests-faults: queue_fetch break $$name caught"; \
+	done
+	@mkdir -p $(BUILD)/control
+	@for entry in $(CONTROL_FAULTS); do \
+		fault=$${entry%%:*}; check=$${entry#*:}; log=$(BUILD)/control/fault_$$fault.log; \
+		if tests/control/run fault $$fault +verilator+error+limit+100000 > $$log 2>&1; then \
+			echo "unit-tests-faults: control fault $$fault was not caught"; exit 1; \
+		fi; \
+		if ! grep -q "^FAIL $$check:" $$log; then \
+			echo "unit-tests-faults: control fault $$fault did not fail check $$check, see $$log"; exit 1; \
+		fi; \
+		echo "unit-tests-faults: control fault $$fault caught by $$check"; \
 	done
 	@mkdir -p $(BUILD)/sq_busy
 	@for fault in $(SQ_BUSY_FAULTS); do \

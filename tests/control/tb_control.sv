@@ -348,7 +348,7 @@ module tb_control;
 
   // Interrupt port monitor
   int         irq_accepted = 0;
-  logic [6:0] irq_list [64];
+  logic [6:0] irq_list [256];
   int         irq_hold_errors = 0;
   logic       irq_waiting = 1'b0;
   logic [6:0] irq_waiting_vector;
@@ -362,7 +362,7 @@ module tb_control;
     irq_waiting        <= irq_valid && !irq_ready;
     irq_waiting_vector <= irq_vector;
     if (irq_valid && irq_ready) begin
-      irq_list[irq_accepted % 64] <= irq_vector;
+      irq_list[irq_accepted % 256] <= irq_vector;
       irq_accepted   <= irq_accepted + 1;
       irq_last_cycle <= clk_cycle;
     end
@@ -752,6 +752,62 @@ module tb_control;
     check("irq_order", irq_accepted == 3 && irq_list[0] == 7'd100 && irq_list[1] == 7'd5
           && irq_list[2] == 7'd50, $sformatf("%0d requests: %0d %0d %0d", irq_accepted,
           irq_list[0], irq_list[1], irq_list[2]));
+
+    // Each vector alone raises a request for itself. The lowest vector is found in groups of
+    // eight, so this reaches every bit of every group.
+    begin
+      int wrong;
+      int first_wrong;
+      wrong = 0;
+      first_wrong = -1;
+      for (int vector = 0; vector < 128; vector++) begin
+        irq_accepted = 0;
+        irq_event(7'(vector), 2'd2);
+        irq_event(7'(vector), 2'd2);
+        repeat (10) @(posedge clk);
+        if (irq_accepted != 1 || irq_list[0] != 7'(vector)) begin
+          wrong++;
+          if (first_wrong < 0)
+            first_wrong = vector;
+        end
+      end
+      check("irq_every_vector", wrong == 0,
+            $sformatf("%0d of 128 vectors alone did not raise one request for themselves, first %0d",
+                      wrong, first_wrong));
+    end
+
+    // All 128 vectors waiting at once: the first one raised holds the port, the others leave
+    // lowest first. They are raised in a scattered order, 61 first.
+    irq_accepted = 0;
+    irq_ready <= 1'b0;
+    for (int index = 0; index < 128; index++) begin
+      irq_event(7'((61 + 37 * index) % 128), 2'd2);
+      irq_event(7'((61 + 37 * index) % 128), 2'd2);
+    end
+    repeat (8) @(posedge clk);
+    irq_ready <= 1'b1;
+    repeat (400) @(posedge clk);
+    begin
+      int out_of_order;
+      int first_out;
+      int expected;
+      out_of_order = 0;
+      first_out = -1;
+      expected = 0;
+      for (int index = 1; index < 128; index++) begin
+        if (expected == 61)
+          expected++;
+        if (irq_list[index] != 7'(expected)) begin
+          out_of_order++;
+          if (first_out < 0)
+            first_out = index;
+        end
+        expected++;
+      end
+      check("irq_order_all", irq_accepted == 128 && irq_list[0] == 7'd61 && out_of_order == 0,
+            $sformatf("%0d requests, first %0d, %0d out of order from place %0d", irq_accepted,
+                      irq_list[0], out_of_order, first_out));
+    end
     check("irq_hold", irq_hold_errors == 0, $sformatf("%0d hold violations", irq_hold_errors));
 
     // Time threshold of 2 ticks of 100 cycles
