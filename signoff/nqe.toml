@@ -99,6 +99,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow; the RTL ties scan_out low"
 
+# Faults special to this design
+# A one-line fault of the interrupt unit's lowest-vector search that the bench's runs do not reach:
+# none raises a vector at the top of a group of eight above 7. The control unit bench raises every
+# vector, on the unit whose irq_valid and irq_vector are the block's ports.
+[[fault]]
+name = "interrupts_group_top"
+patch = "tests/faults/interrupts_group_top.patch"
+command = "tests/control/run +verilator+error+limit+100000"
+says = "FAIL irq_every_vector"
+
 # Goals of release 3.0, set before its first layout from the synthesis of the
 # 3.0 RTL at 0.800 ns (the command output loads only while empty): 80,646 cells
 # and 32,482 um2 with the macros, 11,879 um2 of logic. By release 2.0's rule the
