@@ -1127,6 +1127,51 @@
         bench_error($sformatf("SQ 3 through CQ 4: %0d of 6 entries posted, %0d with a wrong SQ identifier, %0d requests where none may be",
                               model.cq_posted[4] - posted_before, mismatches, model.irq_log_vector.size() - count_before));
     end
+
+    // The lowest waiting vector is found in groups of eight, and the steps above raise no vector
+    // at the top of a group other than 7
+    step("Each vector at the top of a group of eight alone, then 15, 16 and 23 waiting behind 127");
+    /*verilator unroll_disable*/
+    for (int group = 0; group < 16; group++)
+      setup_pair(20 + group, 64, 64, 1, 8 * group + 7, 1);
+    setup_pair(36, 64, 64, 1, 16, 1);
+    /*verilator unroll_disable*/
+    for (int group = 0; group < 16; group++) begin
+      int expected_vector;
+      count_before = model.irq_log_vector.size();
+      submit(20 + group, 1, 1, 1);
+      wait_quiet(5000);
+      wait_cycles(100);
+      expected_vector = 8 * group + 7;
+      if (inject("irq_group_top"))
+        expected_vector--;
+      if (model.irq_log_vector.size() != count_before + 1 || model.irq_log_vector[$] != expected_vector)
+        bench_error($sformatf("an entry to vector %0d alone gave %0d requests, the last for vector %0d", expected_vector,
+                              model.irq_log_vector.size() - count_before, model.irq_log_vector[$]));
+    end
+    irq_ready_hold_low = 1;
+    count_before = model.irq_log_vector.size();
+    submit(35, 1, 1, 1);
+    wait_quiet(5000);
+    submit(22, 1, 1, 1);
+    submit(36, 1, 1, 1);
+    submit(21, 1, 1, 1);
+    wait_quiet(5000);
+    wait_cycles(100);
+    irq_ready_hold_low = 0;
+    wait_cycles(100);
+    begin
+      longint expected[$];
+      longint order[$];
+      expected = '{127, 15, 16, 23};
+      if (inject("irq_group_order"))
+        expected = '{127, 16, 15, 23};
+      /*verilator unroll_disable*/
+      for (int i = count_before; i < model.irq_log_vector.size(); i++)
+        order.push_back(model.irq_log_vector[i]);
+      if (order != expected)
+        bench_error($sformatf("vectors 15, 16 and 23 behind a waiting 127 left as %p, expected 127, 15, 16, 23", order));
+    end
     end_phase_checks();
   endtask
 
