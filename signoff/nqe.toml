@@ -100,9 +100,10 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow; the RTL ties scan_out low"
 
 # Faults special to this design
-# A one-line fault of the interrupt unit's lowest-vector search that the bench's runs do not reach:
-# none raises a vector at the top of a group of eight above 7. The control unit bench raises every
-# vector, on the unit whose irq_valid and irq_vector are the block's ports.
+# A one-line fault of the interrupt unit's lowest-vector search, which misses the vector at the top
+# of each group of eight above 7. The bench's interrupts run raises those vectors; this entry needs
+# the control unit bench, which raises every vector on the unit whose irq_valid and irq_vector are
+# the block's ports, to report it as well.
 [[fault]]
 name = "interrupts_group_top"
 patch = "tests/faults/interrupts_group_top.patch"
