@@ -28,3 +28,4 @@ run,commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 029,ad26c55,sign-off (whole run with --record),+33.6,0.0,+11.7,4 edges,0,32447.3,90284,release 3.2: 3.1 with the arbiter counting each grant in flight by what it takes (a grant being sized by its size and one not yet sized as one entry; fetch leaves that entry) and the class of a found search kept for the next choice (ad26c55); new unit-bench check fetch_rate (one-entry bursts with reads after 240 cycles) 1829 entries in 4000 cycles on 44f493f and 2000 now; +20.0/+9.9/+2.6 ps beyond 96/64/40 ps; 3309 hold cells of them 3116 delay cells; die 310.230 x 195.480 um; SIGNOFF PASS 28 checks goals 8 of 8 (setup +35.3 ps hold +11.6 ps clock slew 38.5 ps IR 1.63/1.76% on on-die pads 102.9 mW); mutants 30 of 30 and 20 of 20; make checks passed but the listed correlation (61.0% of 14993 nets; 2 of 46085 endpoints beyond 40 ps)
 030,fb22899,sign-off (release),+33.6,0.0,+11.7,4 edges,0,32447.3,90284,SIGNOFF PASS with --release (29 checks) for release 3.2 from a clean checkout of fb22899 in 81 minutes; final DEF byte-identical to run 029; views equal but the SPEF date lines and GDS header dates; sign-off setup +35.3 ps hold +11.6 ps clock slew 38.5 ps IR 1.63/1.76% 102.91 mW goals 8 of 8 (period 0.800 ns); mutants 30 of 30 and 20 of 20; make checks passed but the listed correlation (61.0% of 14993 nets; 2 of 46085 endpoints); local CI 10 of 10 in 19.0 minutes beside it
 031,f1702f5,sign-off (whole run),+33.6,0.0,+11.7,4 edges,0,32447.3,90284,3.2 layout rebuilt unchanged; tests alone changed: control unit bench raises every interrupt vector (irq_every_vector and irq_order_all) and sign-off's faults check plants the lowest-vector group fault (group_any reading 7 of 8 bits) which that bench must report; SIGNOFF PASS 30 checks (faults 1 of 1) with the figures of run 029 (setup +35.3 ps hold +11.6 ps IR 1.63/1.76% 102.91 mW); make checks passed but the listed correlation; local CI 10 of 10 in 22.7 minutes
+032,fea760c,sign-off (whole run),+33.6,0.0,+11.7,4 edges,0,32447.3,90284,3.2 layout of run 031 unchanged; testbench alone changed (copied from the locked testbench): the interrupts run raises the vector at the top of each group of eight alone and 15 16 23 behind a waiting 127 (55073 cycles); with the group fault planted sign-off's bench check fails the interrupts run (15 of 16 items); 146 of 146 injected faults caught; SIGNOFF PASS 30 checks with the figures of run 029 (setup +35.3 ps hold +11.6 ps IR 1.63/1.76% 102.91 mW mutants 30 of 30 and 20 of 20); make checks passed but the listed correlation; local CI 10 of 10 in about 25 minutes
